@@ -23,6 +23,9 @@ set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 300 [get_ports req_*]
 set_input_delay {*}$outside -min 0 [get_ports req_*]
 
+# The group flag passes through the top's offer hold, which reads all eight offers in the same cycle.
+set_input_delay {*}$outside -max 750 [get_ports req_group_valid]
+
 # The top's synchronized reset also spreads to all eight slices, so it gets more of the cycle.
 set_input_delay {*}$outside -max 600 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
@@ -35,6 +38,9 @@ set_output_delay {*}$outside -min 0 [get_ports rsp_grant_ok*]
 set register_outputs [get_ports {rsp_offer_* rsp_walk_busy rsp_log_head* rsp_probe_count* rsp_error*}]
 set_output_delay {*}$outside -max 600 $register_outputs
 set_output_delay {*}$outside -min 0 $register_outputs
+
+# The offer flag leaves early, because the top turns all eight into the group flag of the same cycle.
+set_output_delay {*}$outside -max 940 [get_ports rsp_offer_valid]
 
 # Scan chain ends
 set_input_delay {*}$outside -max [expr {0.4 * $period}] [get_ports scan_in*]

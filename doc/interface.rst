@@ -190,7 +190,13 @@ carries slice 0's log head as it was when the request was checked, which is
 the request's group tag when it was a group. ``gr_hold`` is 1 when the
 request was held. A held request is not a group: every valid share lane is
 refused, no allocation lane receives a register, and no tag is used. You must
-present a held group again.
+present a held group again. A request with a valid allocation lane is also
+held when no register at all can be offered in its cycle, so you can repeat
+allocation lanes while every register is in use without using tags.
+
+Every group that is not held uses a tag, even when none of its lanes
+succeeds, and you must count it toward the limit of 63 uncommitted groups
+until it and every older group have committed.
 
 Commit lanes take effect at edge 2 after sampling. A flush sampled at edge
 ``t`` holds the request sampled at ``t``, and, when it has groups to undo,
@@ -237,6 +243,13 @@ Outcomes where requests meet
      - The rename is held; the flush is taken.
    * - Flush with ``fl_group`` equal to the head
      - Nothing is undone. Only the rename sampled with it is held.
+   * - Flush to a group that an earlier flush has undone, whether or not
+       that walk is still running
+     - Dropped, as long as no new group has taken that tag again. Once a
+       new group has the tag, a flush to it undoes the new group. Only the
+       rename sampled with it is held.
+   * - Allocation lanes valid and no register free in any slice
+     - The request is held (``gr_hold`` high) and uses no tag.
    * - Flush sampled while a walk runs (base revision)
      - Dropped if its target is already being undone, otherwise held in one
        entry (the older of two kept) and started when the walk applies its
@@ -260,11 +273,18 @@ commit and flush traffic in the same few cycles is free.
 
 In reset:
 
-* during ``rp_rst_n`` low, ``rp_ack`` is 0 and ``rp_req`` is ignored. An
-  access in progress is abandoned, and a request raised in the first
-  ``rp_clk`` cycle after the reset ends is served normally;
+* ``rp_ack`` falls within two ``rp_clk`` edges after ``rp_rst_n`` falls
+  and stays 0, with ``rp_req`` ignored, until the fourth ``rp_clk`` edge
+  after ``rp_rst_n`` rises. An access in progress is abandoned, and a
+  request raised in the first ``rp_clk`` cycle after the reset ends is
+  served once the unit has left reset;
 * during a core reset, a request is not acknowledged until the core reset
   ends; an acknowledge already raised completes with its data;
+* each reset takes effect inside the unit two edges of the domain's clock
+  after it is asserted, and requests sampled at the first edge after
+  ``core_rst_n`` falls are still answered (see the specification, Reset);
+* at power-up, hold each reset low for at least four edges of its clock,
+  because the reset synchronizers' output stages start unknown;
 * a count read whose probe reaches a slice in reset reads 0.
 
 Registers
@@ -353,7 +373,8 @@ top logic. Lane ``i`` of an index bus occupies bits ``7i + 6`` to ``7i``.
    * - ``req_group_valid``
      - in
      - 1
-     - some rename lane is valid; the slice applies its own hold
+     - some rename lane is valid and the top's offer hold does not apply;
+       the slice applies its own holds on top
    * - ``req_offer_taken``
      - in
      - 1

@@ -40,9 +40,24 @@ cycle can carry eight shares and eight allocations. Commit has eight lanes
 (``cm_valid``, ``cm_preg``). With eight of each the unit takes 24 count
 updates a cycle.
 
+The rate of 24 is a peak that lasts for a bounded window. Each cycle at full
+rate raises the sum of all counts by 8, and that sum cannot pass 1,024 x 7,
+so without flushes the commits must in the long run balance the increments,
+and the sustained rate is at most 16. The throughput figure is therefore
+measured as count updates that are applied (granted shares, allocations and
+applied commits, never refused or dropped lanes) over a window of 256
+cycles at full rate, starting with three quarters of the registers mapped
+at count 1, and it leaves out the drain after the window. The same window
+gives the activity for power.
+
 A rename group is a cycle in which at least one share or allocation lane is
 valid and the unit is not holding renames. Every group takes one group tag
-(6 bits) and one log entry, even if nothing in it is granted. The group tag
+(6 bits) and one log entry, even if nothing in it is granted, and counts
+toward the limit of 63 uncommitted groups (see Flush and walk) until it and
+every older group have committed. A cycle whose allocation lanes could get
+no register at all is held and takes no tag (see Holding renames), so a core
+that retries its allocation lanes while every register is in use spends no
+log entries on the retries. The group tag
 is the slices' log head before the group; the head then advances by one.
 Every slice sees every group, advances its own head and writes its whole log
 word, zeros included, so the eight heads are always equal.
@@ -204,13 +219,21 @@ top checks a sampled group:
   group (the slices see that flush only in this cycle);
 * slice 0 reports ``rsp_walk_busy`` (a walk is running, or the slice is in
   reset);
-* the top is in reset.
+* the top is in reset;
+* some allocation lane of the group is valid and no slice shows a valid
+  offer in this cycle (``rsp_offer_valid`` is low in all eight).
 
 A held cycle is not a group. Its valid share lanes are answered with
 ``gr_valid`` high and ``gr_ok`` low, its allocation lanes get no register,
 and ``gr_hold`` is high in its answer. The core replays a held group. Each
-slice applies the same hold on its own, from the top's flush register, its
-own walk state and its own reset, so no hold signal crosses back from the top.
+slice applies the flush, walk and reset holds on its own, from the top's
+flush register, its own walk state and its own reset. The offer hold needs
+all eight offers, so the top applies it to ``req_group_valid`` in the same
+cycle: it sends the slices the registered lane flag cleared when the offer
+hold applies. A slice applies granted increments, raises share error events
+and logs a group only when ``req_group_valid`` is high and it holds nothing
+itself. ``rsp_grant_ok`` itself does not wait for ``req_group_valid``, and
+the top clears the grants of a held cycle.
 
 Flush and walk
 --------------
@@ -231,13 +254,29 @@ up to edge ``t + n + 3``, so the first group that can be accepted is the one
 sampled at ``t + n + 3``, and it sees the restored counts. The youngest
 logged group is written at ``t + 1`` at the latest, before the first read.
 
-A flush is held or dropped only while a walk is running. The
-``rsp_walk_busy`` that a slice shows while it leaves reset does not count, so
-a flush sampled at ``E + 2`` after a reset is taken as a new flush.
+A flush is held only while a walk is running. The ``rsp_walk_busy`` that a
+slice shows while it leaves reset does not count, so a flush sampled at
+``E + 4`` after a reset is taken as a new flush.
 
 The slices keep the top of the range being undone (``walk_from``, the head
-before the flush). While a walk runs, the undone range is ``fl_group`` up to
-``walk_from - 1``.
+before the flush), and keep it after the walk has ended. The undone range is
+``fl_group`` up to ``walk_from - 1``: those tags name groups that no longer
+exist until new groups take them again. The range stays open until new
+groups have moved the head back up to ``walk_from``. While it is open, a
+flush whose target lies from the head up to ``walk_from`` is dropped as
+already undone, whether or not a walk is running, because its target can
+only be a squashed group. Without this, a younger flush that arrives just
+after a walk (head 8, ``walk_from`` 10, ``fl_group`` 9) would give ``n = 63``
+and subtract 63 log words that are not its own. A flush to an older tag while
+the range is open starts a walk as usual and leaves ``walk_from`` where it
+is, so the range grows. While the range is closed, ``walk_from`` equals the
+head and moves with it. Because the core keeps at most 63 groups
+uncommitted, no live group's tag ever lies in the open range, so a flush to
+a live group is never dropped. After a walk of 63 groups the range holds all
+64 tags, and every flush is dropped until the first new group.
+
+For the base revision below, with ``d`` and ``m`` as defined there, a flush
+is dropped when ``d = 0`` or ``d <= m``, during a walk and after it alike.
 
 Flush during a walk (base revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,8 +304,25 @@ Reset
 Each domain has its own active-low reset, asserted asynchronously and
 released through a two-flop reset synchronizer (``prs_reset_sync``). Scan
 flip-flops have no asynchronous reset, so every other register resets
-synchronously from the synchronizer's output. Each slice registers the top's
-reset once more, so slices leave reset one cycle after the top.
+synchronously. The synchronizer's output falls at once when its reset is
+asserted, which is asynchronous to the clock, so it passes through two more
+plain flip-flops of the same clock (inside ``prs_reset_sync``) before any
+register uses it. Otherwise a reset asserted just before an edge would reach
+registers that it does not clear (the core side's acknowledge and read data)
+by different delays, and an acknowledge could be raised with wrong data.
+Assertion and release are thus both synchronous where the reset is used.
+Each slice registers the top's reset once more, so slices leave reset one
+cycle after the top.
+
+If ``core_rst_n`` falls before edge ``A``, the top's registers take their
+reset values at ``A + 2`` and the slices' at ``A + 3``. Requests sampled at
+``A`` are answered normally; the answer to those sampled at ``A + 1`` is
+replaced by the reset values (``gr_hold`` high, every ``gr_valid`` and
+``al_valid`` low). The slices may still act on a request sampled at
+``A + 1`` at edge ``A + 2`` (a head advance, a count update), which their own
+reset clears at ``A + 3``. The register-port handshake sees ``rp_rst_n`` the same
+way, two ``rp_clk`` edges later on the ``rp_clk`` side and two ``core_clk``
+edges later on the core side.
 
 Core reset alone (``core_rst_n``):
 
@@ -281,11 +337,11 @@ Core reset alone (``core_rst_n``):
   until the core reset ends.
 
 If ``core_rst_n`` rises before edge ``E``, the top's reset synchronizer
-releases at ``E + 1``, the top's registers first leave their reset values at
-``E + 2`` and the slices' at ``E + 3``. So commits and flushes sampled at
-``E + 2`` are the first that are taken, and renames sampled at ``E + 3`` are
-the first that can be accepted (those sampled at ``E + 2`` are answered as
-held).
+releases at ``E + 1`` and its output stages at ``E + 3``, the top's registers
+first leave their reset values at ``E + 4`` and the slices' at ``E + 5``. So
+commits and flushes sampled at ``E + 4`` are the first that are taken, and
+renames sampled at ``E + 5`` are the first that can be accepted (those
+sampled at ``E + 4`` are answered as held).
 
 Register-port reset alone (``rp_rst_n``) abandons the access in progress:
 ``rp_ack`` falls, and both sides of the level handshake return to idle. A
@@ -336,8 +392,9 @@ mix domains. The slice has two chains (``scan_in[1:0]``, ``scan_out[1:0]``).
 The top has 17 (``scan_in[16:0]``, ``scan_out[16:0]``): chain ``2s + c``
 passes through the top's own ``core_clk`` flip-flops and then through chain
 ``c`` of slice ``s``, with a lockup latch where it enters the slice, and chain
-16 holds the ``rp_clk`` flip-flops. The reset synchronizers' flip-flops have
-an asynchronous reset and are left out of the chains.
+16 holds the ``rp_clk`` flip-flops. The reset synchronizers are left out of
+the chains: their first two flip-flops have an asynchronous reset, and the
+first of their two plain output stages samples an asynchronous edge.
 
 Memories
 --------
@@ -381,8 +438,9 @@ Derived sizes
 ~~~~~~~~~~~~~
 
 The slice's height follows from its cell area. The floorplan script takes
-the standard-cell area after the scan swap, adds 7% for port buffers and
-repair (the growth measured from placement to routing), adds the four macros
+the standard-cell area after the scan swap, adds 12% for port buffers,
+repair, the clock tree and hold buffers (the growth measured from the scan
+netlist to routing in r06), adds the four macros
 at 234 um2 each, and divides by 0.46 and by the 50 um width of the pin edge.
 The top's outline follows from the slice: two rows of slices either side of
 the spine, six slots in the bottom row (five slices and the hub) and three
@@ -439,3 +497,17 @@ The slice's constraints turn this into its port budgets: every ``req_*``
 input arrives 300 ps after the mean clock arrival, and ``rsp_grant_ok`` must
 leave 360 ps before the next edge (1,176 - 35 - 300 - 480). Flat timing
 across both levels is the final judge.
+
+Offer hold budget
+~~~~~~~~~~~~~~~~~
+
+The offer hold joins all eight slices in one cycle: each slice's offer
+register leaves its ``rsp_offer_valid`` pin, the top gates the registered
+allocation lanes with the NOR of the eight, and the result returns to every
+slice as ``req_group_valid``, where it enables the head, the log write and the
+granted increments. The slice's constraints give ``rsp_offer_valid`` an
+output budget of 940 ps (it must leave about 200 ps after the clock) and
+``req_group_valid`` an input budget of 750 ps, which leaves the top about
+550 ps for the two spine crossings and the gate, and the slice 390 ps behind
+the pin. The grant path does not pass through this loop, because
+``rsp_grant_ok`` does not wait for ``req_group_valid``.

@@ -83,6 +83,7 @@ prs_slice_grant u_grant (
     .core_clk            (core_clk),
     .rst_q               (rst_q),
     .hold                (hold),
+    .group               (group),
     .share_match         (share_match),
     .share_invalid       (share_invalid),
     .req_share_rank      (req_share_rank),

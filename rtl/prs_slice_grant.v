@@ -4,6 +4,7 @@ module prs_slice_grant (
     core_clk,
     rst_q,
     hold,
+    group,
     share_match,
     share_invalid,
     req_share_rank,
@@ -24,6 +25,7 @@ module prs_slice_grant (
 input  wire                        core_clk;
 input  wire                        rst_q;
 input  wire                        hold;
+input  wire                        group;
 input  wire [8*REGS_PER_SLICE-1:0] share_match;
 input  wire [7:0]                  share_invalid;
 input  wire [15:0]                 req_share_rank;
@@ -72,10 +74,10 @@ generate
 
         assign shared[r] = |column;
 
-        // Count granted shares
-        assign granted0 = ~hold & ok_rank0[r] & (|column_rank0);
-        assign granted1 = ~hold & ok_rank1[r] & (|column_rank1);
-        assign granted2 = ~hold & ok_rank2[r] & (|column_rank2);
+        // Count granted shares of a group
+        assign granted0 = group & ok_rank0[r] & (|column_rank0);
+        assign granted1 = group & ok_rank1[r] & (|column_rank1);
+        assign granted2 = group & ok_rank2[r] & (|column_rank2);
         assign inc_next[2*r+1:2*r] = {1'b0, granted0} + {1'b0, granted1} + {1'b0, granted2};
     end
 
@@ -88,6 +90,7 @@ generate
         assign ok_rank = ({REGS_PER_SLICE{rank == 2'd0}} & ok_rank0)
                        | ({REGS_PER_SLICE{rank == 2'd1}} & ok_rank1)
                        | ({REGS_PER_SLICE{rank == 2'd2}} & ok_rank2);
+        // Leave the top's offer hold out of the grant path, as the top clears held grants itself
         assign rsp_grant_ok[lane] = ~hold & (|(row & ok_rank));
     end
 endgenerate
@@ -101,7 +104,7 @@ always @(posedge core_clk) begin
 end
 
 // Flag shares of free registers and invalid IDs
-assign share_free_event = ~hold & (|(shared & ~free));
-assign share_invalid_event = ~hold & (|share_invalid);
+assign share_free_event = group & (|(shared & ~free));
+assign share_invalid_event = group & (|share_invalid);
 
 endmodule

@@ -66,7 +66,9 @@ assign entry_valid = held_valid | flush_kept;
 assign entry_group = (flush_kept & flush_older) ? flush_group : held_group;
 
 // Start a new flush at once and a held one when the walk applies its last decrement
-assign start_new = flush_valid & ~walking & (flush_group != head);
+// The undone range stays open after a walk until new groups bring the head back to
+// walk_from, so a late flush into it is dropped instead of taken as 63 groups.
+assign start_new = flush_valid & ~walking & ~in_range(flush_group, head, walk_from);
 assign start_held = walk_end & entry_valid;
 assign start = start_new | start_held;
 assign target = start_new ? flush_group : entry_group;
@@ -91,11 +93,12 @@ always @(posedge core_clk) begin
         head <= head + 6'd1;
 end
 
+// Keep the top of the undone range, and follow the head once it is closed
 always @(posedge core_clk) begin
     if (rst_q)
         walk_from <= 6'd0;
-    else if (start_new)
-        walk_from <= head;
+    else if (group & (head == walk_from))
+        walk_from <= head + 6'd1;
 end
 
 // Read from head - 1 down to the target

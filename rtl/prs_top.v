@@ -46,6 +46,8 @@ module prs_top (
   wire [55:0] req_share_index;
   wire [15:0] req_share_rank;
   wire        req_group_valid;
+  wire        offer_hold;
+  wire        slice_group_valid;
   wire [63:0] req_commit_valid;
   wire [55:0] req_commit_index;
   wire        req_flush_valid;
@@ -117,6 +119,12 @@ module prs_top (
     .req_flush_group  (req_flush_group)
   );
 
+  // Hold allocations that no slice can serve
+  // The slices see the hold through their group flag in the same cycle, so that a
+  // retried allocation takes no tag and no log entry.
+  assign offer_hold = (|alloc_valid) & ~(|rsp_offer_valid);
+  assign slice_group_valid = req_group_valid & ~offer_hold;
+
   // Grant register
   prs_top_grant u_grant (
     .core_clk     (core_clk),
@@ -124,6 +132,7 @@ module prs_top (
     .share_valid  (share_valid),
     .flush_valid  (req_flush_valid),
     .walk_busy    (rsp_walk_busy[0]),
+    .offer_hold   (offer_hold),
     .log_head     (rsp_log_head[5:0]),
     .rsp_grant_ok (rsp_grant_ok),
     .hold         (hold),
@@ -199,7 +208,7 @@ module prs_top (
     .req_share_valid  (req_share_valid[7:0]),
     .req_share_index  (req_share_index),
     .req_share_rank   (req_share_rank),
-    .req_group_valid  (req_group_valid),
+    .req_group_valid  (slice_group_valid),
     .req_offer_taken  (req_offer_taken[0]),
     .req_commit_valid (req_commit_valid[7:0]),
     .req_commit_index (req_commit_index),
@@ -225,7 +234,7 @@ module prs_top (
     .req_share_valid  (req_share_valid[15:8]),
     .req_share_index  (req_share_index),
     .req_share_rank   (req_share_rank),
-    .req_group_valid  (req_group_valid),
+    .req_group_valid  (slice_group_valid),
     .req_offer_taken  (req_offer_taken[1]),
     .req_commit_valid (req_commit_valid[15:8]),
     .req_commit_index (req_commit_index),
@@ -251,7 +260,7 @@ module prs_top (
     .req_share_valid  (req_share_valid[23:16]),
     .req_share_index  (req_share_index),
     .req_share_rank   (req_share_rank),
-    .req_group_valid  (req_group_valid),
+    .req_group_valid  (slice_group_valid),
     .req_offer_taken  (req_offer_taken[2]),
     .req_commit_valid (req_commit_valid[23:16]),
     .req_commit_index (req_commit_index),
@@ -277,7 +286,7 @@ module prs_top (
     .req_share_valid  (req_share_valid[31:24]),
     .req_share_index  (req_share_index),
     .req_share_rank   (req_share_rank),
-    .req_group_valid  (req_group_valid),
+    .req_group_valid  (slice_group_valid),
     .req_offer_taken  (req_offer_taken[3]),
     .req_commit_valid (req_commit_valid[31:24]),
     .req_commit_index (req_commit_index),
@@ -303,7 +312,7 @@ module prs_top (
     .req_share_valid  (req_share_valid[39:32]),
     .req_share_index  (req_share_index),
     .req_share_rank   (req_share_rank),
-    .req_group_valid  (req_group_valid),
+    .req_group_valid  (slice_group_valid),
     .req_offer_taken  (req_offer_taken[4]),
     .req_commit_valid (req_commit_valid[39:32]),
     .req_commit_index (req_commit_index),
@@ -329,7 +338,7 @@ module prs_top (
     .req_share_valid  (req_share_valid[47:40]),
     .req_share_index  (req_share_index),
     .req_share_rank   (req_share_rank),
-    .req_group_valid  (req_group_valid),
+    .req_group_valid  (slice_group_valid),
     .req_offer_taken  (req_offer_taken[5]),
     .req_commit_valid (req_commit_valid[47:40]),
     .req_commit_index (req_commit_index),
@@ -355,7 +364,7 @@ module prs_top (
     .req_share_valid  (req_share_valid[55:48]),
     .req_share_index  (req_share_index),
     .req_share_rank   (req_share_rank),
-    .req_group_valid  (req_group_valid),
+    .req_group_valid  (slice_group_valid),
     .req_offer_taken  (req_offer_taken[6]),
     .req_commit_valid (req_commit_valid[55:48]),
     .req_commit_index (req_commit_index),
@@ -381,7 +390,7 @@ module prs_top (
     .req_share_valid  (req_share_valid[63:56]),
     .req_share_index  (req_share_index),
     .req_share_rank   (req_share_rank),
-    .req_group_valid  (req_group_valid),
+    .req_group_valid  (slice_group_valid),
     .req_offer_taken  (req_offer_taken[7]),
     .req_commit_valid (req_commit_valid[63:56]),
     .req_commit_index (req_commit_index),

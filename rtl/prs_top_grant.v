@@ -6,6 +6,7 @@ module prs_top_grant (
   input      [7:0]  share_valid,
   input             flush_valid,
   input             walk_busy,
+  input             offer_hold,
   input      [5:0]  log_head,
   input      [63:0] rsp_grant_ok,
   output            hold,
@@ -19,8 +20,8 @@ module prs_top_grant (
   wire [7:0] grant_east;
   wire [7:0] grant_any;
 
-  // Hold the flush cycle and every walk
-  assign hold = flush_valid | walk_busy;
+  // Hold the flush cycle, every walk, and allocations with no offer anywhere
+  assign hold = flush_valid | walk_busy | offer_hold;
 
   // Merge the slices' grants
   // Slices 0, 1, 5 and 6 lie west of the hub and are merged first, so that

@@ -34,6 +34,17 @@ name = ["rsp_*"]
 modes = ["func"]
 output_ns = [0.0, 0.60]
 
+# The offer hold loop: every offer flag out early, the group flag back late
+[[timing.port]]
+name = ["req_group_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["rsp_offer_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.94]
+
 [[timing.port]]
 name = ["scan_*"]
 input_pct = [0, 40]

@@ -176,7 +176,9 @@ place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_i
 
 # Swap in scan flops
 # The first stage of each handshake synchronizer stays a plain flop, so that no chain passes through it.
-set scan_keep {u_regport.u_request_sync.stage_q* u_regport.u_acknowledge_sync.stage_q*}
+# So do the reset synchronizers' plain output stages, whose first stage samples an asynchronous edge.
+set scan_keep {u_regport.u_request_sync.stage_q* u_regport.u_acknowledge_sync.stage_q* u_*_reset_sync.assert_q*
+    u_*_reset_sync.reset_q*}
 source [file join [file dirname [info script]] .. common scan_swap.tcl]
 
 save_stage floorplan

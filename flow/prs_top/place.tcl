@@ -125,7 +125,8 @@ if {$phase eq "global"} {
             [llength $loads] loads west of the hub behind $buffer_name"
     }
     split_west [$block findNet scan_en] scan_enable_west
-    split_west [[[$block findInst {u_core_reset_sync.reset_q$_DFF_PN0_}] findITerm QN] getNet] core_reset_west
+    set core_reset_flop [get_cells {u_core_reset_sync.reset_q*}]
+    split_west [[[$block findInst [get_name $core_reset_flop]] findITerm QN] getNet] core_reset_west
 
     # Buffer every port that switches, and keep those buffers through the later repairs, which
     # otherwise take some of them out again
