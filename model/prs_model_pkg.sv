@@ -290,32 +290,29 @@ package prs_model_pkg;
       end
 
       // take a flush
-      // Treat a flush that finds busy high only from reset as arriving outside a walk, so no
-      // held entry can be left behind with no walk to start it.
-      if (req.flush_valid) begin
-        distance = int'(6'(walk_from - req.flush_group));
-        undone = int'(6'(walk_from - head));
+      // Drop a flush whose target lies from the head up to walk_from, during a walk or after
+      // it, because that tag names a squashed group or none. Treat a flush that finds busy
+      // high only from reset as arriving outside a walk, so no held entry can be left behind
+      // with no walk to start it.
+      distance = int'(6'(walk_from - req.flush_group));
+      undone = int'(6'(walk_from - head));
+      if (req.flush_valid && distance > undone) begin
         if (!walk_running) begin
-          if (head != req.flush_group) begin
-            next_walk_from = head;
-            next_head = req.flush_group;
+          next_head = req.flush_group;
+          next_read_active = 1'b1;
+          next_read_address = head - 6'd1;
+          next_read_target = req.flush_group;
+        end else if (revision == PRS_ECO) begin
+          next_head = req.flush_group;
+          next_read_target = req.flush_group;
+          // With the reads already done, read on from the old target at the next edge.
+          if (!next_read_active) begin
             next_read_active = 1'b1;
             next_read_address = head - 6'd1;
-            next_read_target = req.flush_group;
           end
-        end else if (distance != 0 && distance > undone) begin
-          if (revision == PRS_ECO) begin
-            next_head = req.flush_group;
-            next_read_target = req.flush_group;
-            // With the reads already done, read on from the old target at the next edge.
-            if (!next_read_active) begin
-              next_read_active = 1'b1;
-              next_read_address = head - 6'd1;
-            end
-          end else if (!held_valid || distance > int'(6'(walk_from - held_group))) begin
-            next_held_valid = 1'b1;
-            next_held_group = req.flush_group;
-          end
+        end else if (!held_valid || distance > int'(6'(walk_from - held_group))) begin
+          next_held_valid = 1'b1;
+          next_held_group = req.flush_group;
         end
       end
 
@@ -329,11 +326,15 @@ package prs_model_pkg;
       end
 
       // advance the head for a group
+      // walk_from moves with the head only once new groups have closed the undone range.
       group = req.group_valid && !req.flush_valid && !busy;
       write_valid = group;
       write_tag = head;
-      if (group)
+      if (group) begin
         next_head = head + 6'd1;
+        if (walk_from == head)
+          next_walk_from = head + 6'd1;
+      end
 
       // load the registers
       for (int r = 0; r < REGS_PER_SLICE; r++) begin
@@ -361,9 +362,11 @@ package prs_model_pkg;
   class prs_model;
     prs_revision_e revision;
 
-    // reset synchronizer
+    // reset synchronizer and its output stages
     bit sync_first;
     bit sync_second;
+    bit stage_first;
+    bit stage_second;
 
     // input registers
     logic [7:0]  share_valid;
@@ -392,6 +395,8 @@ package prs_model_pkg;
       revision = PRS_BASE;
       sync_first = 1'b0;
       sync_second = 1'b0;
+      stage_first = 1'b0;
+      stage_second = 1'b0;
       for (int s = 0; s < 8; s++)
         slices[s] = new();
       clear();
@@ -430,7 +435,7 @@ package prs_model_pkg;
         req.commit_valid[lane] = commit_valid[lane] && preg[2:0] == 3'(s);
         req.commit_index[7*lane +: 7] = preg[9:3];
       end
-      req.group_valid = (share_valid != 0) || (alloc_valid != 0);
+      req.group_valid = ((share_valid != 0) || (alloc_valid != 0)) && !offer_hold();
       req.offer_taken = taken[s];
       req.flush_valid = flush_valid;
       req.flush_group = flush_group;
@@ -453,9 +458,18 @@ package prs_model_pkg;
       return rank;
     endfunction
 
+    // Hold allocation lanes that no slice could serve
+    function bit offer_hold();
+      bit offered = 1'b0;
+
+      for (int s = 0; s < 8; s++)
+        offered |= slices[s].offer_valid;
+      return alloc_valid != 0 && !offered;
+    endfunction
+
     // Hold as the top would apply it to a group checked now, also read as STATUS[9]
     function bit held();
-      return flush_valid || slices[0].busy || !sync_second;
+      return flush_valid || slices[0].busy || !stage_second || offer_hold();
     endfunction
 
     function void step(prs_core_in_t in);
@@ -471,8 +485,7 @@ package prs_model_pkg;
       logic [7:0] granted;
       logic [3:0] events;
 
-      // The synchronizer asserts at once, so a low level seen at this edge resets the top here.
-      top_reset = !in.core_rst_n || !sync_second;
+      top_reset = !stage_second;
 
       // check the group in every slice
       for (int i = 0; i < 8; i++) begin
@@ -545,7 +558,11 @@ package prs_model_pkg;
         flush_group = in.fl_group;
       end
 
-      // clock the reset synchronizer
+      // clock the reset synchronizer and its output stages
+      // The synchronizer clears at once when core_rst_n falls, so the first stage already
+      // takes the low level at the first edge that sees it.
+      stage_second = stage_first;
+      stage_first = sync_second && in.core_rst_n;
       if (!in.core_rst_n) begin
         sync_first = 1'b0;
         sync_second = 1'b0;

@@ -5,6 +5,7 @@ module model_tb;
 
   prs_model     model;
   prs_core_in_t next_in;
+  bit           reset_level;
   int           edges;
   int           checks;
   int           mismatches;
@@ -13,7 +14,7 @@ module model_tb;
 
   function automatic prs_core_in_t idle_input();
     prs_core_in_t in = '0;
-    in.core_rst_n = 1'b1;
+    in.core_rst_n = reset_level;
     return in;
   endfunction
 
@@ -165,6 +166,13 @@ module model_tb;
         end else begin
           fail_line("reset takes an edge count");
         end
+      "core_rst_n":
+        if (arguments == 1 && (tokens[1] == "0" || tokens[1] == "1")) begin
+          reset_level = tokens[1] == "1";
+          next_in.core_rst_n = reset_level;
+        end else begin
+          fail_line("core_rst_n takes 0 or 1");
+        end
       "idle":
         if (arguments == 1)
           repeat (int'(number(tokens, 1)))
@@ -201,11 +209,12 @@ module model_tb;
           fail_line("flush takes a group tag");
         end
       "edge":
-        if (arguments == 0) begin
-          advance(next_in);
+        if (arguments <= 1) begin
+          repeat ((arguments == 0) ? 1 : int'(number(tokens, 1)))
+            advance(next_in);
           next_in = idle_input();
         end else begin
-          fail_line("edge takes no value");
+          fail_line("edge takes at most an edge count");
         end
       "write":
         if (arguments == 2)
@@ -234,6 +243,7 @@ module model_tb;
     mismatches = 0;
     line_number = 0;
     model = new();
+    reset_level = 1'b1;
     next_in = idle_input();
 
     fd = $fopen(path, "r");
