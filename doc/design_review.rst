@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed once before design work, against the requirements
-alone, by working concrete cases through it. Each finding below gives the
+The plan was reviewed before design work, against the requirements alone,
+by working concrete cases through it, and read again later. Each finding below gives the
 failing case, its severity, the fix made (or the reason for none), and the
 test or run in this project that covers it. Bench runs are those of the
 top-level testbench (see ``tb/README.rst``); layout runs are listed in
@@ -107,7 +107,7 @@ top-level testbench (see ``tb/README.rst``); layout runs are listed in
      - slice placement run; the slice floorplan check of macro orientation
        and keep-outs in CI
 
-The reviewers recomputed and found these figures to hold: the grant-path
+These figures were recomputed in the review and found to hold: the grant-path
 budget (1,087 ps after uncertainty and derate against a 300/480/300 ps
 split), the allocation path (about 900 ps with slice clocks 200 ps late), the
 log read into a register beside the macro, flush
@@ -115,3 +115,78 @@ restore at ``n + 3`` cycles, a grant latency of two cycles, the notch at
 exactly a quarter of the bounding box, and static IR drop of about 1.4% at the
 top against its 2%. Hold and clock insertion between the levels could not be
 shown to fail from the plan and are left to flat timing.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases.
+Each was turned into a directed test or a check and run on the design as it
+stood; the result before the fix is given with the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - Head 10, a flush to group 8 restores groups 9 and 8 by ``t + 5``. A
+       younger flush to group 9 that arrives after the walk has ended found
+       no walk running and gave ``n = (8 - 9) mod 64 = 63``, so the slices
+       subtracted 63 log words and live registers lost their counts. The
+       new bench checks failed on the design as it stood.
+     - serious
+     - The slices keep ``walk_from`` after the walk. Until new groups have
+       brought the head back to it, a flush into the undone range is
+       dropped, in both revisions. The interface states when a flush to such
+       a tag undoes a new group instead.
+     - model scenarios for the flush after a walk; bench runs
+       ``test=walks`` and ``test=review``
+   * - R11
+     - With every register mapped, the core can find a freed register only by
+       repeating its allocation lanes. Each empty retry was a group: it took
+       a tag and wrote a word of zeros, so 64 retries overwrote the live
+       log words of older groups, and a later flush restored nothing.
+     - serious
+     - A request with a valid allocation lane is held, and takes no tag,
+       when no slice has a valid offer in its cycle. The specification and
+       the interface state that every group that is not held counts toward
+       the 63 until it and every older group have committed.
+     - model scenario for allocation retries; bench run ``test=sweep``
+       (100 held retries, then an allocation once a register is freed)
+   * - R12
+     - The reset synchronizer's output falls asynchronously, and registers
+       that the core reset does not clear (the core side's acknowledge and
+       read data) used it as synchronous data. A reset in the setup window
+       of the edge that loads them could raise the acknowledge with some
+       data bits old or metastable. Simulation switches all bits together,
+       so no test showed it; the structure was read from the RTL.
+     - serious
+     - ``prs_reset_sync`` passes its output through two plain flip-flops of
+       the same clock, so both edges of every reset are synchronous where it
+       is used. Resets act two edges later, as the specification gives.
+     - bench run ``test=resets`` (the new reset timing, and reads with the
+       reset asserted in every cycle of the access)
+   * - R13
+     - At the top, the slices are hardened blocks, and a timing-only
+       Liberty view carries no power, so the top's IR analysis could miss
+       the slices' current.
+     - serious as reported
+     - None needed. The top's sign-off counts each slice with the power of
+       its own sign-off run (23.47 mW on the workload, 187.8 of 189.3 mW at
+       the top) and reports the worst drop inside ``u_slice_3`` (r05).
+     - the top's sign-off, power and ir checks
+   * - R14
+     - 24 updates a cycle raise the sum of counts by 8 a cycle, so the rate
+       cannot be sustained: without flushes the long-run average is at most
+       16. A figure taken from requested lanes would claim 24 without
+       showing it.
+     - minor
+     - The specification defines the figure as applied updates over a
+       256-cycle window at full rate from a preload of three quarters of
+       the registers, with the drain left out. The bench counted applied
+       updates in that window already.
+     - bench run ``test=workload`` (figure ``updates_per_cycle``)
