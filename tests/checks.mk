@@ -20,8 +20,8 @@ check_netlists := $(check_outputs)/prs_slice/layout/final.v $(check_outputs)/prs
 KIT_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 RTL_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: checks check-inputs flat-timing scan-sim xcheck xcheck-gates check-targets
-checks: flat-timing scan-sim xcheck xcheck-gates check-targets
+.PHONY: checks check-inputs flat-timing scan-sim xcheck xcheck-gates check-targets macro-landings
+checks: flat-timing scan-sim xcheck xcheck-gates check-targets macro-landings
 
 # Netlists and parasitics of both levels
 # A stage's databases are written out in the layout of sign-off's folders. Sign-off's own folders are
@@ -130,3 +130,10 @@ check-targets:
 	    > $(TARGETS)/floorplan_top.log 2>&1 || true
 	@grep -E '^(PASS|FAIL) channels' $(TARGETS)/floorplan_top.log || true
 	@tclsh flow/check_targets.tcl $(TARGETS)/prs_slice.figures $(TARGETS)/prs_top.figures $(TARGETS)/floorplan_top.log
+
+# Supply vias on the log macros' M4 pins, from the slice's DEF and the LEFs that the flow reads
+LANDINGS := $(CHECKS)/macro_landings
+macro-landings:
+	@rm -rf $(LANDINGS) && mkdir -p $(LANDINGS)
+	@echo "== supply landings on the log macros in $(SLICE)/$(check_stage).def"
+	@python3 tests/layout/check_macro_landings.py $(SLICE)/$(check_stage).def $(LEFS) 2>&1 | tee $(LANDINGS)/check.log
