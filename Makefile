@@ -128,7 +128,7 @@ $(SLICE)/final.gds: $(SLICE)/final.def flow/common/merge_gds.py $(PLATFORM)
 	    -rd routed=$< -rd gds=$@ -rd lefs="$(LEFS)" -rd cells="$(CELL_GDS)" \
 	    -rd tech=$(LAYER_TECH) -rd black_boxes=fakeregfile_64x64)
 
-# Floorplan and scan targets on a placed stage (CI gives CHECK_STAGE=gpl)
+# Floorplan and scan targets on a placed stage (CI checks the slice at place, the top at gpl)
 CHECK_STAGE ?= place
 check-floorplan-slice: $(SLICE)/$(CHECK_STAGE).odb
 	$(call run,floorplan check of prs_slice,$(SLICE)/logs/check_floorplan.log,CHECK_DB=$< \

@@ -60,9 +60,10 @@ step model-scenarios bash tests/run_model_tests.sh
 step signoff-function-top signoff run signoff/prs_top.toml --only lock,design,bench,coverage,mutants
 step signoff-function-slice signoff run signoff/prs_slice.toml --only lock,design
 
-# Slice through global placement, its floorplan, equivalence and constraints
-step slice-gpl make gpl-slice
-step slice-floorplan own_check floorplan-slice make check-floorplan-slice CHECK_STAGE=gpl
+# Slice through detailed placement, its floorplan, equivalence and constraints
+# Utilization is held on the placed design, after repair, because the placer alone leaves out the buffers.
+step slice-place make place-slice
+step slice-floorplan own_check floorplan-slice make check-floorplan-slice CHECK_STAGE=place
 step slice-equivalence make equiv-slice EQ_STAGE=gpl
 step slice-early signoff run signoff/prs_slice.toml --early build/prs_slice/gpl.def
 

@@ -11,10 +11,10 @@ read_constraints $::env(SDC_FUNC)
 # Scan flops in place of plain ones, before the core is sized
 source [file join [file dirname [info script]] .. common scan_swap.tcl]
 
-# Core 926 sites wide on the spine edge and as tall as 46% utilization needs, once port buffers and
-# repairs have added the 7% measured on earlier placements to the standard cells
+# Core 926 sites wide on the spine edge and as tall as 46% utilization needs, once port buffers,
+# repairs, the clock tree and hold buffers have added the 12% measured from the scan netlist to routing
 set target_utilization 0.46
-set repair_growth 1.07
+set repair_growth 1.12
 set site_width 0.054
 set row_height 0.27
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
