@@ -1,20 +1,20 @@
 name,figure,value
-prs_slice,bench_cycles,2137
+prs_slice,bench_cycles,2082
 prs_slice,bench_updates_per_cycle,24
-prs_slice,bench_window_end_ns,453.3
-prs_slice,bench_window_start_ns,151.1
-prs_slice,cell_area_um2,2631.86
-prs_slice,core_area_um2,7668.61
-prs_slice,die_area_um2,7834.24
+prs_slice,bench_window_end_ns,440.4
+prs_slice,bench_window_start_ns,138.2
+prs_slice,cell_area_um2,2695.58
+prs_slice,core_area_um2,7965.64
+prs_slice,die_area_um2,8137.68
 prs_slice,excepted_endpoints,0
 prs_slice,exceptions,2
-prs_slice,hold_slack_ns,0.007216
+prs_slice,hold_slack_ns,0.007409
 prs_slice,period_ns,1.176
-prs_slice,power_mw,23.4698
-prs_slice,setup_slack_ns,0.054057
-prs_slice,synth_cells,20354
+prs_slice,power_mw,23.4839
+prs_slice,setup_slack_ns,0.016043
+prs_slice,synth_cells,20660
 prs_slice,timed_endpoints,6560
-prs_slice,wire_length_um,217059
+prs_slice,wire_length_um,248533
 prs_top,bench_cycles,2137
 prs_top,bench_updates_per_cycle,24
 prs_top,bench_window_end_ns,453.3

@@ -198,6 +198,8 @@ module prs_tb;
     int held_start = -1;
     int groups_seen = 0;
     int flushes_seen = 0;
+    int dropped_after_walk = 0;
+    int started_in_open_range = 0;
     int reset_last_low = 0;
     int quiet_since = 1 << 30;
     bit counters_known = 1;
@@ -296,10 +298,17 @@ module prs_tb;
       conf[r] = 1;
       allocations++;
       group_map[tag].push_back(r);
+      // Idle offers rotate over the three lowest free indices, so the
+      // first allocations after reset may take them in any order.
       if (mark_hot) begin
-        if ((r >> 3) != slice_allocs[s])
-          fail($sformatf("slice %0d offered index %0d as its allocation %0d after reset", s, r >> 3, slice_allocs[s]));
-        hot[r] = slice_allocs[s] < hot_per_slice;
+        int lower_free = 0;
+        for (int index = 0; index < (r >> 3); index++)
+          if (conf[preg_id(s, index)] == 0)
+            lower_free++;
+        if (lower_free > 2)
+          fail($sformatf("slice %0d offered index %0d with %0d lower indices free, as its allocation %0d after reset",
+                         s, r >> 3, lower_free, slice_allocs[s]));
+        hot[r] = (r >> 3) < hot_per_slice;
         if (hot[r])
           hot_list.push_back(r);
       end else begin
@@ -351,27 +360,39 @@ module prs_tb;
             window_updates++;
         end
       end
+      // A group with allocation lanes saw at least one valid offer, so its
+      // first allocation lane received a register.
+      if (rename && !gr_hold && request.rn_alloc_valid != 0 && al_valid === 8'h00)
+        fail($sformatf("group %0d has allocation lanes %b and no allocation, it should have been held",
+                       tag, request.rn_alloc_valid));
       if (rename && !gr_hold) begin
+        bit closed = undo_top == head;
         head = (tag + 1) & (TAGS - 1);
-        undo_top = head;
+        if (closed)
+          undo_top = head;
         groups_seen++;
       end
     endfunction
 
     // A flush is registered by the slices one edge after sampling, and it
     // joins a walk only if that walk is still applying decrements then.
+    // undo_top stays above the head after a walk until new groups reach it,
+    // and a flush to a tag from the head up to undo_top is dropped.
     function void apply_flush(int target, int k);
       int distance;
       int undoing;
       int groups;
-      if (walk_end < k + 1)
-        undo_top = head;
       distance = tag_distance(target, undo_top);
       undoing = tag_distance(head, undo_top);
       if (verbose)
         note($sformatf("flush to %0d, head %0d, undone up to %0d, walk ends %0d", target, head, undo_top, walk_end));
-      if (distance == 0 || distance <= undoing)
+      if (distance == 0 || distance <= undoing) begin
+        if (undoing > 0 && walk_end < k + 1)
+          dropped_after_walk++;
         return;
+      end
+      if (undoing > 0 && walk_end < k + 1)
+        started_in_open_range++;
       groups = tag_distance(target, head);
       for (int tag = target; tag != head; tag = (tag + 1) & (TAGS - 1))
         undo_group(tag);
@@ -398,11 +419,11 @@ module prs_tb;
       if (!request.core_rst_n) begin
         clear_bookkeeping();
         reset_last_low = k;
-        quiet_since = k + 9;
+        quiet_since = k + 11;
         return;
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        if (request.cm_valid[lane] && k > reset_last_low + 2) begin
+        if (request.cm_valid[lane] && k > reset_last_low + 4) begin
           int r = int'(request.cm_preg[lane*10 +: 10]);
           if (valid_id(r)) begin
             if (retired[r] > 0) begin
@@ -423,7 +444,7 @@ module prs_tb;
       for (int lane = 0; lane < LANES; lane++)
         if (request.rn_share_valid[lane])
           pend_share[int'(request.rn_share_preg[lane*10 +: 10])]++;
-      if (request.fl_valid && k > reset_last_low + 2) begin
+      if (request.fl_valid && k > reset_last_low + 4) begin
         flushes_seen++;
         apply_flush(int'(request.fl_group), k);
       end
@@ -718,6 +739,9 @@ module prs_tb;
     realtime rp_request_time = 0;
     bit rp_monitor_on = 0;
     bit rp_fast = 0;
+    realtime rp_drive_time = -1;
+    int rp_posted = 0;
+    int rp_completed = 0;
 
     // Read window
     // A read during traffic may sample its register at any core edge between
@@ -751,6 +775,7 @@ module prs_tb;
       command.expect_on = 0;
       command.expect_value = '0;
       rp_queue.push_back(command);
+      rp_posted++;
     endfunction
 
     function void rp_post_expect(logic [15:0] addr, logic [31:0] value);
@@ -761,6 +786,7 @@ module prs_tb;
       command.expect_on = 1;
       command.expect_value = value;
       rp_queue.push_back(command);
+      rp_posted++;
     endfunction
 
     function bit count_address(logic [15:0] addr);
@@ -832,10 +858,14 @@ module prs_tb;
       bit done = 0;
       logic [31:0] data = '0;
       rp_busy = 1;
-      do begin
-        @(posedge rp_clk);
-        #(RP_DRIVE);
-      end while (rp_ack !== 1'b0 || rp_rst_value !== 1'b1);
+
+      // start at once when the agent already stands at an idle drive point
+      if (!rp_fast || $realtime != rp_drive_time || rp_ack !== 1'b0 || rp_rst_value !== 1'b1) begin
+        do begin
+          @(posedge rp_clk);
+          #(RP_DRIVE);
+        end while (rp_ack !== 1'b0 || rp_rst_value !== 1'b1);
+      end
       resets_at_start = rp_reset_count;
       quiet_start = quiet_for(6);
       quiet_mark = quiet_since;
@@ -895,10 +925,12 @@ module prs_tb;
       end else if (command.write) begin
         rp_apply_write(command, 0);
       end
+      rp_completed++;
       waited = 0;
       while (rp_ack !== 1'b0 && rp_reset_count == resets_at_start) begin
         @(posedge rp_clk);
         #(RP_DRIVE);
+        rp_drive_time = $realtime;
         waited++;
         if (waited > RP_TIMEOUT) begin
           fail("rp_ack not released");
@@ -908,11 +940,20 @@ module prs_tb;
       rp_busy = 0;
     endtask
 
+    // In fast mode the agent raises a request at the first drive point
+    // after it is posted, and back to back once rp_ack has fallen.
     task rp_agent();
       forever begin
         @(posedge rp_clk);
-        if (rp_queue.size() != 0)
+        if (rp_fast && rp_queue.size() != 0) begin
+          #(RP_DRIVE);
+          rp_drive_time = $realtime;
+        end
+        while (rp_queue.size() != 0) begin
           rp_access(rp_queue.pop_front());
+          if (!rp_fast)
+            break;
+        end
       end
     endtask
 
@@ -937,33 +978,53 @@ module prs_tb;
     endfunction
 
     // Register port protocol monitor
+    // An rp reset seen low from edge first to edge last holds the rp_clk
+    // registers at their reset values from first + 2 to last + 4. Before
+    // the power-up reset has taken effect, rp_ack may be unknown.
     task rp_monitor();
       logic ack_before = 1'b0;
       logic req_at_edge;
       logic rst_at_edge;
-      logic rst_before = 1'b1;
       logic req_before = 1'b0;
       logic [31:0] data_held = '0;
       logic [48:0] fields_held = '0;
       bit acked = 0;
+      int rp_edge = 0;
+      int reset_first = -10;
+      int reset_last = -10;
+      bit in_reset;
+      bit near_reset;
+      bit powered = 0;
       forever begin
         @(posedge rp_clk);
+        rp_edge++;
         req_at_edge = rp_req;
         rst_at_edge = rp_rst_n;
+        if (!rst_at_edge) begin
+          if (rp_edge > reset_last + 4)
+            reset_first = rp_edge;
+          reset_last = rp_edge;
+        end
+        in_reset = rp_edge >= reset_first + 2 && rp_edge <= reset_last + 4;
+        near_reset = rp_edge <= reset_last + 4;
+        powered |= in_reset;
         #(RP_SAMPLE);
         if (rp_monitor_on) begin
-          if ($isunknown(rp_ack) || (rp_ack === 1'b1 && $isunknown(rp_rdata)))
+          if (powered && ($isunknown(rp_ack) || (rp_ack === 1'b1 && $isunknown(rp_rdata))))
             fail($sformatf("rp_ack %b rp_rdata %h unknown", rp_ack, rp_rdata));
-          if (!rst_at_edge && !rst_before && rp_ack !== 1'b0)
-            fail("rp_ack high during rp reset");
+          if (in_reset && rp_ack !== 1'b0)
+            fail($sformatf("rp_ack high %0d rp_clk edges after rp_rst_n was first seen low", rp_edge - reset_first));
           if (req_at_edge && !req_before)
             acked = 0;
           if (req_at_edge && req_before && {rp_write, rp_addr, rp_wdata} !== fields_held)
             fail("bench: register port fields changed during a request");
           fields_held = {rp_write, rp_addr, rp_wdata};
+          // An acknowledge in flight may still rise in the two edges
+          // before an rp reset takes effect, after the agent has let go.
           if (!ack_before && rp_ack === 1'b1) begin
-            if (!req_at_edge)
-              fail("rp_ack rose without rp_req");
+            if (!req_at_edge && !(rp_edge >= reset_first && rp_edge <= reset_first + 1))
+              fail($sformatf("rp_ack rose without rp_req, %0d rp_clk edges after an rp reset was last seen",
+                             rp_edge - reset_last));
             if (acked)
               fail("second rp_ack for one request");
             if (!core_rst_n && core_reset_fall_time < rp_request_time)
@@ -973,11 +1034,10 @@ module prs_tb;
           end
           if (ack_before && rp_ack === 1'b1 && rp_rdata !== data_held)
             fail("rp_rdata changed while rp_ack was high");
-          if (ack_before && rp_ack === 1'b0 && req_at_edge && rst_at_edge && rp_rst_n)
+          if (ack_before && rp_ack === 1'b0 && req_at_edge && !near_reset && rp_rst_n)
             fail("rp_ack fell while rp_req was high");
         end
         ack_before = rp_ack;
-        rst_before = rst_at_edge;
         req_before = req_at_edge;
       end
     endtask
@@ -1178,7 +1238,9 @@ module prs_tb;
           end
         end
       end
-      if (walk_end >= edge_count + 4 && chance(profile_walk_flush)) begin
+      // Also aim flushes into the range that an ended walk left undone.
+      if ((walk_end >= edge_count + 4 && chance(profile_walk_flush))
+          || (undo_top != head && walk_end < edge_count && chance(profile_walk_flush / 4))) begin
         case (below(4))
           0: flush(head);
           1: flush(undo_top);
@@ -1218,15 +1280,23 @@ module prs_tb;
       hot_per_slice = REGS_PER_SLICE * 7 / 12;
       build_map(REGS_PER_SLICE * 3 / 4);
       mark_hot = 0;
+      settle();
+      compare_counts();
       note($sformatf("%0d registers mapped, %0d hot", total_conf(), hot_list.size()));
 
+      // check the preload: the lowest three quarters of each slice at count 1
+      for (int r = 0; r < IDS; r++)
+        if (conf[r] != int'((r >> 3) < REGS_PER_SLICE * 3 / 4))
+          fail($sformatf("register %0d holds %0d mappings in the preload", r, conf[r]));
+      if (total_conf() != IDS * 3 / 4)
+        fail($sformatf("bench: %0d registers mapped in the preload, expected %0d", total_conf(), IDS * 3 / 4));
+
+      // The window opens with the first cycle of traffic after the preload.
       note($sformatf("full traffic, measured over %0d cycles", window_cycles));
-      for (int c = 0; c < 16 + window_cycles + 4; c++) begin
+      window_first = edge_count + 1;
+      window_last = window_first + window_cycles - 1;
+      for (int c = 0; c < window_cycles + 4; c++) begin
         int lanes_set = 0;
-        if (c == 16) begin
-          window_first = edge_count + 1;
-          window_last = window_first + window_cycles - 1;
-        end
         retire_groups(6);
         for (int lane = 0; lane < LANES; lane++) begin
           int r = pick_commit(lane, 1);
@@ -1253,7 +1323,7 @@ module prs_tb;
           end
         end
         alloc_all();
-        if (lanes_set != 16 && c >= 16 && c < 16 + window_cycles)
+        if (lanes_set != 16 && c < window_cycles)
           shortfall++;
         if (c % 64 == 0)
           background_read_now();
@@ -1266,6 +1336,8 @@ module prs_tb;
       if (model_updates_end - model_updates_start != bench_updates)
         fail($sformatf("model applied %0d updates in the window, bench counted %0d",
                        model_updates_end - model_updates_start, bench_updates));
+      if (shortfall != 0)
+        fail($sformatf("bench: %0d cycles of the window not at full rate", shortfall));
       updates_per_cycle = real'(model_updates_end - model_updates_start) / real'(window_cycles);
 
       note("draining");
@@ -1316,6 +1388,11 @@ module prs_tb;
       end
     endtask
 
+    function void expect_group(string when);
+      if (gr_hold !== 1'b0)
+        fail($sformatf("request of %s held, though a freed register was offered", when));
+    endfunction
+
     task review_commit_then_share();
       note("commit of a last mapping, then a share of it, under full allocation pressure");
       while (total_conf() < REGS_PER_SLICE * SLICES - 16) begin
@@ -1336,8 +1413,20 @@ module prs_tb;
           fail("bench: no single mapping to commit");
           return;
         end
-        alloc_all();
-        next_cycle();
+
+        // Free one register of another slice in each of three cycles. With
+        // every register mapped an allocation request is held, so each
+        // feeder gives one of the three share cycles a valid offer.
+        for (int f = 0; f < 3; f++) begin
+          int feeder = pick_commit((slice_of(r) + 1 + f) % SLICES, 1);
+          if (feeder < 0) begin
+            fail("bench: no single mapping to free for an offer");
+            return;
+          end
+          commit(1, feeder);
+          alloc_all();
+          next_cycle();
+        end
         commit(0, r);
         alloc_all();
         if (variant == 2)
@@ -1347,11 +1436,16 @@ module prs_tb;
         if (variant == 0 || variant == 3)
           share(0, r);
         next_cycle();
+        expect_group("the cycle of the last commit");
         alloc_all();
         if (variant == 1 || variant == 3)
           share(1, r);
         next_cycle();
-        for (int c = 0; c < 5; c++) begin
+        expect_group("one cycle after the last commit");
+        alloc_all();
+        next_cycle();
+        expect_group("two cycles after the last commit");
+        for (int c = 0; c < 4; c++) begin
           alloc_all();
           next_cycle();
         end
@@ -1436,30 +1530,40 @@ module prs_tb;
       end
     endtask
 
+    // E is the first edge with core_rst_n high. Commits and flushes are
+    // taken from E + 4 and renames accepted from E + 5. Either free
+    // registers are committed from E to E + 3 and a flush sampled at E + 4,
+    // or a free register is committed at E + 4 and flushes sampled at E + 2
+    // and E + 3, so ERROR and FLUSHES show which were taken. A flush holds
+    // its own rename, so the reset alone holds the others.
     task rename_after_reset(int length);
       int release_edge;
+      bit late_commit = length % 2 == 1;
       core_rst_value = 1'b0;
       idle_cycles(length);
       core_rst_value = 1'b1;
       release_edge = edge_count + 1;
       rp_post(0, ADDR_STATUS, '0);
-      for (int c = 0; c < 9; c++) begin
-        if (c < 8)
+      for (int c = 0; c < 11; c++) begin
+        if (c < 10)
           alloc_all();
-        if (c < 3) begin
+        if (c < 5)
           share(0, preg_id(c, 0));
-          commit(0, preg_id(c, 1));
-        end else if (c < 8) begin
+        else if (c < 10)
           void'(share_lanes(2, -1));
-        end
-        if (c == 2)
+        if (late_commit ? c == 4 : c < 4)
+          commit(1, preg_id(c, REGS_PER_SLICE - 8));
+        if (late_commit ? c == 2 || c == 3 : c == 4)
           flush(head);
         next_cycle();
         if (c > 0)
-          check_hold(release_edge, release_edge + 2);
+          check_hold(release_edge, release_edge + 4);
       end
       idle_cycles(2);
       settle_and_check(2);
+      rp_expect(ADDR_FLUSHES, late_commit ? 32'h0 : 32'h1);
+      rp_expect(ADDR_ERROR, late_commit ? 32'(ERR_COMMIT_FREE) : 32'h0);
+      rp_write_reg(ADDR_ERROR, 32'hF);
     endtask
 
     task review_rename_after_reset();
@@ -1480,10 +1584,11 @@ module prs_tb;
     endtask
 
     // Resets
+    // GROUPS takes its reset value at the second core edge after core_rst_n
+    // falls, so an acknowledge seen before that edge carries the old count.
     task core_reset_during_read(int offset, int length);
       int groups_before;
-      int request_edge;
-      realtime reset_time;
+      realtime cleared_time;
       for (int g = 0; g < 3; g++) begin
         alloc(g);
         next_cycle();
@@ -1494,15 +1599,65 @@ module prs_tb;
       while (!rp_req_value)
         next_cycle();
       idle_cycles(offset);
-      reset_time = $realtime;
       core_reset(length);
+      cleared_time = core_reset_fall_time + 2.5 * core_period;
       rp_wait();
       if (!rp_last_done)
         fail("read not completed across a core reset");
       else if (rp_last_data !== 32'(groups_before) && rp_last_data !== 32'h0)
         fail($sformatf("read across a core reset gave %0d, expected %0d or 0", rp_last_data, groups_before));
-      else if (rp_last_ack_time < reset_time && rp_last_data !== 32'(groups_before))
-        fail($sformatf("read acknowledged before a core reset gave %0d, expected %0d", rp_last_data, groups_before));
+      else if (rp_last_ack_time < cleared_time && rp_last_data !== 32'(groups_before))
+        fail($sformatf("read acknowledged %0.2f ns before the core reset took effect gave %0d, expected %0d",
+                       cleared_time - rp_last_ack_time, rp_last_data, groups_before));
+    endtask
+
+    // Requests sampled at the first edge A after core_rst_n falls are
+    // answered normally, and those sampled at A + 1 get the reset values.
+    task reset_answers(int length);
+      int first;
+      int second;
+      int tag;
+      int reset_edge;
+      bit [SLICES-1:0] slices_seen = '0;
+      build_map(4);
+      settle();
+      first = single_mapping();
+      second = single_mapping();
+      for (int tries = 0; tries < 8 && second == first; tries++)
+        second = single_mapping();
+      if (first < 0 || second < 0 || first == second) begin
+        fail("bench: no single mappings for the reset answer case");
+        return;
+      end
+      tag = head;
+      core_rst_value = 1'b0;
+      share(0, first);
+      share(3, second);
+      alloc_all();
+      next_cycle();
+      reset_edge = edge_count;
+      share(0, first);
+      share(3, second);
+      alloc_all();
+      core_rst_value = length < 2;
+      next_cycle();
+      if (gr_hold !== 1'b0 || gr_valid !== 8'b0000_1001 || gr_ok !== 8'b0000_1001 || gr_group !== 6'(tag)
+          || al_valid !== 8'hFF)
+        fail($sformatf("answer to the request sampled as the core reset fell: hold %b valid %b ok %b group %0d al_valid %b, expected 0 00001001 00001001 %0d 11111111",
+                       gr_hold, gr_valid, gr_ok, gr_group, al_valid, tag));
+      for (int lane = 0; lane < LANES; lane++)
+        slices_seen[al_preg[lane*10 +: 3]] = 1'b1;
+      if (al_valid === 8'hFF && slices_seen !== '1)
+        fail($sformatf("eight allocations of one request from slices %b, expected one from each", slices_seen));
+      core_rst_value = length < 3;
+      next_cycle();
+      if (gr_hold !== 1'b1 || gr_valid !== 8'h00 || gr_ok !== 8'h00 || al_valid !== 8'h00 || al_preg !== '0)
+        fail($sformatf("answer one edge after the core reset fell: hold %b valid %b ok %b al_valid %b, expected reset values",
+                       gr_hold, gr_valid, gr_ok, al_valid));
+      while (edge_count < reset_edge + length - 1)
+        next_cycle();
+      core_rst_value = 1'b1;
+      settle_and_check(2);
     endtask
 
     task rp_reset_during_access(int offset, bit traffic, bit write);
@@ -1584,6 +1739,9 @@ module prs_tb;
       note("core reset alone in traffic");
       for (int trial = 0; trial < 12; trial++)
         core_reset_in_traffic(trial % 4, 1 + trial % 5);
+      note("answers to the requests sampled as a core reset falls");
+      for (int length = 1; length <= 4; length++)
+        reset_answers(length);
       note("core reset during a register read, at every cycle of the read");
       for (int offset = 0; offset < 52; offset++)
         core_reset_during_read(offset, 1 + offset % 4);
@@ -1831,6 +1989,42 @@ module prs_tb;
       rp_expect(ADDR_STATUS, 32'(head));
     endtask
 
+    // Each register alone takes a share and a commit while free, between a
+    // clear and a read of ERROR, so that one register's lost event can't hide
+    // behind another's. The pair is sampled once the clear is acknowledged,
+    // and the read is posted once both events have reached ERROR.
+    task error_every_register();
+      int windows = 0;
+      release_all();
+      settle();
+      retire_groups(0);
+      if (total_conf() != 0) begin
+        fail($sformatf("bench: %0d mappings left before the error windows", total_conf()));
+        return;
+      end
+      rp_fast = 1;
+      for (int r = 0; r < IDS; r++) begin
+        int lane = (r >> 3) % LANES;
+        int clear;
+        if (!valid_id(r))
+          continue;
+        rp_post(1, ADDR_ERROR, 32'hF);
+        clear = rp_posted;
+        while (rp_completed < clear)
+          next_cycle();
+        share(lane, r);
+        commit(lane, r);
+        next_cycle();
+        idle_cycles(4);
+        rp_post_expect(ADDR_ERROR, 32'(ERR_SHARE_FREE | ERR_COMMIT_FREE));
+        windows++;
+      end
+      rp_wait();
+      rp_fast = 0;
+      note($sformatf("%0d registers each committed while free in a window of its own", windows));
+      rp_write_reg(ADDR_ERROR, 32'hF);
+    endtask
+
     task test_limits();
       build_map(16);
       saturation_cases();
@@ -1844,6 +2038,9 @@ module prs_tb;
         next_cycle();
       end
       background_reads = 0;
+      settle_and_check(8);
+      note("error events of every register, one at a time");
+      error_every_register();
       settle_and_check(8);
     endtask
 
@@ -1865,15 +2062,20 @@ module prs_tb;
     // Requests sampled from first_held to last_held must be answered as held.
     function void check_hold(int first_held, int last_held);
       int sample = edge_count - 1;
+      check_hold_as(sample >= first_held && sample <= last_held, sample - first_held);
+    endfunction
+
+    // Check the answer to the rename sampled one edge ago, if there was one.
+    function void check_hold_as(bit expected, int after);
+      int sample = edge_count - 1;
       int slot = sample & 3;
-      bit expected = sample >= first_held && sample <= last_held;
       if (hist_edge[slot] != sample || !hist_live[slot])
         return;
       if (hist_in[slot].rn_share_valid == 0 && hist_in[slot].rn_alloc_valid == 0)
         return;
       if (gr_hold !== expected)
         fail($sformatf("gr_hold %b for the request sampled %0d edges after the hold began, expected %b",
-                       gr_hold, sample - first_held, expected));
+                       gr_hold, after, expected));
     endfunction
 
     // The flush is sampled with the first rename.
@@ -1905,7 +2107,7 @@ module prs_tb;
       flush(target);
       next_cycle();
       for (int c = 0; c < groups + 8; c++) begin
-        if (c == offset && (offset <= groups - 2 || kind == 0 || kind == 3))
+        if (c == offset)
           flush(second);
         void'(share_lanes(1, -1));
         alloc(c % LANES);
@@ -1913,6 +2115,140 @@ module prs_tb;
       end
       settle();
       compare_counts();
+    endtask
+
+    // Registers logged by the groups from first up to before last
+    function void logged_registers(int first, int last, ref int found[$]);
+      for (int tag = first; tag != last; tag = (tag + 1) & (TAGS - 1))
+        for (int i = 0; i < group_map[tag].size(); i++)
+          found.push_back(group_map[tag][i]);
+    endfunction
+
+    // Read the counts of up to two of the registers that are still mapped.
+    task read_logged_counts(int found[$]);
+      int reads = 0;
+      foreach (found[i]) begin
+        if (reads < 2 && conf[found[i]] > 0) begin
+          rp_expect(ADDR_COUNT + 16'(found[i] << 2), 32'(conf[found[i]]));
+          reads++;
+        end
+      end
+    endtask
+
+    // Renames follow the second flush for a few cycles. Only the request
+    // sampled with it is held, unless the first walk still runs.
+    task renames_after_drop(int drop_edge, int hold_until, int cycles);
+      for (int c = 0; c <= cycles; c++) begin
+        if (c < cycles) begin
+          void'(share_lanes(1, -1));
+          alloc(c % LANES);
+        end
+        next_cycle();
+        check_hold_as(edge_count - 1 <= hold_until || edge_count - 1 == drop_edge, edge_count - 1 - drop_edge);
+      end
+    endtask
+
+    // Flush A undoes some groups, and no group follows until flush B to the
+    // tag after A's target, offset edges after A. B's target lies in the
+    // range that A undid, so B is dropped whether or not A's walk still runs.
+    // Once new groups hold those tags again, a flush to the same tag undoes
+    // them.
+    task flush_after_walk(int groups, int offset);
+      int walk_from;
+      int target;
+      int second;
+      int flush_edge;
+      int drop_edge;
+      int undo;
+      int found[$];
+      settle();
+      retire_groups(0);
+      make_groups(groups + 2);
+      if (live_groups() < groups) begin
+        fail($sformatf("bench: %0d live groups for a flush of %0d", live_groups(), groups));
+        return;
+      end
+      walk_from = head;
+      target = (head - groups) & (TAGS - 1);
+      second = (target + 1) & (TAGS - 1);
+      logged_registers(groups < TAGS - 2 ? (target - 2) & (TAGS - 1) : target, walk_from, found);
+
+      // A flush goes on the lanes first, because a rename sampled with it
+      // takes no tag and must not retire the group that it targets.
+      flush(target);
+      void'(share_lanes(1, -1));
+      alloc(0);
+      next_cycle();
+      flush_edge = edge_count;
+      idle_cycles(offset - 1);
+      flush(second);
+      void'(share_lanes(1, -1));
+      alloc(1);
+      next_cycle();
+      drop_edge = edge_count;
+      renames_after_drop(drop_edge, flush_edge + groups + 2, 3);
+      settle();
+      compare_counts();
+      rp_read(ADDR_STATUS);
+      read_logged_counts(found);
+
+      // allocate while the range may still be open
+      for (int c = 0; c < 4; c++) begin
+        alloc_all();
+        next_cycle();
+      end
+      settle();
+
+      // new groups take the undone tags again
+      make_groups(tag_distance(head, undo_top));
+      if (head != undo_top || tag_distance(second, head) == 0 || tag_distance(second, head) > live_groups()) begin
+        fail($sformatf("bench: head %0d, undone up to %0d, %0d live groups, flush target %0d",
+                       head, undo_top, live_groups(), second));
+        return;
+      end
+      undo = tag_distance(second, head);
+      flush(second);
+      void'(share_lanes(1, -1));
+      alloc(2);
+      renames_through_walk(edge_count + 1, undo, undo + 6);
+      settle();
+      compare_counts();
+      rp_read(ADDR_STATUS);
+    endtask
+
+    // After A's walk one new group takes A's target again. Flush C to the
+    // group before A's target undoes both and leaves walk_from where A left
+    // it, so flush D to a tag up to walk_from is dropped.
+    task flush_into_grown_range(int offset);
+      int walk_from;
+      int target;
+      int second_edge;
+      int drop_edge;
+      settle();
+      retire_groups(0);
+      make_groups(4);
+      walk_from = head;
+      target = (head - 2) & (TAGS - 1);
+      flush(target);
+      next_cycle();
+      idle_cycles(6);
+      void'(share_lanes(1, -1));
+      alloc(0);
+      next_cycle();
+      idle_cycles(2);
+      flush((target - 1) & (TAGS - 1));
+      next_cycle();
+      second_edge = edge_count;
+      idle_cycles(offset - 1);
+      flush(offset % 2 == 0 ? walk_from : (target + 1) & (TAGS - 1));
+      void'(share_lanes(1, -1));
+      alloc(1);
+      next_cycle();
+      drop_edge = edge_count;
+      renames_after_drop(drop_edge, second_edge + 4, 3);
+      settle();
+      compare_counts();
+      rp_read(ADDR_STATUS);
     endtask
 
     task test_walks();
@@ -1930,6 +2266,16 @@ module prs_tb;
         if (n % 16 == 0)
           settle_and_check(4);
       end
+      note("flush to a tag that an ended walk has undone");
+      for (int offset = 3; offset <= 10; offset++) begin
+        flush_after_walk(2, offset);
+        flush_after_walk(1, offset);
+        flush_after_walk(63, offset);
+      end
+      for (int offset = 66; offset <= 71; offset++)
+        flush_after_walk(63, offset);
+      for (int offset = 3; offset <= 8; offset++)
+        flush_into_grown_range(offset);
       note("flush during a walk, older and younger targets");
       for (int kind = 0; kind < 4; kind++) begin
         for (int offset = 0; offset < 12; offset++)
@@ -2150,21 +2496,68 @@ module prs_tb;
       rp_write_reg(ADDR_ERROR, 32'hF);
     endtask
 
-    // Each register of slice 0 alone takes a share and a commit while free,
-    // between a clear and a read of ERROR. The slice's own sign-off judges
-    // the slice through this instance.
-    task error_every_register();
-      for (int index = 0; index < REGS_PER_SLICE; index++) begin
-        int r = preg_id(0, index);
-        settle();
-        rp_write_reg(ADDR_ERROR, 32'hF);
-        share(0, r);
-        commit(0, r);
-        next_cycle();
-        settle();
-        rp_expect(ADDR_ERROR, 32'(ERR_SHARE_FREE | ERR_COMMIT_FREE));
+    function void expect_held(int tag, logic [7:0] share_lanes);
+      if (gr_hold !== 1'b1 || gr_valid !== share_lanes || gr_ok !== 8'h00 || gr_group !== 6'(tag)
+          || al_valid !== 8'h00 || al_preg !== '0)
+        fail($sformatf("with no register free: hold %b valid %b ok %b group %0d al_valid %b, expected 1 %b 00000000 %0d 00000000",
+                       gr_hold, gr_valid, gr_ok, gr_group, al_valid, share_lanes, tag));
+    endfunction
+
+    // With every register mapped no slice has an offer, so a request with
+    // allocation lanes is held and takes no tag. The last commit of one
+    // register then makes it the only offer, three edges later.
+    task allocation_retries();
+      int freed;
+      int others[2];
+      int tag;
+      settle();
+      retire_groups(0);
+      if (total_conf() != IDS) begin
+        fail($sformatf("bench: %0d registers mapped before the allocation retries", total_conf()));
+        return;
       end
       rp_write_reg(ADDR_ERROR, 32'hF);
+      rp_write_reg(ADDR_CONTROL, 32'h1);
+      tag = head;
+      for (int c = 0; c <= 100; c++) begin
+        if (c < 100)
+          alloc_lanes(1 + below(LANES));
+        next_cycle();
+        if (c > 0)
+          expect_held(tag, 8'h00);
+      end
+      settle();
+      rp_expect(ADDR_GROUPS, 32'h0);
+      rp_read(ADDR_STATUS);
+
+      // share and allocation lanes while nothing is free
+      freed = pick_commit(below(SLICES), 1);
+      others[0] = pick_share((slice_of(freed) + 1) % SLICES);
+      others[1] = pick_share((slice_of(freed) + 2) % SLICES);
+      if (freed < 0 || others[0] < 0 || others[1] < 0) begin
+        fail("bench: no registers for the allocation retries");
+        return;
+      end
+      commit(0, freed);
+      next_cycle();
+      for (int c = 0; c < 3; c++) begin
+        alloc_all();
+        if (c < 2) begin
+          share(0, freed);
+          share(1, others[0]);
+          share(2, others[1]);
+        end
+        next_cycle();
+        if (c > 0)
+          expect_held(tag, 8'b0000_0111);
+      end
+      next_cycle();
+      if (gr_hold !== 1'b0 || gr_group !== 6'(tag) || al_valid !== 8'b0000_0001 || int'(al_preg[9:0]) != freed)
+        fail($sformatf("allocation three edges after the last commit of %0d: hold %b group %0d al_valid %b lane 0 %0d, expected 0 %0d 00000001 %0d",
+                       freed, gr_hold, gr_group, al_valid, al_preg[9:0], tag, freed));
+      settle();
+      rp_expect(ADDR_ERROR, 32'h0);
+      rp_expect(ADDR_GROUPS, 32'h1);
     endtask
 
     function void alloc_lanes(int count);
@@ -2327,14 +2720,14 @@ module prs_tb;
       overdraw_every_register();
       note("allocation order from sparse offers");
       allocate_every_register();
+      note("allocation retries with every register mapped");
+      allocation_retries();
       allocate_offer_pairs();
       allocate_from_scarce_offers(600);
       settle_and_check(8);
       release_all();
       note("error events against a read");
       error_timing(16);
-      note("error events of every register in slice 0");
-      error_every_register();
       settle_and_check(8);
     endtask
 
@@ -2436,6 +2829,8 @@ module prs_tb;
       $display("FIGURE cycles %0d", edge_count);
       note($sformatf("%0d cycles compared, %0d register accesses, %0d reads checked, %0d in traffic, %0d grants, %0d allocations, %0d commits",
                      compared_cycles, rp_accesses, rp_checked, window_reads, share_grants, allocations, commits_applied));
+      note($sformatf("%0d flushes dropped in the range of an ended walk, %0d walks started below such a range",
+                     dropped_after_walk, started_in_open_range));
       if (errors != 0)
         finish_fail($sformatf("%0d errors, first: %s", errors, first_error));
       $display("BENCH PASS");
