@@ -296,7 +296,10 @@ The ECO revision changes only this: an older flush retargets the running walk
 at once (the head moves to the older tag and the walk reads on without a
 gap), and a younger one is dropped. If the running walk has already issued
 its last read, the retargeted walk issues its next read at the following
-edge. Both revisions ship.
+edge. The undone range after a walk (see Flush and walk) is the same in both
+revisions, so a flush into it is dropped in the ECO revision too, and the
+ECO revision's bench runs take over the flush-after-walk checks of the base
+revision unchanged. Both revisions ship.
 
 Reset
 -----

@@ -2314,35 +2314,70 @@ module prs_tb;
       retire_groups(0);
     endtask
 
-    task shape_counts();
-      int need[IDS];
-      int remaining = 0;
-      int cursor = 0;
-      int cycles = 0;
-      for (int r = 0; r < IDS; r++) begin
-        need[r] = sweep_count(r) - conf[r];
-        remaining += need[r];
-      end
-      while (remaining > 0 && cycles < 2000) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          for (int tries = 0; tries < IDS; tries++) begin
-            int r = (cursor + tries) % IDS;
-            if (need[r] > 0 && can_share(r)) begin
-              share(lane, r);
-              need[r]--;
-              remaining--;
-              cursor = r + 1;
-              break;
-            end
+    // Two registers of one slice, half the slice apart, take ranks 0 to 2
+    // together in two groups back to back, from 1 to 7, and a share of each in
+    // the next two groups must be refused. Commits alone bring the counts
+    // down, because a flush undoes only what was counted and would hide a lost
+    // increment.
+    task saturate_every_register();
+      int half = REGS_PER_SLICE * SLICES / 2;
+      int last = 2 * half + 1;
+      logic [7:0] expected_valid[2];
+      logic [7:0] expected_ok[2];
+      int lane = 0;
+      for (int c = 0; c <= last + 1; c++) begin
+        int pair = c / 2;
+        int refused = pair - 1;
+
+        // share a pair three times, and once the pair before it
+        expected_valid[c & 1] = '0;
+        expected_ok[c & 1] = '0;
+        if (pair < half) begin
+          for (int rank = 0; rank < 3; rank++) begin
+            share(rank, pair);
+            share(rank + 3, pair + half);
           end
+          expected_valid[c & 1] = 8'b0011_1111;
+          expected_ok[c & 1] = 8'b0011_1111;
+        end
+        if (refused >= 0 && c <= last) begin
+          share(6, refused);
+          share(7, refused + half);
+          expected_valid[c & 1] |= 8'b1100_0000;
         end
         next_cycle();
-        cycles++;
+
+        // check the answer to the previous cycle
+        if (c > 0 && (gr_hold !== 1'b0 || gr_valid !== expected_valid[(c - 1) & 1]
+                      || gr_ok !== expected_ok[(c - 1) & 1]))
+          fail($sformatf("ranks 0 to 2 of %0d and %0d, rank 0 of %0d and %0d: hold %b valid %b ok %b, expected 0 %b %b",
+                         (c - 1) / 2, (c - 1) / 2 + half, (c - 1) / 2 - 1, (c - 1) / 2 - 1 + half,
+                         gr_hold, gr_valid, gr_ok, expected_valid[(c - 1) & 1], expected_ok[(c - 1) & 1]));
       end
-      idle_cycles(3);
+      idle_cycles(2);
       retire_groups(0);
-      if (remaining != 0)
-        fail($sformatf("bench: %0d shares left unplaced", remaining));
+
+      // release down to the sweep counts
+      for (int r = 0; r < IDS; r++) begin
+        if (!valid_id(r))
+          continue;
+        if (conf[r] != 7) begin
+          fail($sformatf("bench: register %0d holds %0d mappings, expected 7", r, conf[r]));
+          return;
+        end
+        while (conf[r] - claim_commit[r] > sweep_count(r)) begin
+          if (lane == LANES) begin
+            next_cycle();
+            lane = 0;
+          end
+          commit(lane, r);
+          lane++;
+        end
+      end
+      next_cycle();
+      settle();
+      compare_counts();
+      rp_expect(ADDR_ERROR, 32'h0);
     endtask
 
     // Each group shares two registers three times, so every register logs
@@ -2706,8 +2741,8 @@ module prs_tb;
     task test_sweep();
       note("allocating every register");
       allocate_every_register();
-      note("shaping counts from 1 to 4");
-      shape_counts();
+      note("saturating every register, then counts from 1 to 4 by commits");
+      saturate_every_register();
       note("share and commit of every register in every lane");
       share_commit_every_lane();
       settle_and_check(0);
