@@ -13,56 +13,74 @@ around them, in an L-shaped outline beside the rename map table.
 
 ## Targets and results
 
-The figures come from the sign-off runs recorded at commit `f993996`
-(`runs/signoff.csv`, and the records in `runs/`).
+The figures come from the sign-off runs of r06 (`runs/r06_review_fixes.rst`,
+recorded in `runs/signoff.csv`), made on the layouts of commit `dbfd51f`.
 
 | Target | Specification | Slice | Top | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +54.1 ps | +42.3 ps | r03, r05 |
-| Hold at FF (8 ps uncertainty) | no negative slack | +7.2 ps | +15.5 ps | r03, r05 |
-| Register-port clock | 5.0 ns | | met | r05 |
-| Port budgets (rename 470 ps, grant and allocation 470 ps, commit and flush 640 ps, register port 2.5 ns) | as specified | derived, met | met | r05 |
-| Updates a cycle on the sustained workload | at least 24 | 24.00 | 24.00 | bench |
+| Core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +16.0 ps | +55.5 ps | r06 |
+| Hold at FF (8 ps uncertainty) | no negative slack | +7.4 ps | +18.1 ps | r06 |
+| Register-port clock | 5.0 ns | | met | r06 |
+| Port budgets (rename 470 ps, grant and allocation 470 ps, commit and flush 640 ps, register port 2.5 ns) | as specified | derived, met | met | r06 |
+| Updates a cycle on the workload (applied updates over a 256-cycle window at full rate) | at least 24 | 24.00 | 24.00 | bench |
 | Grant latency | at most 3 cycles | | 2 cycles | bench |
 | Flush of n groups restored | within n + 5 cycles | | n + 3 cycles | bench |
-| Slice utilization | 46% within one point | 47.07% routed, missed by 0.07 point (46.45% placed) | | r03 |
-| Channels between slices | at most 12 um | | 12.0 um, spine 11.9 um | r04 |
-| SLVT share of cells | at most 28% | 15.6% | 0.0% | r05 (own check) |
-| Static IR drop | 3% (1% slice, 2% top) | 0.84% | 1.37% | r03, r05 |
-| Cells | about 20,000 a slice, 10,000 top | 22,719 placed | 5,351 placed | r03, r05 |
-| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 100%; 30 of 30, 20 of 20 | 100%; 28 of 30, 20 of 20 | r03, r05 |
-| Sign-off | SIGNOFF PASS at every level | PASS (27 checks) | FAIL on one check, DRC rule M4.W.3, now listed as open | r03, r05 |
+| Slice utilization | 46% within one point | 45.51% placed, 46.13% routed | | r06 |
+| Channels between slices | at most 12 um | | 11.988 um, spine 11.880 um | r06 |
+| SLVT share of cells | at most 28% | 16.9% | 0.0% | r06 (own check) |
+| Static IR drop | 3% (1% slice, 2% top) | 0.84% | 1.35% | r06 |
+| Cells | about 20,000 a slice, 10,000 top | 23,654 placed | 5,318 placed | r06 |
+| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 100%; 29 of 30, 20 of 20 | 100%; 28 of 30, 20 of 20 | r06 |
+| Sign-off | SIGNOFF PASS at every level | PASS (27 checks) | OPEN: 28 checks pass, DRC rule M4.W.3 listed as a fault of the command | r06 |
 
 ## Status
 
-The design is not signed off. At commit `f993996` both levels are
+The design is not fully signed off. At commit `dbfd51f` both levels are
 routed, with GDS, and have a whole sign-off report in both modes at every
-corner. The slice gives SIGNOFF PASS. The top passes 28 checks and fails one:
-its DRC sample finds 696 markers of rule M4.W.3, all on the M4 landings of
-the vias that join the log macros' supply bars (which the kit's LEF draws at
-the same 0.096 um height) to the slice's M5 straps. The slice's own DRC, where
-the macro is a black box taken as its LEF pins, passes the same shapes in two
-draws of 36 windows, so the item stands in `signoff/pending` as a fault of the
-command, with what was seen (`runs/r05_top_signoff.rst`). No own check stands
-in for it yet, and the next work is to settle it, either by such a check or
-by landings that the rule accepts.
+corner. The slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN: 28 checks
+pass, and its DRC sample finds 704 markers of rule M4.W.3, all over the log
+macros inside the slices, where the vias that join the macros' M4 supply
+bars to the slice's M5 straps land. The slice's own DRC, where the macro is
+a black box taken as its LEF pins, passes the same shapes, so the item
+stands in `signoff/pending` as a fault of the command. The own check
+`make macro-landings` stands in for it: every one of the 296 landings lies
+within a supply bar of its own net in the kit's macro LEF.
 
-RTL freeze is declared at commit `505fe5a`: from there on an RTL change needs
-a reason from a report, a review or a failing test. Coverage runs in CI.
+A second review of the plan gave five cases (R10 to R14 in the design
+review). Three changed the design, each shown first by a failing directed
+test or read from the RTL: a flush into the range that a finished walk has
+undone is now dropped instead of undoing 63 groups, an allocation request
+that no slice can serve is held and takes no tag, and every reset passes
+two plain flip-flops after its synchronizer, so resets act two edges later
+(renames are first accepted at E + 5). The other two needed no design
+change: the top's IR analysis already counts each slice's power, and the
+throughput figure is now defined in the specification as the bench
+measured it.
+
+RTL freeze was declared at commit `505fe5a`; the changes above are the
+ones made since, each with its review case. Coverage runs in CI.
 
 Closed: specification, interface, design review, reference model and its
 scenarios, RTL of both levels at 128 registers a slice (the size that comes
 nearest 20,000 cells a slice at synthesis; 32 log macros rather than the 24
-of the planned 96 registers), testbench with the sustained workload, scan
-chains with lockup latches, clock trees, routing, power grids to the bump
-sites, the project's own checks (flat timing, scan shift, four-state reset,
-targets), and the floorplan checks of both levels.
+of the planned 96 registers), testbench with the workload, scan chains with
+lockup latches, clock trees, routing, power grids to the bump sites, the
+project's own checks (flat timing, scan shift, four-state reset, targets,
+supply landings), the floorplan checks of both levels, and slice
+utilization.
 
-Open, besides the DRC miss:
+Open:
 
+* DRC rule M4.W.3 at the top, as above.
 * The ECO revision and the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
   SDC and pin order of both levels in both revisions) are not yet built.
-* Mutants 19 and 21 of the top's draw survive (`runs/r05_top_signoff.rst`).
+* Mutant checks ran on the bench before its last two additions (every
+  register's commit-free event, every register saturated); the slice's
+  survivor on the rank-2 increment was shown caught on copies of the RTL,
+  not by the sign-off command. Two top mutants remain that the bench cannot
+  catch: the handshake reset held high (caught by `make xcheck` on a copy of
+  the RTL) and the log write flag's reset value (unobservable by legal
+  stimulus), as `tb/README.rst` explains.
 * With 128 registers a slice every 7-bit index is valid, so the invalid-ID
   rules and their error bits cannot be exercised.
 * The testbench cannot tell the exact core edge at which a register-port
@@ -73,11 +91,10 @@ Open, besides the DRC miss:
   estimates. Sign-off counts the macro's Liberty power (about 5.3 mW a macro)
   rather than the 0.6 mW that the specification gives for IR analysis, so the
   IR figures are pessimistic.
-* Slice utilization after routing is 47.07%, just over 46% within one
-  point (`signoff/pending`); the floorplan's allowance for repair and the
-  clock tree is short by about 1.5%.
+* The slice's setup margin is +16.0 ps, down from +54.1 ps before the offer
+  hold's port budgets.
 * The west spine cut carries 279 to 292 nets from one placement run to the
-  next, against a limit of 303 (70% of 433 tracks).
+  next (292 in r06), against a limit of 303 (70% of 433 tracks).
 
 ## Building and testing
 
@@ -91,7 +108,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's scenarios, the sign-off command's function checks on the
-top (RTL, bench, coverage and mutants), the slice through global placement
+top (RTL, bench, coverage and mutants), the slice through detailed placement
 with its floorplan check, equivalence and early sign-off, and the top through
 global placement with its floorplan check and early sign-off.
 
@@ -103,7 +120,7 @@ inputs changes. Other targets:
 |---|---|
 | `make final-slice`, `make final-top` | route each level and write its GDS and views |
 | `make signoff` | the whole sign-off of the slice, then of the top |
-| `make checks` | the project's own checks: flat timing, scan shift, four-state reset, targets |
+| `make checks` | the project's own checks: flat timing, scan shift, four-state reset, targets, supply landings |
 | `tb/run_bench.sh` | the testbench in Verilator, or one run in the simulator |
 | `tests/run_model_tests.sh` | the reference model's scenarios |
 
