@@ -421,6 +421,12 @@ signals on M2 to M7 (M7 also over the slices) and its supply on M7 to M9,
 with M8 and M9 as the mesh. The static IR-drop limit of 3% is shared out as
 1% inside a slice and 2% in the top.
 
+The slice's M5 straps reach the log macros' M4 supply bars through two-cut
+vias whose M4 landing is a 0.024 um band on the M4 track inside each
+0.096 um bar. A landing as tall as the bar would be an even multiple of the
+M4 width, which the rules forbid on any M4 shape that stands alone, as the
+landings do in the top's GDS, where the macro has no layout.
+
 The top outline is an L: the bounding box less its north-east quarter, which
 the rename map table fills. Slices stand in two rows either side of a spine
 that runs the full width at half height. The hub, at the inner corner of the
