@@ -60,9 +60,13 @@ Clocks and resets
 
 ``core_clk`` runs at 1.176 ns and ``rp_clk`` at 5.0 ns, asynchronous to each
 other. In scan shift both run at 10 ns with ``scan_en`` high. Each domain has
-an active-low reset that may be asserted at any time and is released inside
-the unit through two flip-flops. A core reset alone does not disturb a
-register-port access that has already been acknowledged.
+an active-low reset that may be asserted at any time. Inside the unit it
+passes a two-flip-flop synchronizer and two more plain flip-flops, so it
+takes effect two edges after it is asserted and ends four edges after it is
+released (renames are first accepted at the fifth core edge). Hold each
+reset low for at least four edges of its clock at power-up. A core reset
+alone does not disturb a register-port access that has already been
+acknowledged.
 
 Port budgets in ``func`` count from the mean clock arrival at the unit's
 registers: rename inputs 470 ps, grant and allocation outputs 470 ps, commit
@@ -74,5 +78,7 @@ Revisions
 
 Two revisions ship: the base revision, which holds a flush that arrives
 during a walk until the walk ends, and the ECO revision, which retargets the
-walk at once for an older flush and drops a younger one. They have the same
-ports, outline, pins and timing budgets.
+walk at once for an older flush and drops a younger one. In both, a flush
+into the range of groups that a finished walk has undone is dropped until
+new groups take those tags again. They have the same ports, outline, pins
+and timing budgets.
