@@ -110,6 +110,26 @@ area without the macros. A record of each run is linked from its name.
      - 704 (M4.W.3)
      - 5,318
      - 678
+   * - `r07 <r07_macro_landings.rst>`_
+     - slice, narrowed landings
+     - sign-off
+     - +16.0
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 23,654
+     - 2,696
+   * - `r07 <r07_macro_landings.rst>`_
+     - top
+     - sign-off
+     - +55.5
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 5,318
+     - 678
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement),
 ``slice_route.png`` and ``top_route.png`` (routed), each written from the

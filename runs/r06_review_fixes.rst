@@ -120,7 +120,7 @@ of the RTL, and not the bench, which starts from zeros. The log write flag
 mutant writes word 0 while the slice is in reset, which no walk can read
 before group 0 has written it again. These two are described in the
 bench's documentation. The sign-off runs above ran on the bench before the
-saturation test was added; the mutant check was not run again on the final
+saturation test was added; r07 ran the mutant check again on the final
 bench.
 
 Own checks

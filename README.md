@@ -13,38 +13,36 @@ around them, in an L-shaped outline beside the rename map table.
 
 ## Targets and results
 
-The figures come from the sign-off runs of r06 (`runs/r06_review_fixes.rst`,
-recorded in `runs/signoff.csv`), made on the layouts of commit `dbfd51f`.
+The figures come from the sign-off runs of r07 (`runs/r07_macro_landings.rst`
+and `runs/r06_review_fixes.rst`, recorded in `runs/signoff.csv`), made on the
+layouts of commit `77baf23`.
 
 | Target | Specification | Slice | Top | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +16.0 ps | +55.5 ps | r06 |
-| Hold at FF (8 ps uncertainty) | no negative slack | +7.4 ps | +18.1 ps | r06 |
-| Register-port clock | 5.0 ns | | met | r06 |
-| Port budgets (rename 470 ps, grant and allocation 470 ps, commit and flush 640 ps, register port 2.5 ns) | as specified | derived, met | met | r06 |
+| Core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +16.0 ps | +55.5 ps | r07 |
+| Hold at FF (8 ps uncertainty) | no negative slack | +7.4 ps | +18.1 ps | r07 |
+| Register-port clock | 5.0 ns | | met | r07 |
+| Port budgets (rename 470 ps, grant and allocation 470 ps, commit and flush 640 ps, register port 2.5 ns) | as specified | derived, met | met | r07 |
 | Updates a cycle on the workload (applied updates over a 256-cycle window at full rate) | at least 24 | 24.00 | 24.00 | bench |
 | Grant latency | at most 3 cycles | | 2 cycles | bench |
 | Flush of n groups restored | within n + 5 cycles | | n + 3 cycles | bench |
-| Slice utilization | 46% within one point | 45.51% placed, 46.13% routed | | r06 |
-| Channels between slices | at most 12 um | | 11.988 um, spine 11.880 um | r06 |
-| SLVT share of cells | at most 28% | 16.9% | 0.0% | r06 (own check) |
-| Static IR drop | 3% (1% slice, 2% top) | 0.84% | 1.35% | r06 |
-| Cells | about 20,000 a slice, 10,000 top | 23,654 placed | 5,318 placed | r06 |
-| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 100%; 29 of 30, 20 of 20 | 100%; 28 of 30, 20 of 20 | r06 |
-| Sign-off | SIGNOFF PASS at every level | PASS (27 checks) | OPEN: 28 checks pass, DRC rule M4.W.3 listed as a fault of the command | r06 |
+| Slice utilization | 46% within one point | 45.51% placed, 46.13% routed | | r07 |
+| Channels between slices | at most 12 um | | 11.988 um, spine 11.880 um | r07 |
+| SLVT share of cells | at most 28% | 16.9% | 0.0% | r07 (own check) |
+| Static IR drop | 3% (1% slice, 2% top) | 0.84% | 1.35% | r07 |
+| Cells | about 20,000 a slice, 10,000 top | 23,654 placed | 5,318 placed | r07 |
+| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 100%; 30 of 30, 20 of 20 | 100%; 28 of 30, 20 of 20 | r07 |
+| Sign-off | SIGNOFF PASS at every level | PASS (27 checks) | PASS (29 checks) | r07 |
 
 ## Status
 
-The design is not fully signed off. At commit `dbfd51f` both levels are
-routed, with GDS, and have a whole sign-off report in both modes at every
-corner. The slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN: 28 checks
-pass, and its DRC sample finds 704 markers of rule M4.W.3, all over the log
-macros inside the slices, where the vias that join the macros' M4 supply
-bars to the slice's M5 straps land. The slice's own DRC, where the macro is
-a black box taken as its LEF pins, passes the same shapes, so the item
-stands in `signoff/pending` as a fault of the command. The own check
-`make macro-landings` stands in for it: every one of the 296 landings lies
-within a supply bar of its own net in the kit's macro LEF.
+Both levels are signed off. At commit `77baf23` the slice and the top are
+routed, with GDS, and each gives SIGNOFF PASS in a whole run in both modes at
+every corner (r07). The top's DRC had found 704 markers of rule M4.W.3 on
+the vias that join the log macros' M4 supply bars to the slice's M5 straps:
+their landings were as tall as the bars, an even multiple of the M4 width,
+which the rules forbid where the macro has no layout, as in the top's GDS.
+The landings are now one M4 track high, and nothing is pending.
 
 A second review of the plan gave five cases (R10 to R14 in the design
 review). Three changed the design, each shown first by a failing directed
@@ -66,21 +64,17 @@ nearest 20,000 cells a slice at synthesis; 32 log macros rather than the 24
 of the planned 96 registers), testbench with the workload, scan chains with
 lockup latches, clock trees, routing, power grids to the bump sites, the
 project's own checks (flat timing, scan shift, four-state reset, targets,
-supply landings), the floorplan checks of both levels, and slice
-utilization.
+supply landings), the floorplan checks of both levels, slice utilization,
+and the top's DRC.
 
 Open:
 
-* DRC rule M4.W.3 at the top, as above.
 * The ECO revision and the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
   SDC and pin order of both levels in both revisions) are not yet built.
-* Mutant checks ran on the bench before its last two additions (every
-  register's commit-free event, every register saturated); the slice's
-  survivor on the rank-2 increment was shown caught on copies of the RTL,
-  not by the sign-off command. Two top mutants remain that the bench cannot
-  catch: the handshake reset held high (caught by `make xcheck` on a copy of
-  the RTL) and the log write flag's reset value (unobservable by legal
-  stimulus), as `tb/README.rst` explains.
+* Two top mutants survive that the bench cannot catch: the handshake reset
+  held high (caught by `make xcheck` on a copy of the RTL, since the bench
+  starts from zeros) and the log write flag's reset value (unobservable by
+  legal stimulus), as `tb/README.rst` explains.
 * With 128 registers a slice every 7-bit index is valid, so the invalid-ID
   rules and their error bits cannot be exercised.
 * The testbench cannot tell the exact core edge at which a register-port
@@ -92,7 +86,9 @@ Open:
   rather than the 0.6 mW that the specification gives for IR analysis, so the
   IR figures are pessimistic.
 * The slice's setup margin is +16.0 ps, down from +54.1 ps before the offer
-  hold's port budgets.
+  hold's port budgets. Flat timing across both levels has +57.7 ps.
+* The bench's ten runs take about 36 s in the sign-off command, close to its
+  guide of 40 s.
 * The west spine cut carries 279 to 292 nets from one placement run to the
   next (292 in r06), against a limit of 303 (70% of 433 tracks).
 
