@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 0.6
+
+# Outline at RTL freeze: 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8200

@@ -67,3 +67,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 24
+
+# Outline at RTL freeze: the L's bounding box from slices at 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 139300
