@@ -171,10 +171,12 @@ $(SLICE_VIEW_FILES) &: $(SLICE)/abstract.stamp
 	$(call run,slice TT view,$(SLICE)/logs/abstract_TT.log,VIEW=TT $(slice_view_env) $(PNR_RUN) flow/prs_slice/abstract.tcl)
 	$(call run,slice FF view,$(SLICE)/logs/abstract_FF.log,VIEW=FF $(slice_view_env) $(PNR_RUN) flow/prs_slice/abstract.tcl)
 
-# Whole sign-off of the slice, one whole run on the machine at a time
+# Whole sign-off of the slice, one whole run on the machine at a time. SIGNOFF_ARGS passes options
+# such as --seed N (another draw of mutants and DRC windows) or --record.
 SIGNOFF_LOCK ?= build/signoff.lock
+SIGNOFF_ARGS ?=
 signoff-slice: $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/synth.v
-	flock $(SIGNOFF_LOCK) signoff run signoff/prs_slice.toml
+	flock $(SIGNOFF_LOCK) signoff run signoff/prs_slice.toml $(SIGNOFF_ARGS)
 
 clean-slice:
 	rm -rf $(SLICE)
@@ -195,12 +197,21 @@ else
 	@echo "$(TOP_MK) is missing, so there is no target $@" >&2; exit 1
 endif
 
+# ---------------------------------------------------------------- ECO revision and hand-off views
+
+# The RTL patch and the ECO revision's tests, the ECO stage on the routed slice, the top with the
+# changed slice, and the views for chip integration
+-include eco/eco.mk
+-include flow/prs_slice/eco.mk
+-include flow/prs_top/top_eco.mk
+-include flow/handoff.mk
+
 # ---------------------------------------------------------------- sign-off of both levels
 
 # The top's levels check reads the slice's own whole run, so the slice goes first.
 .PHONY: signoff signoff-top
 signoff-top: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/synth.v
-	flock $(SIGNOFF_LOCK) signoff run signoff/prs_top.toml
+	flock $(SIGNOFF_LOCK) signoff run signoff/prs_top.toml $(SIGNOFF_ARGS)
 
 signoff:
 	$(MAKE) signoff-slice
