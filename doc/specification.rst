@@ -411,7 +411,12 @@ macro clocks take ``core_clk``. The kit's behavioural model of this macro has
 the wrong ports, so the project keeps its own model
 (``macros/fakeregfile_64x64.v``). The macro has only a typical timing view,
 which is derated by 10%. Its clock-to-output of up to 227 ps in the kit's view is why read data is
-registered beside the macro. For IR analysis each macro draws 0.6 mW.
+registered beside the macro. For IR analysis the requirements take each macro
+at 0.6 mW. Sign-off adds that figure to the power that the macro's own Liberty
+view gives on the workload (4.70 mW a macro in r07), so its power and IR
+figures count about 5.3 mW a macro (21.2 mW of the slice's 23.5 mW). Those
+figures rest on that power and on the macro's typical-only view, so they are
+estimates, and pessimistic against the requirements' 0.6 mW.
 
 Physical plan
 -------------
@@ -449,12 +454,12 @@ Derived sizes
 The slice's height follows from its cell area. The floorplan script takes
 the standard-cell area after the scan swap, adds 12% for port buffers,
 repair, the clock tree and hold buffers (the growth measured from the scan
-netlist to routing in r06), adds the four macros
-at 234 um2 each, and divides by 0.46 and by the 50 um width of the pin edge.
-The top's outline follows from the slice: two rows of slices either side of
-the spine, six slots in the bottom row (five slices and the hub) and three
-in the top row, with 12 um channels. The figures are those of the routed
-layouts in the table of runs (r03 and r04).
+netlist to routing in r06), adds the four macros at 234 um2 each, and
+divides by 0.46 and by the 50 um width of the pin edge. The top's outline
+follows from the slice: two rows of slices either side of the spine, six
+slots in the bottom row (five slices and the hub) and three in the top row,
+with 12 um channels. The figures are those of the floorplan and sign-off of
+r07.
 
 .. list-table::
    :header-rows: 1
@@ -463,24 +468,71 @@ layouts in the table of runs (r03 and r04).
      - Derivation
      - Value
    * - Slice core
-     - (2,632 um2 of cells + 4 x 234 um2 of macros) / 0.47, 50.0 um wide
-     - 50.0 x 153.4 um, utilization 47.1% when routed
+     - (2,433 um2 of cells x 1.12 + 4 x 234 um2 of macros) / 0.46, 50.0 um wide
+     - 50.0 x 159.3 um core in a 51.1 x 159.3 um die (8,138 um2);
+       45.5% placed, 46.1% routed
    * - Log macro column
      - 4 x 28.08 um, on the east edge, pins facing west
      - 112.3 x 8.4 um, with a 10 um pin channel
    * - Top bounding box
      - six slots of slices, channels and the hub, by two slice heights and the spine
-     - 402.4 x 331.6 um; the notch is its north-east quarter
+     - 402.4 x 343.4 um (138,211 um2); the L is three quarters of it
+       (103,658 um2), the notch its north-east quarter
    * - Spine width
      - one channel, at most 12 um
      - 11.9 um, 433 tracks on M4 and M6
    * - Spine use at the west cut
      - 144 broadcast, 58 steered, 32 offer, about 15 merged and 12 other
        nets, against 70% of 433
-     - 290 nets, 67.0%
+     - 279 to 292 nets, at most 67.4%
    * - Channel between slices
      - at most 12 um
      - 12.0 um
+
+The plan estimated about 20,000 cells a slice at 96 registers, 10,000 in the
+top and 170,000 placed cells in all, with 24 log macros. The built size is
+larger in the slices and smaller in the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesis
+     - Placed
+     - Run
+   * - Slice, 96 registers
+     - 20,000
+     - 15,695
+     - 16,785
+     - r01
+   * - Slice, 128 registers
+     - 20,000
+     - 20,358 (20,660 in r07)
+     - 22,351 (23,654 in r07)
+     - r01, r07
+   * - Top
+     - 10,000
+     - 3,324, of them 609 registers
+     - 5,318
+     - r07
+   * - Unit
+     - about 170,000, 24 macros
+     - 
+     - 194,550 (8 x 23,654 + 5,318), 32 macros
+     - r07
+
+At 96 registers a slice the design came a fifth short of the plan's
+estimate, so the size setting was raised to the 128 registers that come
+nearest 20,000 cells at synthesis. That gives 1,024 registers and 32 log
+macros, and placement, repair and the clock tree then add about 15% to the
+slices. The top is smaller than its estimate because it holds only the
+request and response registers, the steering and allocation picks, the
+control registers and the register port, and because the slices' rows on
+either side of the spine keep every broadcast wire within about 200 um of
+the hub, so 1,956 buffers and 889 inverters serve the broadcast, the clock
+tree and repair, against the repeater chains that the estimate allowed.
+Nothing is padded and no function is cut to reach either figure.
 
 Grant path budget
 ~~~~~~~~~~~~~~~~~

@@ -82,9 +82,11 @@ Open:
   cycle is not checked, and the ECO revision's model path is not yet run
   against RTL.
 * The log macro has only a typical timing view, so paths through it are
-  estimates. Sign-off counts the macro's Liberty power (about 5.3 mW a macro)
-  rather than the 0.6 mW that the specification gives for IR analysis, so the
-  IR figures are pessimistic.
+  estimates. Sign-off adds the requirements' 0.6 mW for IR analysis to the
+  power of the macro's own Liberty view (4.70 mW a macro on the workload), so
+  the power and IR figures count about 5.3 mW a macro. They rest on that
+  power and on the typical-only view, so they are estimates, and pessimistic
+  against 0.6 mW.
 * The slice's setup margin is +16.0 ps, down from +54.1 ps before the offer
   hold's port budgets. Flat timing across both levels has +57.7 ps.
 * The bench's ten runs take about 36 s in the sign-off command, close to its
