@@ -157,6 +157,178 @@ foreach {name options} $searches {
 }
 puts "flat_timing: paths in $report"
 
+# Read the clock arrival at every register's clock pin
+# The midpoint of the early and late arrival is taken. The derates are symmetric about it, so it is the
+# underated insertion delay.
+set clock_misses {}
+set clock_rows {}
+foreach clock {core_clk rp_clk} {
+    set arrivals {}
+    set unread {}
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set instance [$pin instance]
+        set name [get_full_name $instance]
+        if {[string match fakeregfile* [get_property $instance ref_name]]} {
+            # Take both the read and the write clock of a log macro
+            foreach macro_pin [get_pins -of_objects $instance] {
+                if {[get_property $macro_pin is_clock]} { dict set pins [get_full_name $macro_pin] [list $macro_pin macros] }
+            }
+            continue
+        }
+        if {![regexp {^(u_slice_[0-7])/} $name -> group]} { set group top }
+        dict set pins [get_full_name $pin] [list $pin $group]
+    }
+    dict for {name entry} $pins {
+        lassign $entry pin group
+        with_output_to_variable text { report_arrival -digits 3 $pin }
+        if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+            lappend unread $name
+            continue
+        }
+        dict lappend arrivals $group [expr {($early + $late) / 2.0}]
+    }
+    if {[llength $unread]} {
+        lappend clock_misses "no $clock arrival at [llength $unread] clock pins, such as [lrange $unread 0 2]"
+    }
+
+    # Sum up each group, both levels' registers together, and the macros apart
+    set expected [expr {$clock eq "core_clk" ? [concat top $slices macros] : {top}}]
+    set registers {}
+    set slice_registers {}
+    foreach group [lsort -unique [concat $expected [dict keys $arrivals]]] {
+        if {![dict exists $arrivals $group]} {
+            lappend clock_misses "no $clock register in $group"
+            continue
+        }
+        lappend clock_rows [list $clock $group [dict get $arrivals $group]]
+        if {$group ne "macros"} { lappend registers {*}[dict get $arrivals $group] }
+        if {[string match u_slice_* $group]} { lappend slice_registers {*}[dict get $arrivals $group] }
+    }
+    if {![llength $registers]} {
+        lappend clock_misses "no register is clocked by $clock"
+        continue
+    }
+    if {[llength $slice_registers]} { lappend clock_rows [list $clock slices $slice_registers] }
+    lappend clock_rows [list $clock registers $registers]
+}
+
+# Report every register without a clock
+set clocked [concat [all_registers -clock core_clk -clock_pins] [all_registers -clock rp_clk -clock_pins]]
+set unclocked [expr {[llength [all_registers -clock_pins]] - [llength $clocked]}]
+if {$unclocked} { lappend clock_misses "$unclocked register clock pins have neither clock" }
+
+# Take the worst skew between launch and capture registers
+# These figures include uncertainty and the common path pessimism removal, as the tool reports them.
+set pair_skews {}
+foreach side {setup hold} {
+    with_output_to_variable text { report_clock_skew -$side -digits 1 }
+    set clock ""
+    foreach line [split $text \n] {
+        regexp {^Clock (\S+)} $line -> clock
+        regexp {source latency (\S+)} $line -> source
+        regexp {target latency (\S+)} $line -> target
+        if {[regexp "(-?\[0-9.\]+) $side skew" $line -> skew]} { dict set pair_skews $clock $side [list $skew $source $target] }
+    }
+}
+
+# Write the table of insertion delays
+set table [open $report_dir/clock_${mode}_$corner.txt w]
+puts $table "# Clock insertion delay at $corner in $mode, from each clock port to the register clock pins (ps)"
+puts $table "# [expr {$tree_built ? "propagated clocks" : "ideal clocks"}], midpoint of early and late arrival, from $outputs"
+puts $table [format "%-8s %-10s %9s %8s %8s %8s %8s" clock group pins min mean max skew]
+foreach row $clock_rows {
+    lassign $row clock group values
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set line [format "%-8s %-10s %9d %8.1f %8.1f %8.1f %8.1f" $clock $group [llength $values] $low $mean $high [expr {$high - $low}]]
+    puts $table $line
+    if {![string match u_slice_* $group]} { puts "flat_timing: insertion $line" }
+}
+puts $table "\n# Worst skew between launch and capture registers, with uncertainty and CRPR (ps)"
+dict for {clock sides} $pair_skews {
+    dict for {side worst} $sides {
+        lassign $worst skew source target
+        set line [format "%-8s %-5s %8.1f  %s -> %s" $clock $side $skew $source $target]
+        puts $table $line
+        puts "flat_timing: pair skew $line"
+    }
+}
+foreach miss $clock_misses {
+    puts $table "FAIL $miss"
+    puts "flat_timing: FAIL, $miss"
+}
+close $table
+puts "flat_timing: clock table in $report_dir/clock_${mode}_$corner.txt"
+
+# Report the port groups of the top in functional mode
+# Each group's worst setup and hold slack is taken over every path from or to its ports through both levels.
+set port_misses {}
+if {$mode eq "func"} {
+    set port_searches {
+        rename        {{-from {rn_*}}}
+        grant_alloc   {{-to {gr_* al_*}}}
+        commit_flush  {{-from {cm_* fl_*}}}
+        rp_inputs     {{-from {rp_req rp_addr* rp_wdata* rp_write}}}
+        rp_outputs    {{-to {rp_ack rp_rdata*}}}
+        rp_clk        {{-from rp_clk} {-to rp_clk}}
+    }
+    set port_rows {}
+    file delete $report_dir/ports_$corner.rpt
+    foreach {group searches} $port_searches {
+        set slacks_missing {}
+        set row [list $group]
+        foreach side {max min} {
+            set slacks {}
+            foreach search $searches {
+                lassign $search direction patterns
+                set objects {}
+                foreach pattern $patterns {
+                    set found [expr {$group eq "rp_clk" ? [get_clocks -quiet $pattern] : [get_ports -quiet $pattern]}]
+                    if {![llength $found]} { lappend slacks_missing $pattern }
+                    lappend objects {*}$found
+                }
+                if {![llength $objects]} continue
+                with_output_to_variable text {
+                    report_checks $direction $objects -path_delay $side -format end -group_path_count 1000000 \
+                        -endpoint_path_count 1 -digits 3
+                }
+                foreach line [split $text \n] {
+                    if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} { lappend slacks $slack }
+                }
+                report_checks $direction $objects -path_delay $side -group_path_count 1 -sort_by_slack -digits 1 \
+                    >> $report_dir/ports_$corner.rpt
+            }
+            if {![llength $slacks]} {
+                lappend port_misses "no [expr {$side eq "max" ? "setup" : "hold"}] path in port group $group"
+                lappend row 0 none
+                continue
+            }
+            lappend row [llength $slacks] [format %.1f [tcl::mathfunc::min {*}$slacks]]
+        }
+        foreach pattern [lsort -unique $slacks_missing] { lappend port_misses "$pattern matches nothing in port group $group" }
+        lappend port_rows $row
+    }
+
+    # Write the table of port groups
+    set table [open $report_dir/ports_$corner.txt w]
+    puts $table "# Worst slack of the top's port groups at $corner in func, through both levels (ps)"
+    puts $table "# Budgets count from the mean clock arrival over every register of the session, the slices' included."
+    puts $table [format "%-13s %9s %10s %9s %10s" group setup_ends setup_wns hold_ends hold_wns]
+    foreach row $port_rows {
+        set line [format "%-13s %9s %10s %9s %10s" {*}$row]
+        puts $table $line
+        puts "flat_timing: ports $line"
+    }
+    foreach miss $port_misses {
+        puts $table "FAIL $miss"
+        puts "flat_timing: FAIL, $miss"
+    }
+    close $table
+    puts "flat_timing: port table in $report_dir/ports_$corner.txt, worst paths in $report_dir/ports_$corner.rpt"
+}
+
 # Summarize and judge
 set line [format "%-6s %-6s" $mode $corner]
 foreach name {setup_wns setup_tns hold_wns hold_tns} { append line [format " %10.1f" [dict get $figures $name]] }
@@ -168,6 +340,10 @@ puts "flat_timing: $line"
 puts "flat_timing: [dict get $figures setup_endpoints] setup and [dict get $figures hold_endpoints] hold endpoints between registers"
 if {[dict get $figures setup_wns] < 0 || [dict get $figures hold_wns] < 0} {
     puts "flat_timing: FAIL, negative slack between registers in $mode at $corner"
+    exit 1
+}
+if {[llength $clock_misses] || [llength $port_misses]} {
+    puts "flat_timing: FAIL, [expr {[llength $clock_misses] + [llength $port_misses]}] faults in the clock or port tables"
     exit 1
 }
 puts "flat_timing: PASS $mode at $corner"
