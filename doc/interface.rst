@@ -199,8 +199,13 @@ succeeds, and you must count it toward the limit of 63 uncommitted groups
 until it and every older group have committed.
 
 Commit lanes take effect at edge 2 after sampling. A flush sampled at edge
-``t`` holds the request sampled at ``t``, and, when it has groups to undo,
-every request until edge ``t + n + 2``; ``gr_hold`` shows which.
+``t`` that meets no walk holds the request sampled at ``t``, and, when it has
+groups to undo, every request until edge ``t + n + 2``. ``gr_hold`` shows
+which. In the ECO revision a flush sampled at ``s`` during a walk whose last
+decrement is at edge ``R`` either is dropped or retargets the walk to ``k``
+more groups, and then moves ``R`` to ``max(R, s + 3) + k``. Requests sampled
+up to ``R - 1`` are held in both cases, and the first accepted one is sampled
+at ``R``.
 
 Outcomes where requests meet
 ----------------------------
@@ -255,7 +260,10 @@ Outcomes where requests meet
        entry (the older of two kept) and started when the walk applies its
        last decrement. Renames stay held until both are restored.
    * - Flush sampled while a walk runs (ECO revision)
-     - An older target retargets the walk at once; a younger one is dropped.
+     - Dropped when its target is already being undone (``d = 0`` or
+       ``d <= m``, as in the specification). Otherwise it retargets the walk
+       at once, with no gap in the reads, and moves the last decrement as
+       stated above. Renames stay held, without a break, until then.
    * - Commit sampled during a walk
      - Applied as usual; walk decrements are applied first at the same edge.
    * - Two register-port accesses

@@ -254,7 +254,8 @@ up to edge ``t + n + 3``, so the first group that can be accepted is the one
 sampled at ``t + n + 3``, and it sees the restored counts. The youngest
 logged group is written at ``t + 1`` at the latest, before the first read.
 
-A flush is held only while a walk is running. The ``rsp_walk_busy`` that a
+A flush is held (base revision) or retargets the walk (ECO revision) only
+while a walk is running. The ``rsp_walk_busy`` that a
 slice shows while it leaves reset does not count, so a flush sampled at
 ``E + 4`` after a reset is taken as a new flush.
 
@@ -292,14 +293,29 @@ with ``walk_from`` unchanged. ``rsp_walk_busy`` stays high across the join,
 so renames stay held until the held flush's groups are restored as well. A
 flush arriving in the last cycle of a walk is merged before that start.
 
-The ECO revision changes only this: an older flush retargets the running walk
-at once (the head moves to the older tag and the walk reads on without a
-gap), and a younger one is dropped. If the running walk has already issued
-its last read, the retargeted walk issues its next read at the following
-edge. The undone range after a walk (see Flush and walk) is the same in both
-revisions, so a flush into it is dropped in the ECO revision too, and the
-ECO revision's bench runs take over the flush-after-walk checks of the base
-revision unchanged. Both revisions ship.
+The ECO revision changes only this. A flush during a walk is dropped when
+``d = 0`` or ``d <= m``, as in the base revision, and otherwise retargets the
+running walk at once: the head moves to its target and the walk reads on
+without a gap. A retarget registered at edge ``e`` never changes the read
+issued at ``e``. The next read, the running target minus one, is issued at
+``e + 1``, whether or not the running walk had reads left to issue.
+
+Let ``R`` be the edge of the running walk's last decrement (``t + n + 3``
+for the flush that started it). A flush sampled at ``s < R`` that retargets
+the walk to ``k`` more groups moves ``R`` to ``max(R, s + 3) + k``.
+``rsp_walk_busy`` stays high without a break until ``R``, also when the
+retarget is registered at the edge of the last decrement, so requests
+sampled up to ``R - 1`` are held and the first accepted one is sampled at
+``R``. For a flush that retargets a walk, ``n`` in the limit of ``n + 5``
+is its distance ``d`` from ``walk_from``. Its own ``k`` groups alone can
+take longer, because the walk first finishes the groups above them, and no
+walk that reads one word a cycle can avoid that.
+
+The undone range after a walk (see Flush and walk) is the same in both
+revisions, so a flush into it is dropped in the ECO revision too. The ECO
+revision's bench runs take over the base revision's flush-after-walk checks
+whose walk met no second flush, and checks with a join are timed to the ECO
+revision's ``R``. Both revisions ship.
 
 Reset
 -----
@@ -329,7 +345,7 @@ edges later on the core side.
 
 Core reset alone (``core_rst_n``):
 
-* clears every count, the log heads, the walk, the held flush, the offers,
+* clears every count, the log heads, the walk, the held flush (base revision), the offers,
   the start slice, the counters and the error bits;
 * holds renames (``gr_hold`` high) until the slices' registered reset has
   ended and their offers are valid;
