@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common stage.tcl]
 
-set levels {prs_slice prs_top}
+set levels [expr {[info exists ::env(FLAT_LEVELS)] ? $::env(FLAT_LEVELS) : {prs_slice prs_top}}]
 set slices {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_7}
 set outputs $::env(FLAT_OUTPUTS)
 
@@ -48,7 +48,7 @@ foreach file [concat $netlists $parasitics $sdc] {
 read_libs $corner
 foreach netlist $netlists { read_verilog $netlist }
 link_design -hier prs_top
-puts "flat_timing: linked prs_top over [llength $slices] copies of prs_slice, $mode at $corner"
+puts "flat_timing: linked prs_top over [llength $slices] copies of prs_slice from $outputs, $mode at $corner"
 
 # Read parasitics before and after the constraints
 # The constraints place the port budgets at the registers' mean clock arrival, which needs the wires, and
@@ -157,110 +157,115 @@ foreach {name options} $searches {
 }
 puts "flat_timing: paths in $report"
 
-# Read the clock arrival at every register's clock pin
+# Read the clock arrival at every register's clock pin in functional mode
 # The midpoint of the early and late arrival is taken. The derates are symmetric about it, so it is the
-# underated insertion delay.
+# underated insertion delay. Shift mode runs the same trees.
 set clock_misses {}
-set clock_rows {}
-foreach clock {core_clk rp_clk} {
-    set arrivals {}
-    set unread {}
-    set pins {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set instance [$pin instance]
-        set name [get_full_name $instance]
-        if {[string match fakeregfile* [get_property $instance ref_name]]} {
-            # Take both the read and the write clock of a log macro
-            foreach macro_pin [get_pins -of_objects $instance] {
-                if {[get_property $macro_pin is_clock]} { dict set pins [get_full_name $macro_pin] [list $macro_pin macros] }
+if {$mode eq "func"} {
+    set clock_rows {}
+    foreach clock {core_clk rp_clk} {
+        set arrivals {}
+        set unread {}
+        set pins {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set instance [$pin instance]
+            set name [get_full_name $instance]
+            if {[string match fakeregfile* [get_property $instance ref_name]]} {
+                # Take both the read and the write clock of a log macro
+                foreach macro_pin [get_pins -of_objects $instance] {
+                    if {[get_property $macro_pin is_clock]} { dict set pins [get_full_name $macro_pin] [list $macro_pin macros] }
+                }
+                continue
             }
+            if {![regexp {^(u_slice_[0-7])/} $name -> group]} { set group top }
+            dict set pins [get_full_name $pin] [list $pin $group]
+        }
+        dict for {name entry} $pins {
+            lassign $entry pin group
+            with_output_to_variable text { report_arrival -digits 3 $pin }
+            if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+                lappend unread $name
+                continue
+            }
+            dict lappend arrivals $group [expr {($early + $late) / 2.0}]
+        }
+        if {[llength $unread]} {
+            lappend clock_misses "no $clock arrival at [llength $unread] clock pins, such as [lrange $unread 0 2]"
+        }
+
+        # Sum up each group, both levels' registers together, and the macros apart
+        set expected [expr {$clock eq "core_clk" ? [concat top $slices macros] : {top}}]
+        set registers {}
+        set slice_registers {}
+        foreach group [lsort -unique [concat $expected [dict keys $arrivals]]] {
+            if {![dict exists $arrivals $group]} {
+                lappend clock_misses "no $clock register in $group"
+                continue
+            }
+            lappend clock_rows [list $clock $group [dict get $arrivals $group]]
+            if {$group ne "macros"} { lappend registers {*}[dict get $arrivals $group] }
+            if {[string match u_slice_* $group]} { lappend slice_registers {*}[dict get $arrivals $group] }
+        }
+        if {![llength $registers]} {
+            lappend clock_misses "no register is clocked by $clock"
             continue
         }
-        if {![regexp {^(u_slice_[0-7])/} $name -> group]} { set group top }
-        dict set pins [get_full_name $pin] [list $pin $group]
+        if {[llength $slice_registers]} { lappend clock_rows [list $clock slices $slice_registers] }
+        lappend clock_rows [list $clock registers $registers]
     }
-    dict for {name entry} $pins {
-        lassign $entry pin group
-        with_output_to_variable text { report_arrival -digits 3 $pin }
-        if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
-            lappend unread $name
-            continue
+
+    # Report every register without a clock
+    set clocked [concat [all_registers -clock core_clk -clock_pins] [all_registers -clock rp_clk -clock_pins]]
+    set unclocked [expr {[llength [all_registers -clock_pins]] - [llength $clocked]}]
+    if {$unclocked} { lappend clock_misses "$unclocked register clock pins have neither clock" }
+
+    # Take the worst skew between launch and capture registers
+    # These figures include uncertainty and the common path pessimism removal, as the tool reports them.
+    set pair_skews {}
+    foreach side {setup hold} {
+        with_output_to_variable text { report_clock_skew -$side -digits 1 }
+        set clock ""
+        foreach line [split $text \n] {
+            regexp {^Clock (\S+)} $line -> clock
+            regexp {source latency (\S+)} $line -> source
+            regexp {target latency (\S+)} $line -> target
+            if {[regexp "(-?\[0-9.\]+) $side skew" $line -> skew]} { dict set pair_skews $clock $side [list $skew $source $target] }
         }
-        dict lappend arrivals $group [expr {($early + $late) / 2.0}]
-    }
-    if {[llength $unread]} {
-        lappend clock_misses "no $clock arrival at [llength $unread] clock pins, such as [lrange $unread 0 2]"
-    }
-
-    # Sum up each group, both levels' registers together, and the macros apart
-    set expected [expr {$clock eq "core_clk" ? [concat top $slices macros] : {top}}]
-    set registers {}
-    set slice_registers {}
-    foreach group [lsort -unique [concat $expected [dict keys $arrivals]]] {
-        if {![dict exists $arrivals $group]} {
-            lappend clock_misses "no $clock register in $group"
-            continue
+        foreach clock {core_clk rp_clk} {
+            if {![dict exists $pair_skews $clock $side]} { lappend clock_misses "no $side skew between $clock registers" }
         }
-        lappend clock_rows [list $clock $group [dict get $arrivals $group]]
-        if {$group ne "macros"} { lappend registers {*}[dict get $arrivals $group] }
-        if {[string match u_slice_* $group]} { lappend slice_registers {*}[dict get $arrivals $group] }
     }
-    if {![llength $registers]} {
-        lappend clock_misses "no register is clocked by $clock"
-        continue
-    }
-    if {[llength $slice_registers]} { lappend clock_rows [list $clock slices $slice_registers] }
-    lappend clock_rows [list $clock registers $registers]
-}
 
-# Report every register without a clock
-set clocked [concat [all_registers -clock core_clk -clock_pins] [all_registers -clock rp_clk -clock_pins]]
-set unclocked [expr {[llength [all_registers -clock_pins]] - [llength $clocked]}]
-if {$unclocked} { lappend clock_misses "$unclocked register clock pins have neither clock" }
-
-# Take the worst skew between launch and capture registers
-# These figures include uncertainty and the common path pessimism removal, as the tool reports them.
-set pair_skews {}
-foreach side {setup hold} {
-    with_output_to_variable text { report_clock_skew -$side -digits 1 }
-    set clock ""
-    foreach line [split $text \n] {
-        regexp {^Clock (\S+)} $line -> clock
-        regexp {source latency (\S+)} $line -> source
-        regexp {target latency (\S+)} $line -> target
-        if {[regexp "(-?\[0-9.\]+) $side skew" $line -> skew]} { dict set pair_skews $clock $side [list $skew $source $target] }
-    }
-}
-
-# Write the table of insertion delays
-set table [open $report_dir/clock_${mode}_$corner.txt w]
-puts $table "# Clock insertion delay at $corner in $mode, from each clock port to the register clock pins (ps)"
-puts $table "# [expr {$tree_built ? "propagated clocks" : "ideal clocks"}], midpoint of early and late arrival, from $outputs"
-puts $table [format "%-8s %-10s %9s %8s %8s %8s %8s" clock group pins min mean max skew]
-foreach row $clock_rows {
-    lassign $row clock group values
-    set low [tcl::mathfunc::min {*}$values]
-    set high [tcl::mathfunc::max {*}$values]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set line [format "%-8s %-10s %9d %8.1f %8.1f %8.1f %8.1f" $clock $group [llength $values] $low $mean $high [expr {$high - $low}]]
-    puts $table $line
-    if {![string match u_slice_* $group]} { puts "flat_timing: insertion $line" }
-}
-puts $table "\n# Worst skew between launch and capture registers, with uncertainty and CRPR (ps)"
-dict for {clock sides} $pair_skews {
-    dict for {side worst} $sides {
-        lassign $worst skew source target
-        set line [format "%-8s %-5s %8.1f  %s -> %s" $clock $side $skew $source $target]
+    # Write the table of insertion delays
+    set table [open $report_dir/clock_${mode}_$corner.txt w]
+    puts $table "# Clock insertion delay at $corner in $mode, from each clock port to the register clock pins (ps)"
+    puts $table "# [expr {$tree_built ? "propagated clocks" : "ideal clocks"}], midpoint of early and late arrival, from $outputs"
+    puts $table [format "%-8s %-10s %9s %8s %8s %8s %8s" clock group pins min mean max skew]
+    foreach row $clock_rows {
+        lassign $row clock group values
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set line [format "%-8s %-10s %9d %8.1f %8.1f %8.1f %8.1f" $clock $group [llength $values] $low $mean $high [expr {$high - $low}]]
         puts $table $line
-        puts "flat_timing: pair skew $line"
+        if {![string match u_slice_* $group]} { puts "flat_timing: insertion $line" }
     }
+    puts $table "\n# Worst skew between launch and capture registers, with uncertainty and CRPR (ps)"
+    dict for {clock sides} $pair_skews {
+        dict for {side worst} $sides {
+            lassign $worst skew source target
+            set line [format "%-8s %-5s %8.1f  %s -> %s" $clock $side $skew $source $target]
+            puts $table $line
+            puts "flat_timing: pair skew $line"
+        }
+    }
+    foreach miss $clock_misses {
+        puts $table "FAIL $miss"
+        puts "flat_timing: FAIL, $miss"
+    }
+    close $table
+    puts "flat_timing: clock table in $report_dir/clock_${mode}_$corner.txt"
 }
-foreach miss $clock_misses {
-    puts $table "FAIL $miss"
-    puts "flat_timing: FAIL, $miss"
-}
-close $table
-puts "flat_timing: clock table in $report_dir/clock_${mode}_$corner.txt"
 
 # Report the port groups of the top in functional mode
 # Each group's worst setup and hold slack is taken over every path from or to its ports through both levels.

@@ -1,13 +1,27 @@
 # Own checks, included by the Makefile
 
-CHECKS := build/checks
+# Revision
+# CHECKS_REV=eco reads the folders of the ECO revision, whose names end in _eco, and writes to
+# build/checks_eco/. CHECK_BUILD moves the whole tree that the checks read, sign-off's folders included.
+CHECKS_REV ?= base
+ifeq ($(CHECKS_REV),base)
+check_revision :=
+else ifeq ($(CHECKS_REV),eco)
+check_revision := _eco
+else
+$(error CHECKS_REV is base or eco, not $(CHECKS_REV))
+endif
+CHECKS ?= build/checks$(check_revision)
+CHECK_BUILD ?= build
+check_slice := prs_slice$(check_revision)
+check_top := prs_top$(check_revision)
 
 # The checks read sign-off's netlists and parasitics of both levels and the final databases. Before
 # sign-off has run, CHECKS_FROM=STAGE (place, cts, route, final) has them read that stage's databases,
 # with parasitics estimated from placement, and clocks ideal before the tree.
 CHECKS_FROM ?= signoff
 ifeq ($(CHECKS_FROM),signoff)
-check_outputs := build/signoff
+check_outputs := $(CHECK_BUILD)/signoff
 check_stage := final
 check_tree_built := 1
 else
@@ -15,10 +29,24 @@ check_outputs := $(CHECKS)/$(CHECKS_FROM)
 check_stage := $(CHECKS_FROM)
 check_tree_built := $(if $(filter gpl place,$(CHECKS_FROM)),0,1)
 endif
-check_netlists := $(check_outputs)/prs_slice/layout/final.v $(check_outputs)/prs_top/layout/final.v
+check_netlists := $(check_outputs)/$(check_slice)/layout/final.v $(check_outputs)/$(check_top)/layout/final.v
+check_parasitics := $(foreach level,$(check_slice) $(check_top),$(check_outputs)/$(level)/parasitics/SS.spef \
+    $(check_outputs)/$(level)/parasitics/FF.spef)
+check_slice_db := $(CHECK_BUILD)/$(check_slice)/$(check_stage)
+check_top_db := $(CHECK_BUILD)/$(check_top)/$(check_stage)
+
+# The ECO revision's RTL is a patched copy that eco-rtl writes.
+ifeq ($(CHECKS_REV),eco)
+check_rtl_target := eco-rtl
+check_rtl_dir = $(ECO_RTL_DIR)
+else
+check_rtl_target :=
+check_rtl_dir := rtl
+endif
 
 KIT_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 RTL_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+check_rtl_sources = $(patsubst rtl/%,$(check_rtl_dir)/%,$(RTL_SOURCES))
 
 .PHONY: checks check-inputs flat-timing scan-sim xcheck xcheck-gates check-targets macro-landings
 checks: flat-timing scan-sim xcheck xcheck-gates check-targets macro-landings
@@ -27,14 +55,17 @@ checks: flat-timing scan-sim xcheck xcheck-gates check-targets macro-landings
 # A stage's databases are written out in the layout of sign-off's folders. Sign-off's own folders are
 # only read, never written.
 check-inputs:
+	@echo "== $(CHECKS_REV) revision, inputs from $(check_outputs) and $(CHECK_BUILD), outputs to $(CHECKS)"
 ifeq ($(CHECKS_FROM),signoff)
-	@for file in $(check_netlists); do \
-	    if [ -f $$file ]; then echo "checks: reading $$file"; else echo "checks: FAIL, $$file is missing" >&2; exit 1; fi; \
-	done
+	@missing=0; \
+	for file in $(check_netlists) $(check_parasitics) $(check_slice_db).odb $(check_slice_db).def $(check_top_db).odb; do \
+	    if [ -f $$file ]; then echo "checks: reading $$file"; else echo "checks: FAIL, $$file is missing" >&2; missing=1; fi; \
+	done; \
+	exit $$missing
 else
 	@mkdir -p $(check_outputs)
-	@for level in prs_slice prs_top; do \
-	    database=build/$$level/$(check_stage).odb; \
+	@for level in $(check_slice) $(check_top); do \
+	    database=$(CHECK_BUILD)/$$level/$(check_stage).odb; \
 	    [ -f $$database ] || { echo "checks: FAIL, $$database is missing" >&2; exit 1; }; \
 	    echo "checks: writing the netlist and estimated parasitics of $$database"; \
 	    FLAT_OUTPUTS=$(check_outputs) FLAT_ESTIMATE_DB=$$database FLAT_ESTIMATE_LEVEL=$$level \
@@ -46,14 +77,16 @@ endif
 
 # Flat timing in both modes at the slow and fast corners, each in a session of its own
 FLAT := $(CHECKS)/flat_timing
+FLAT_THREADS ?= 8
 flat-timing: check-inputs
 	@rm -rf $(FLAT) && mkdir -p $(FLAT)
-	@echo "== flat timing of prs_top over eight prs_slice netlists from $(check_outputs)"
+	@echo "== flat timing of $(check_top) over eight $(check_slice) netlists from $(check_outputs)"
 	@failed=0; \
 	for run in func:SS func:FF shift:SS shift:FF; do \
 	    mode=$${run%:*}; corner=$${run#*:}; log=$(FLAT)/$${mode}_$$corner.log; \
-	    FLAT_OUTPUTS=$(check_outputs) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/prs_top_$$mode.sdc \
-	        FLAT_TREE_BUILT=$(check_tree_built) DESIGN=prs_top BUILD_DIR=$(FLAT) THREADS=$(THREADS) \
+	    FLAT_OUTPUTS=$(check_outputs) FLAT_LEVELS="$(check_slice) $(check_top)" FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	        FLAT_SDC=constraints/prs_top_$$mode.sdc \
+	        FLAT_TREE_BUILT=$(check_tree_built) DESIGN=prs_top BUILD_DIR=$(FLAT) THREADS=$(FLAT_THREADS) \
 	        $(PNR_RUN) flow/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	    grep -E '^flat_timing:|^Error|ERROR' $$log || tail -5 $$log; \
 	done; \
@@ -61,6 +94,9 @@ flat-timing: check-inputs
 	    "hold WNS" "hold TNS" "port setup" "port hold"; \
 	for run in func_SS func_FF shift_SS shift_FF; do \
 	    cat $(FLAT)/reports/$$run.summary 2>/dev/null | sed 's/^/flat_timing: /' || echo "flat_timing: $$run did not finish"; \
+	done; \
+	for table in clock_func_SS clock_func_FF ports_SS ports_FF; do \
+	    [ -f $(FLAT)/reports/$$table.txt ] || { echo "flat_timing: FAIL, no table $$table.txt"; failed=1; }; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "flat_timing: FAIL"; exit 1; fi; \
 	echo "flat_timing: PASS"
@@ -90,12 +126,12 @@ scan-sim: check-inputs
 
 # Four-state simulation from X of the top's RTL, and of the linked netlists
 XCHECK := $(CHECKS)/xcheck
-xcheck:
+xcheck: $(check_rtl_target)
 	@rm -rf $(XCHECK)/rtl && mkdir -p $(XCHECK)/rtl
-	@echo "== four-state reset check of the RTL"
-	@{ echo "+incdir+rtl"; \
+	@echo "== four-state reset check of the RTL in $(check_rtl_dir)"
+	@{ echo "+incdir+$(check_rtl_dir)"; \
 	   for model in $(filter %SEQ_RVT_TT_220101.v,$(KIT_MODELS)); do echo "-v $$model"; done; \
-	   echo macros/fakeregfile_64x64.v $(RTL_SOURCES) tests/xcheck/prs_xcheck_tb.sv | tr ' ' '\n'; } > $(XCHECK)/rtl/files.f
+	   echo macros/fakeregfile_64x64.v $(check_rtl_sources) tests/xcheck/prs_xcheck_tb.sv | tr ' ' '\n'; } > $(XCHECK)/rtl/files.f
 	@tools/sim_check.sh rtl $(XCHECK)/rtl/files.f prs_xcheck_tb > $(XCHECK)/rtl/sim.log 2>&1 \
 	    || { grep -E '^xcheck|^XCHECK|ERROR|rror' $(XCHECK)/rtl/sim.log || tail -10 $(XCHECK)/rtl/sim.log; exit 1; }
 	@grep -E '^xcheck|^XCHECK' $(XCHECK)/rtl/sim.log
@@ -119,14 +155,14 @@ check-targets:
 	@rm -rf $(TARGETS) && mkdir -p $(TARGETS)
 	@echo "== targets that sign-off does not measure, from the $(check_stage) databases"
 	@for level in prs_slice prs_top; do \
-	    database=build/$$level/$(check_stage).odb; \
+	    database=$(CHECK_BUILD)/$${level}$(check_revision)/$(check_stage).odb; \
 	    [ -f $$database ] || { echo "check_targets: FAIL, $$database is missing" >&2; exit 1; }; \
 	    TARGETS_DB=$$database TARGETS_LEVEL=$$level TARGETS_OUT=$(TARGETS)/$$level.figures \
 	        $(PNR_RUN) flow/check_targets.tcl > $(TARGETS)/$$level.log 2>&1 \
 	        || { tail -5 $(TARGETS)/$$level.log; exit 1; }; \
 	    grep '^check_targets:' $(TARGETS)/$$level.log; \
 	done
-	@CHECK_DB=$(TOP)/$(check_stage).odb $(top_flow_env) $(PNR_RUN) flow/check_floorplan_top.tcl \
+	@CHECK_DB=$(check_top_db).odb $(top_flow_env) $(PNR_RUN) flow/check_floorplan_top.tcl \
 	    > $(TARGETS)/floorplan_top.log 2>&1 || true
 	@grep -E '^(PASS|FAIL) channels' $(TARGETS)/floorplan_top.log || true
 	@tclsh flow/check_targets.tcl $(TARGETS)/prs_slice.figures $(TARGETS)/prs_top.figures $(TARGETS)/floorplan_top.log
@@ -135,5 +171,5 @@ check-targets:
 LANDINGS := $(CHECKS)/macro_landings
 macro-landings:
 	@rm -rf $(LANDINGS) && mkdir -p $(LANDINGS)
-	@echo "== supply landings on the log macros in $(SLICE)/$(check_stage).def"
-	@python3 tests/layout/check_macro_landings.py $(SLICE)/$(check_stage).def $(LEFS) 2>&1 | tee $(LANDINGS)/check.log
+	@echo "== supply landings on the log macros in $(check_slice_db).def"
+	@python3 tests/layout/check_macro_landings.py $(check_slice_db).def $(LEFS) 2>&1 | tee $(LANDINGS)/check.log
