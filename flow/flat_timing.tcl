@@ -190,7 +190,7 @@ if {$mode eq "func"} {
             dict lappend arrivals $group [expr {($early + $late) / 2.0}]
         }
         if {[llength $unread]} {
-            lappend clock_misses "no $clock arrival at [llength $unread] clock pins, such as [lrange $unread 0 2]"
+            lappend clock_misses "no $clock arrival at [llength $unread] clock pins, such as [join [lrange $unread 0 2] {, }]"
         }
 
         # Sum up each group, both levels' registers together, and the macros apart
@@ -215,9 +215,16 @@ if {$mode eq "func"} {
     }
 
     # Report every register without a clock
-    set clocked [concat [all_registers -clock core_clk -clock_pins] [all_registers -clock rp_clk -clock_pins]]
-    set unclocked [expr {[llength [all_registers -clock_pins]] - [llength $clocked]}]
-    if {$unclocked} { lappend clock_misses "$unclocked register clock pins have neither clock" }
+    set clocked {}
+    foreach pin [concat [all_registers -clock core_clk -clock_pins] [all_registers -clock rp_clk -clock_pins]] {
+        dict set clocked [get_full_name $pin] 1
+    }
+    set unclocked [lmap pin [all_registers -clock_pins] {
+        expr {[dict exists $clocked [get_full_name $pin]] ? [continue] : [get_full_name $pin]}
+    }]
+    if {[llength $unclocked]} {
+        lappend clock_misses "[llength $unclocked] register clock pins have neither clock, such as [join [lrange $unclocked 0 2] {, }]"
+    }
 
     # Take the worst skew between launch and capture registers
     # These figures include uncertainty and the common path pessimism removal, as the tool reports them.
