@@ -10,49 +10,180 @@ power it.
 Views
 -----
 
-``make`` builds the views of both levels under ``build/``. Nothing built is
-committed, so you rebuild them from a checkout.
+``make handoff`` writes the views of both levels from their final layouts
+into ``build/handoff/REV/LEVEL/``, where ``LEVEL`` is ``prs_slice`` or
+``prs_top``. ``REV=base`` (the default) takes the base revision's layouts,
+``REV=eco`` the ECO revision's, and ``REV=all`` both. The two revisions have
+the same file names, so you pick one by its folder. ``make check-handoff``
+reads the views back and times the top with them (see below).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Slice
-     - Top
-   * - Layout (GDS)
-     - ``build/prs_slice/final.gds``
-     - ``build/prs_top/final.gds``
+     - File in ``build/handoff/REV/LEVEL/``
+   * - Layout with the cells merged in (GDS)
+     - ``LEVEL.gds``
    * - Abstract (LEF)
-     - ``build/prs_slice/views/prs_slice.lef``
-     - ``build/prs_top/views/prs_top.lef``
-   * - Timing (Liberty, SS, TT and FF)
-     - ``build/prs_slice/views/prs_slice_CORNER.lib``
-     - ``build/prs_top/views/prs_top_CORNER.lib``
-   * - Netlist
-     - ``build/prs_slice/final.v``
-     - ``build/prs_top/final.v``
-   * - Parasitics (SPEF)
-     - ``build/signoff/prs_slice/parasitics/CORNER.spef``
-     - ``build/signoff/prs_top/parasitics/CORNER.spef``
-   * - Constraints (SDC)
-     - ``constraints/prs_slice_func.sdc``, ``constraints/prs_slice_shift.sdc``
-     - ``constraints/prs_top_func.sdc``, ``constraints/prs_top_shift.sdc``
+     - ``LEVEL.lef``
+   * - Timing at SS and FF (Liberty)
+     - ``LEVEL_SS.lib``, ``LEVEL_FF.lib``
+   * - Gate netlist
+     - ``LEVEL.v``
+   * - Parasitics at SS and FF (SPEF)
+     - ``LEVEL_SS.spef``, ``LEVEL_FF.spef``
+   * - Constraints of each mode (SDC)
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+   * - Pin order
+     - ``LEVEL_pins.csv``
+
+The slice's abstract blocks every layer that it uses over its whole
+outline. The top's abstract keeps its own shapes and blocks M1 to M7 over
+the L, except in a band of 1 um inside every edge, so that you reach each
+pin from outside without the notch being blocked. Above M7 it shows its
+M8 and M9 supply straps.
 
 Each Liberty view is written in a session with only its own corner loaded,
-from an SDC without driving cells, so that the fast view carries fast
-clock-to-output delays and the clock port's driver is not counted twice.
+from the functional constraints without driving cells, so that the fast
+view carries fast clock-to-output delays and the clock port's driver is not
+counted into every arc. The slice's views keep the arcs of its scan ports,
+because they are written with ``scan_en`` left free, as the views that the
+top's layout and sign-off use. The top's views are written with
+the slice's views of the same corner as blocks.
+
+The PDK gives one set of extraction rules, so the SS file (maximum RC) and
+the FF file (minimum RC) hold the same extraction of the final layout.
+Sign-off extracts again with OpenROAD's extractor, which gave 6 to 7% less
+total capacitance on the r07 layouts (45.3 against 48.4 pF in the slice,
+23.0 against 24.7 pF in the top), so these files are the more pessimistic.
+
+The committed SDC files count port budgets from the mean clock arrival
+through a procedure of the sign-off set-up. The hand-off SDC files are
+written after the clock tree with both corners loaded, and each budget
+names the register nearest the mean arrival as its ``-reference_pin``, so
+they read without that procedure in any timer. Driving cells name no
+library, so the files read at either corner.
+
+The pin order lists every signal pin with its edge, layer, centre and place
+along the edge (numbered from west to east or from south to north). Edges
+inside the bounding box, such as the walls of the top's notch, are named
+``notch_`` and the side that they face. The pin order of each level and
+revision is also committed under ``handoff/REV/``, and sign-off compares it
+with the built one. ``make handoff-pin-order`` copies a new one over it
+after a change of pins that is meant.
+
+Ports
+~~~~~
+
+The top's budgets count from the mean clock arrival at its registers, with
+a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output. The
+rename map table and the core must meet them at their side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Budget
+   * - ``rn_*`` (inputs)
+     - ``func``
+     - arrive at most 470 ps after ``core_clk``
+   * - ``gr_*``, ``al_*`` (outputs)
+     - ``func``
+     - leave at least 470 ps before the next ``core_clk`` edge
+   * - ``cm_*``, ``fl_*`` (inputs)
+     - ``func``
+     - arrive at most 640 ps after ``core_clk``
+   * - ``rp_req``, ``rp_write``, ``rp_addr``, ``rp_wdata`` and ``rp_ack``, ``rp_rdata``
+     - ``func``
+     - 2.5 ns of ``rp_clk`` each way
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``func``
+     - 40% of the period of their clock (chain 16 on ``rp_clk``)
+   * - every port
+     - ``shift``
+     - 40% of 10 ns
+   * - ``core_rst_n``, ``rp_rst_n``
+     - both
+     - asynchronous, within 1,176 ps of the port at every synchronizer
+
+Hold is checked against a minimum delay of 0 on every port. The slice's
+budgets are the split of the grant path inside the top (Bagpipe-PRS
+specification, Grant path budget and Offer hold budget), and you need them
+only to time a slice on its own.
+
+The clock insertion delay from the ``core_clk`` port to the top's registers
+is [PLACEHOLDER: insertion delay at SS and FF, from the clock latency
+check]. Balance your clock tree to that figure.
+
+Power and supplies
+~~~~~~~~~~~~~~~~~~
+
+On the testbench's sustained workload at the typical corner, sign-off gave
+23.48 mW for a slice and 189.40 mW for the top, of which 187.87 mW is in the
+eight slices (run r07). Both figures rest on the log macro's typical-only
+view and are estimates (Bagpipe-PRS specification, Memories).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal pins
+     - Signal layers
+     - Supply pins
+   * - ``prs_slice``
+     - 198 on the north edge, M5
+     - M2 to M6
+     - ``VDD``, ``VSS``: 30 straps each on M6, running east to west
+   * - ``prs_top``
+     - 207 on the notch wall that faces east (M4), 132 on the south
+       edge (M5), 85 on the west edge (M4)
+     - M2 to M7
+     - ``VDD``, ``VSS``: 37 straps each on M9, running north to south
+
+The top's supply mesh is on M8 and M9.
+
+View check
+~~~~~~~~~~
+
+``make check-handoff`` reads both levels' LEF and Liberty back in OpenROAD,
+compares their pins with the pin order, and times the top from its
+netlist, parasitics and hand-off SDC with the slices' Liberty views as
+blocks, one mode and corner a session. It fails on a missing or differing
+pin, a view without arcs, an unconstrained endpoint or a negative slack.
+On the r07 layouts it gave the following, against sign-off's flat figures
+of the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Views (ps)
+     - Sign-off (ps)
+   * - ``func`` setup at SS
+     - 51.9
+     - 55.5
+   * - ``func`` hold at FF
+     - 17.1
+     - 18.1
+   * - ``func`` setup at FF
+     - 305.0
+     - 302.9
+   * - ``shift`` setup at SS
+     - 361.8
+     - 375.8
 
 Placement and pins
 ------------------
 
 The top's outline is the bounding box less its north-east quarter. Pins sit
 on the edge that faces their partner: rename, grant and allocation pins on
-the two notch edges, commit, flush, the core clock and its reset on the south
+the notch wall, commit, flush, the core clock and its reset on the south
 edge under the hub, the register port on the west edge, and scan on the south
-edge. The pin order of each edge is the one in the top's LEF.
+edge. The pin order file gives each pin's place.
 
-Signals use M2 to M7. M8 and M9 carry the supply mesh, and the top must be fed
-on its M9 straps, one VDD and one VSS bump in each 50 um square. The static
+The top must be fed on its M9 straps, one VDD and one VSS bump in each
+50 um square. The static
 IR-drop budget of 3% is split 2% to the top's grid and 1% inside each slice.
 
 Clocks and resets
@@ -67,11 +198,6 @@ released (renames are first accepted at the fifth core edge). Hold each
 reset low for at least four edges of its clock at power-up. A core reset
 alone does not disturb a register-port access that has already been
 acknowledged.
-
-Port budgets in ``func`` count from the mean clock arrival at the unit's
-registers: rename inputs 470 ps, grant and allocation outputs 470 ps, commit
-and flush inputs 640 ps, register-port inputs and outputs 2.5 ns of
-``rp_clk``. The rename map table and the core must meet these at their side.
 
 Revisions
 ---------
