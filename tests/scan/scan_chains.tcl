@@ -158,6 +158,17 @@ dict for {chain result} $traced {
 }
 if {[dict size $owner] != $scan_flops} { miss "[dict size $owner] of $scan_flops scan flops are in a chain" }
 
+# Check that only synchronizer flops are left without scan
+# Their stages sample asynchronous edges and stay out of the chains, while any other plain flop (one
+# that a change of the netlist brings in, say) would escape the shift.
+set plain {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} { lappend plain [$inst getName] }
+}
+set stray [lmap flop $plain { expr {[regexp {u_\w*sync\.} $flop] ? [continue] : $flop} }]
+puts "scan_chains: [llength $plain] flops without scan, [expr {[llength $plain] - [llength $stray]}] of them in synchronizers"
+if {[llength $stray]} { miss "[llength $stray] flops without scan outside the synchronizers, such as [join [lrange $stray 0 2] {, }]" }
+
 # Check the clock of every flop in a chain
 dict for {chain result} $traced {
     set clocks {}
