@@ -50,3 +50,11 @@ $(ECO_DIR)/tb.stamp: $(eco_tb_inputs) $(ECO_TB_PATCHES) FORCE
 	$(call stamp,$(eco_tb_inputs) $(ECO_TB_PATCHES))
 $(ECO_TB_FILES) &: $(ECO_DIR)/tb.stamp
 	$(call eco_copy,tb,$(ECO_TB_DIR),$(ECO_TB_PATCHES))
+
+# Scenario cases on each revision's RTL, built under build/eco_scenarios
+.PHONY: scenarios eco-scenarios
+scenarios:
+	bash tests/run_rtl_scenarios.sh base
+
+eco-scenarios: eco-rtl
+	bash tests/run_rtl_scenarios.sh eco
