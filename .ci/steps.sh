@@ -60,6 +60,10 @@ step model-scenarios bash tests/run_model_tests.sh
 step signoff-function-top signoff run signoff/prs_top.toml --only lock,design,bench,coverage,mutants
 step signoff-function-slice signoff run signoff/prs_slice.toml --only lock,design
 
+# ECO revision: scenario cases and the testbench on its patched RTL
+step eco-scenarios make eco-scenarios
+step signoff-function-top-eco bash -c "make eco-rtl && signoff run signoff/prs_top_eco.toml --only lock,design,bench --out build/signoff/eco_fn_top_ci"
+
 # Slice through detailed placement, its floorplan, equivalence and constraints
 # Utilization is held on the placed design, after repair, because the placer alone leaves out the buffers.
 step slice-place make place-slice
