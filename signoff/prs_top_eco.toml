@@ -2,8 +2,11 @@ include = "signoff/prs_top.limits.toml"
 design = "designs/prs_top_eco.json"
 patience = 4
 
+# The top's RTL and constraints are those of the base revision and the slice keeps its ports, so the
+# base synthesis is the ECO top's netlist too, and the layout keeps every cell of it. A synthesis run
+# against the changed slice's views could give a netlist that no layout was built from.
 [files]
-synth = "build/prs_top_eco/synth.v"
+synth = "build/prs_top/synth.v"
 def = "build/prs_top_eco/final.def"
 gds = "build/prs_top_eco/final.gds"
 
@@ -884,3 +887,20 @@ sources.VSS = [
     ["M9", 167.940, 329.000],
     ["M9", 167.940, 331.029],
 ]
+
+# What the ECO revision keeps of the routed base top (Bagpipe-PRS requirements, ECO)
+[frozen]
+start = "build/prs_top/final.def"
+keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "the change lies inside the slice, whose size, pins and port timing hold, so the top is signed off again on its base layout with the changed slice's views and GDS"
+
+# The changed slice's port timing leaves every mode's slack positive at SS and FF, so no cell of the
+# top is added or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
