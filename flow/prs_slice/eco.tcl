@@ -30,15 +30,18 @@ foreach inst [$block getInsts] {
 }
 
 # Take out the fillers, keeping their places for those that the new cells leave free
-set fillers {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    dict unset instances [string map {\\ ""} [$inst getName]]
-    odb::dbInst_destroy $inst
+proc take_out_fillers {} {
+    set fillers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+        lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        dict unset ::instances [string map {\\ ""} [$inst getName]]
+        odb::dbInst_destroy $inst
+    }
+    puts "eco: [llength $fillers] fillers taken out"
+    return $fillers
 }
-puts "eco: [llength $fillers] fillers taken out"
-
+set fillers [take_out_fillers]
 global_route -start_incremental
 
 # Procedures that the generated patch calls
@@ -187,113 +190,151 @@ proc legalize_new_cells {} {
 }
 legalize_new_cells
 
-# Repair the new logic on placement estimates, with every base cell left as it is
-estimate_parasitics -placement
-report_corners eco_placed
-set base_cells [lmap inst [$block getInsts] { if {[dict exists $base_places [$inst getName]]} { set inst } else continue }]
-foreach inst $base_cells { $inst setDoNotTouch 1 }
-unset_dont_use {*_ASAP7_75t_SL}
-set_dont_use $dont_use_cells
-repair_design
-repair_timing -setup -skip_pin_swap -skip_remap -skip_gate_cloning -skip_cell_moves
-repair_timing -hold -hold_margin 6
-foreach inst $base_cells { $inst setDoNotTouch 0 }
+# Repair the new logic alone, with every base cell left as it is, then name and legalize the new cells
+proc repair_new_logic {steps} {
+    global base_places dont_use_cells
+    set block [ord::get_db_block]
+    set base_cells [lmap inst [$block getInsts] { if {[dict exists $base_places [$inst getName]]} { set inst } else continue }]
+    foreach inst $base_cells { $inst setDoNotTouch 1 }
+    unset_dont_use {*_ASAP7_75t_SL}
+    set_dont_use $dont_use_cells
+    foreach step $steps { {*}$step }
+    foreach inst $base_cells { $inst setDoNotTouch 0 }
 
-# Give back any base cell that the repair resized
-foreach inst $base_cells {
-    set master_name [lindex [dict get $base_places [$inst getName]] 3]
-    if {[[$inst getMaster] getName] ne $master_name} {
-        puts "eco: [$inst getName] back from [[$inst getMaster] getName] to $master_name"
-        $inst swapMaster [[ord::get_db] findMaster $master_name]
-    }
-}
-
-# Name the repair's cells as the patch's, and legalize them
-set new_cells {}
-foreach inst [$block getInsts] {
-    if {[dict exists $base_places [$inst getName]]} continue
-    lappend new_cells $inst
-    if {![string match eco_* [$inst getName]]} { $inst rename eco_[$inst getName] }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched_nets [$net getName] 1 }
-    }
-}
-legalize_new_cells
-estimate_parasitics -placement
-report_corners eco_repaired
-puts "eco: [llength $new_cells] cells added with the repair"
-
-# Count the cells that moved or were removed
-set moved {}
-set moved_nets [dict create]
-dict for {name place} $base_places {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    if {[list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ne $place} {
-        lappend moved $name
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched_nets [$net getName] 1 }
+    # Give back any base cell that the repair resized
+    foreach inst $base_cells {
+        set master_name [lindex [dict get $base_places [$inst getName]] 3]
+        if {[[$inst getMaster] getName] ne $master_name} {
+            puts "eco: [$inst getName] back from [[$inst getMaster] getName] to $master_name"
+            $inst swapMaster [[ord::get_db] findMaster $master_name]
         }
     }
+
+    set ::new_cells {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $base_places [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        lappend ::new_cells $inst
+        if {![string match eco_* [$inst getName]]} { $inst rename eco_[$inst getName] }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set ::touched_nets [$net getName] 1 }
+        }
+    }
+    legalize_new_cells
+    puts "eco: [llength $::new_cells] cells added after the repair"
 }
-puts "eco: [llength $moved] existing cells moved or resized"
-foreach name $moved {
-    set inst [$block findInst $name]
-    puts "eco: $name from [dict get $base_places $name] to [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]"
+
+# Repair on placement estimates
+estimate_parasitics -placement
+report_corners eco_placed
+set repair_steps {
+    repair_design
+    {repair_timing -setup -skip_pin_swap -skip_remap -skip_gate_cloning -skip_cell_moves}
+    {repair_timing -hold -hold_margin 6}
+}
+repair_new_logic $repair_steps
+estimate_parasitics -placement
+report_corners eco_repaired
+
+# Count the cells that moved or were resized, and reroute their nets too
+proc count_moved {} {
+    global base_places
+    set block [ord::get_db_block]
+    set moved {}
+    dict for {name place} $base_places {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+        if {$now eq $place} continue
+        lappend moved $name
+        puts "eco: $name from $place to $now"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set ::touched_nets [$net getName] 1 }
+        }
+    }
+    puts "eco: [llength $moved] existing cells moved or resized"
 }
 
 # Put back the fillers that no new cell overlaps, and fill the gaps that are left
-set boxes [lmap inst $new_cells { $inst getBBox }]
-set restored 0
-foreach filler $fillers {
-    lassign $filler name master_name x y orient
-    set master [[ord::get_db] findMaster $master_name]
-    set right [expr {$x + [$master getWidth]}]
-    set top [expr {$y + [$master getHeight]}]
-    set free 1
-    foreach box $boxes {
-        if {[$box xMin] < $right && [$box xMax] > $x && [$box yMin] < $top && [$box yMax] > $y} { set free 0; break }
+proc put_back_fillers {fillers} {
+    set block [ord::get_db_block]
+    set boxes [lmap inst $::new_cells { $inst getBBox }]
+    set restored 0
+    foreach filler $fillers {
+        lassign $filler name master_name x y orient
+        set master [[ord::get_db] findMaster $master_name]
+        set right [expr {$x + [$master getWidth]}]
+        set top [expr {$y + [$master getHeight]}]
+        set free 1
+        foreach box $boxes {
+            if {[$box xMin] < $right && [$box xMax] > $x && [$box yMin] < $top && [$box yMax] > $y} { set free 0; break }
+        }
+        if {!$free} continue
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
     }
-    if {!$free} continue
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
+    puts "eco: [expr {[llength $fillers] - $restored}] fillers under new cells left out"
+    filler_placement -prefix ECO_FILLER_ {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
+    check_placement -verbose
 }
-puts "eco: [expr {[llength $fillers] - $restored}] fillers under new cells left out"
-filler_placement -prefix ECO_FILLER_ {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_placement -verbose
 
-# Reroute the nets whose pins changed or moved
-set rerouted 0
-foreach name [dict keys $touched_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
+# Reroute the nets whose pins changed or moved, and time both corners on extracted wires
+proc reroute_and_time {name} {
+    global report_dir build_dir platform_dir
+    set block [ord::get_db_block]
+    set rerouted 0
+    foreach net_name [dict keys $::touched_nets] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr rerouted
+    }
+    set ::touched_nets [dict create]
+    puts "eco: $rerouted nets to reroute"
+    global_route -end_incremental -congestion_report_file $report_dir/${name}_congestion.rpt
+
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $report_dir/${name}_route_drc.rpt -verbose 1
+    set report [open $report_dir/${name}_route_drc.rpt]
+    set markers [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    puts "eco: $markers routing markers after detailed routing"
+    if {$markers > 0} { error "detailed routing left $markers markers, see $report_dir/${name}_route_drc.rpt" }
+
+    set antenna_violations [check_antennas -report_file $report_dir/${name}_antenna.rpt]
+    puts "eco: $antenna_violations antenna violations after detailed routing"
+    if {$antenna_violations > 0} { error "$antenna_violations antenna violations, see $report_dir/${name}_antenna.rpt" }
+
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/$name.spef
+    read_spef $build_dir/$name.spef
+    report_corners $name
 }
-puts "eco: $rerouted nets to reroute"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $report_dir/eco_route_drc.rpt -verbose 1
-set report [open $report_dir/eco_route_drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $report]]
-close $report
-puts "eco: $markers routing markers after detailed routing"
-if {$markers > 0} { error "detailed routing left $markers markers, see $report_dir/eco_route_drc.rpt" }
+count_moved
+put_back_fillers $fillers
+reroute_and_time eco
 
-set antenna_violations [check_antennas -report_file $report_dir/eco_antenna.rpt]
-puts "eco: $antenna_violations antenna violations after detailed routing"
-if {$antenna_violations > 0} { error "$antenna_violations antenna violations, see $report_dir/eco_antenna.rpt" }
-
-# Time both corners on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-read_spef $build_dir/eco.spef
-report_corners eco
+# Repair what the extracted wires still miss, in up to two more rounds
+# The estimates of the first round read the new logic up to 20 ps better than its extracted wires.
+for {set round 2} {$round <= 3} {incr round} {
+    set setup [worst_slack -max -scene SS]
+    set hold [expr {min([worst_slack -min -scene SS], [worst_slack -min -scene FF])}]
+    if {$setup >= 0 && $hold >= 0} break
+    puts "eco: round $round on extracted wires, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+    set fillers [take_out_fillers]
+    global_route -start_incremental
+    set steps {}
+    if {$setup < 0} { lappend steps {repair_timing -setup -skip_pin_swap -skip_remap -skip_gate_cloning -skip_cell_moves} }
+    if {$hold < 0} { lappend steps {repair_timing -hold} }
+    repair_new_logic $steps
+    count_moved
+    put_back_fillers $fillers
+    reroute_and_time eco_$round
+}
 save_stage route
