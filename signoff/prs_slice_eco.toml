@@ -67,5 +67,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched in the layout flow"
 
-# What the ECO keeps from the routed base slice, and the ECO's own targets
-# (Bagpipe-PRS requirements, ECO): filled in with the ECO stage
+# What the ECO keeps from the routed base slice, and the ECO's own targets (Bagpipe-PRS requirements, ECO)
+[frozen]
+start = "build/prs_slice/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_walk.held_group[0]$_SDFFE_PP0P_", "u_walk.held_group[1]$_SDFFE_PP0P_", "u_walk.held_group[2]$_SDFFE_PP0P_", "u_walk.held_group[3]$_SDFFE_PP0P_", "u_walk.held_group[4]$_SDFFE_PP0P_", "u_walk.held_group[5]$_SDFFE_PP0P_", "u_walk.held_valid$_SDFF_PP0_"]
+reason = "the walk patch removes the held flush entry's seven flops, which leave the clock tree's sinks"
+
+[[goal]]
+figure = "cells_added"
+max = 154
+
+[[goal]]
+figure = "cells_moved"
+max = 200

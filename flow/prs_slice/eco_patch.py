@@ -346,11 +346,16 @@ def main():
     if missing:
         raise SystemExit("eco_patch: registers of the base netlist are not in the layout: %s" % missing[:5])
 
-    # Nets of the base netlist that the layout still has, by structure
+    # Nets of the layout by structure, read from the layout itself, since the base flow's repairs may
+    # have rebuilt logic under the synthesized nets' names
+    layout_signatures = Signatures(layout)
+    layout_signatures.ids = base_signatures.ids
     available = {}
-    for net in base.driver:
-        if net in layout.driver and net not in layout.ports:
-            available.setdefault(base_signatures.of(net), net)
+    for net, driver in sorted(layout.driver.items()):
+        if driver[0] == "port" or net in layout.ports or net in layout.port_loads or driver[0] in removed:
+            continue
+        available.setdefault(layout_signatures.of(net), net)
+    print("eco_patch: %d nets of the layout by structure" % len(available))
 
     # Layout net of a port, behind its input buffer where there is one
     def port_net(port):
