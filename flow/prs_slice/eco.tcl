@@ -321,17 +321,18 @@ put_back_fillers $fillers
 reroute_and_time eco
 
 # Repair what the extracted wires still miss, in up to two more rounds
-# The estimates of the first round read the new logic up to 20 ps better than its extracted wires.
+# The estimates of the first round read the new logic up to 20 ps better than its extracted wires. Hold keeps
+# the 6 ps beyond the limit that the base flow leaves for flat timing across the levels.
 for {set round 2} {$round <= 3} {incr round} {
     set setup [worst_slack -max -scene SS]
     set hold [expr {min([worst_slack -min -scene SS], [worst_slack -min -scene FF])}]
-    if {$setup >= 0 && $hold >= 0} break
+    if {$setup >= 0 && $hold >= 6} break
     puts "eco: round $round on extracted wires, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
     set fillers [take_out_fillers]
     global_route -start_incremental
     set steps {}
     if {$setup < 0} { lappend steps {repair_timing -setup -skip_pin_swap -skip_remap -skip_gate_cloning -skip_cell_moves} }
-    if {$hold < 0} { lappend steps {repair_timing -hold} }
+    if {$hold < 6} { lappend steps {repair_timing -hold -hold_margin 6} }
     repair_new_logic $steps
     count_moved
     put_back_fillers $fillers
