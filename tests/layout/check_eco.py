@@ -47,7 +47,7 @@ def main():
     parser.add_argument("--eco", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--max-gates", type=int, default=150)
-    parser.add_argument("--max-flops", type=int, default=8)
+    parser.add_argument("--max-flops", type=int, default=4)
     parser.add_argument("--max-moved", type=int, default=200)
     args = parser.parse_args()
 
