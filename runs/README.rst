@@ -130,6 +130,16 @@ area without the macros. A record of each run is linked from its name.
      - 0
      - 5,318
      - 678
+   * - `r08 <r08_slice_eco.rst>`_
+     - slice, walk ECO
+     - sign-off, in parts
+     - +11.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 23,621
+     - 2,691
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement),
 ``slice_route.png`` and ``top_route.png`` (routed), each written from the
