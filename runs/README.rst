@@ -137,7 +137,7 @@ area without the macros. A record of each run is linked from its name.
      - 0
      - +9.3
      - 0
-     - 0
+     - 
      - 23,621
      - 2,691
 
