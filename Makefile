@@ -208,12 +208,25 @@ endif
 
 # ---------------------------------------------------------------- sign-off of both levels
 
-# The top's levels check reads the slice's own whole run, so the slice goes first.
-.PHONY: signoff signoff-top
+# The top's levels check reads the slice's own whole run, so each slice goes before its top. The
+# hand-off views come first, since sign-off holds the committed pin order to the built one.
+.PHONY: signoff signoff-top signoff-slice-eco signoff-top-eco
 signoff-top: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/synth.v
 	flock $(SIGNOFF_LOCK) signoff run signoff/prs_top.toml $(SIGNOFF_ARGS)
 
+signoff-slice-eco: eco-rtl $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO)/synth.v
+	flock $(SIGNOFF_LOCK) signoff run signoff/prs_slice_eco.toml $(SIGNOFF_ARGS)
+
+signoff-top-eco: eco-rtl $(TOP_ECO)/final.odb $(TOP_ECO)/final.gds $(TOP)/synth.v
+	flock $(SIGNOFF_LOCK) signoff run signoff/prs_top_eco.toml $(SIGNOFF_ARGS)
+
+# Both levels in both revisions, then the own checks of each revision and of the views
 signoff:
+	$(MAKE) handoff REV=all
 	$(MAKE) signoff-slice
+	$(MAKE) signoff-slice-eco
 	$(MAKE) signoff-top
+	$(MAKE) signoff-top-eco
 	$(MAKE) checks
+	$(MAKE) checks CHECKS_REV=eco
+	$(MAKE) check-handoff REV=all

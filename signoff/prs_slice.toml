@@ -66,3 +66,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched in the layout flow"
+
+# Pin order for chip integration, committed with its generator (flow/handoff/pin_order.tcl)
+[[rebuilt]]
+committed = "handoff/base/prs_slice_pins.csv"
+built = "build/handoff/base/prs_slice/prs_slice_pins.csv"

@@ -81,3 +81,8 @@ max = 154
 [[goal]]
 figure = "cells_moved"
 max = 200
+
+# Pin order for chip integration, committed with its generator (flow/handoff/pin_order.tcl)
+[[rebuilt]]
+committed = "handoff/eco/prs_slice_pins.csv"
+built = "build/handoff/eco/prs_slice/prs_slice_pins.csv"

@@ -884,3 +884,8 @@ sources.VSS = [
     ["M9", 167.940, 329.000],
     ["M9", 167.940, 331.029],
 ]
+
+# Pin order for chip integration, committed with its generator (flow/handoff/pin_order.tcl)
+[[rebuilt]]
+committed = "handoff/base/prs_top_pins.csv"
+built = "build/handoff/base/prs_top/prs_top_pins.csv"
