@@ -1,30 +1,52 @@
-# prs_top ECO revision final database
+# prs_top ECO revision repair round and final database
 
 source [file join [file dirname [info script]] views.tcl]
 
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set clock_layers M4-$::env(MAX_ROUTING_LAYER)
 set fillers [concat {*}[lmap flavor {R L SL} { list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]]
+set round $::env(ECO_ROUND)
+set last_round $::env(ECO_LAST_ROUND)
+set from [expr {$round == 1 ? "start" : "round[expr {$round - 1}]"}]
 
-# Find the modes and corners whose slack on the start layout is under its margin
-set margin [dict create setup $::env(SETUP_MARGIN) hold $::env(HOLD_MARGIN)]
+# Time the layout of the last round on its extracted wires, with the layout constraints
+load_top_stage $from
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach corner {SS FF} { read_spef -corner $corner $build_dir/$from.spef }
+time_tree
+
+# Find the corners whose slack is under its margin
 set misses {}
-foreach mode {func shift} {
-    set file $report_dir/start_$mode.summary
-    set handle [open $file]
-    set figures [read $handle]
-    close $handle
-    set found 0
-    foreach {key value} $figures {
-        if {![regexp {^(setup|hold)_wns_(SS|FF)_ps$} $key -> check corner]} continue
-        incr found
-        if {$value < [dict get $margin $check]} { lappend misses "$mode $check at $corner $value ps" }
-    }
-    if {$found != 4} { error "eco_final: $file holds $found of the 4 slack figures" }
+foreach corner {SS FF} {
+    set setup [worst_slack -max -scene $corner]
+    set hold [worst_slack -min -scene $corner]
+    if {$setup < $::env(SETUP_MARGIN)} { lappend misses [format "setup at %s %.1f ps" $corner $setup] }
+    if {$hold < $::env(HOLD_MARGIN)} { lappend misses [format "hold at %s %.1f ps" $corner $hold] }
 }
 
-load_top_stage start
-set block [ord::get_db_block]
+# Find the nets of the router's markers, where the top's wires meet the changed slice's obstructions
+set handle [open $report_dir/$from.drc.rpt]
+set marked [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+close $handle
+set marked [lmap name $marked { string range $name 4 end }]
+
+# Keep the layout as it is once it meets the margins with no marker
+if {![llength $misses] && ![llength $marked]} {
+    puts "stage: $from meets the margins (setup $::env(SETUP_MARGIN) ps, hold $::env(HOLD_MARGIN) ps) with no router marker, so it is the final layout"
+    write_verilog -remove_cells [concat $tap_cell $fillers] $build_dir/final.v
+    save_stage final
+
+    # Extract the wires for timing
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/final.spef
+    exit
+}
+if {$round > $last_round} {
+    error "eco_final: $from still has [join [concat $misses [list "[llength $marked] nets at router markers"]] {, }] after $last_round rounds"
+}
+puts "stage: round $round for [join [concat $misses [list "[llength $marked] nets at router markers"]] {, }]"
 
 # Note each cell's master and place, and each net's pins
 proc layout_state {} {
@@ -40,21 +62,19 @@ proc layout_state {} {
     list $cells $pins
 }
 
-if {![llength $misses]} {
-    puts "stage: every mode meets its margins at SS and FF (setup $::env(SETUP_MARGIN) ps, hold $::env(HOLD_MARGIN) ps), so the top is kept as it is"
-} else {
-    puts "stage: repair for [join $misses {, }]"
+# Take the wires off the nets at markers
+global_route -start_incremental
+set touched {}
+foreach name $marked {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched $name 1
+}
 
-    # Time the start layout's wires with the layout constraints
-    source $platform_dir/setRC.tcl
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    foreach corner {SS FF} { read_spef -corner $corner $build_dir/start.spef }
-    time_tree
-
+if {[llength $misses]} {
     # Repair setup and hold up to the margins, by sizing and buffering only
     remove_fillers
     lassign [layout_state] cells_before pins_before
-    global_route -start_incremental
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence {size buffer} -skip_last_gasp
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 
@@ -75,7 +95,6 @@ if {![llength $misses]} {
 
     # Take the wires off every net whose pins changed or whose cells were added, resized or moved
     lassign [layout_state] cells_after pins_after
-    set touched {}
     set changed 0
     dict for {name state} $cells_after {
         if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
@@ -88,25 +107,25 @@ if {![llength $misses]} {
     dict for {name pins} $pins_after {
         if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set touched $name 1 }
     }
-    foreach name [dict keys $touched] {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "stage: $changed cells added, resized or moved, [dict size $touched] nets routed again"
+    puts "stage: $changed cells added, resized or moved"
+}
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "stage: [dict size $touched] nets routed again"
 
-    # Route the touched nets again and fill the rows
-    global_route -end_incremental
-    detailed_route -output_drc $report_dir/final_drc.rpt -droute_end_iter 64 -verbose 1
+# Route the touched nets again and fill the rows
+global_route -end_incremental
+detailed_route -output_drc $report_dir/round${round}_route.drc.rpt -droute_end_iter 64 -verbose 1
+if {[llength $misses]} {
     filler_placement $fillers
     global_connect
-    check_placement -verbose
 }
-count_markers final
+check_placement -verbose
+count_markers round$round
+save_stage round$round
 
-# Write the final database before extraction, which drops the router's patches
-write_verilog -remove_cells [concat $tap_cell $fillers] $build_dir/final.v
-save_stage final
-
-# Extract the wires for timing
+# Extract the wires for the next round
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/round$round.spef

@@ -29,7 +29,7 @@ top_eco_env = DESIGN=prs_top BUILD_DIR=$(TOP_ECO) THREADS=$(THREADS) \
 .PHONY: views-top-eco start-top-eco final-top-eco gds-top-eco clean-top-eco
 views-top-eco: $(TOP_ECO_VIEW_FILES)
 start-top-eco: $(TOP_ECO)/reports/start_func.summary
-final-top-eco: $(TOP_ECO)/reports/final_func.summary
+final-top-eco: $(TOP_ECO)/reports/start_func.summary $(TOP_ECO)/reports/final_func.summary
 gds-top-eco: $(TOP_ECO)/final.gds
 
 # Slice abstract and timing views, as the base top writes them
@@ -71,14 +71,19 @@ $(TOP_ECO)/reports/%_func.summary $(TOP_ECO)/reports/%_shift.summary: $(TOP_ECO)
 	$(call run,ECO top $* timing in shift mode,$(TOP_ECO)/logs/$*_shift.log,\
 	    TIMING_MODE=shift TIMING_SDC=constraints/prs_top_shift.sdc $(top_eco_timing_env))
 
-# Repair where a mode misses its margin, then the final database
-TOP_ECO_START_TIMING := $(TOP_ECO)/reports/start_func.summary $(TOP_ECO)/reports/start_shift.summary
-$(TOP_ECO)/final.stamp: $(TOP_ECO)/start.odb $(TOP_ECO)/start.spef $(TOP_ECO_START_TIMING) flow/prs_top/eco_final.tcl \
+# Repair rounds while the layout misses a margin or meets the changed slice's obstructions, then the
+# final database
+TOP_ECO_ROUNDS ?= 3
+$(TOP_ECO)/final.stamp: $(TOP_ECO)/start.odb $(TOP_ECO)/start.spef flow/prs_top/eco_final.tcl \
         flow/prs_top/views.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_FLOW_SDC) FORCE
-	$(call stamp,$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN))
+	$(call stamp,$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS))
 $(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.v $(TOP_ECO)/final.spef &: $(TOP_ECO)/final.stamp
-	$(call run,ECO top final database,$(TOP_ECO)/logs/final.log,SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	    HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(top_eco_env) $(PNR_RUN) flow/prs_top/eco_final.tcl)
+	@rm -f $(TOP_ECO)/final.odb $(TOP_ECO)/round*.odb $(TOP_ECO)/round*.def $(TOP_ECO)/round*.spef
+	$(call run,ECO top final database,$(TOP_ECO)/logs/final.log,for round in $$(seq $$(( $(TOP_ECO_ROUNDS) + 1 ))); do \
+	    ECO_ROUND=$$round ECO_LAST_ROUND=$(TOP_ECO_ROUNDS) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	    HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(top_eco_env) $(PNR_RUN) flow/prs_top/eco_final.tcl || exit 1; \
+	    test -f $(TOP_ECO)/final.odb && break; done)
+	@test -f $(TOP_ECO)/final.odb
 
 # GDS of the top with the cells' and the changed slice's layouts
 $(TOP_ECO)/gds.stamp: $(TOP_ECO)/final.def $(TOP_ECO_LEF) $(call top_eco_when_missing,$(TOP_ECO_SLICE_GDS)) \
