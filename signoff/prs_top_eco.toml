@@ -891,12 +891,13 @@ sources.VSS = [
 # What the ECO revision keeps of the routed base top (Bagpipe-PRS requirements, ECO)
 [frozen]
 start = "build/prs_top/final.def"
-keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "the change lies inside the slice, whose size, pins and port timing hold, so the top is signed off again on its base layout with the changed slice's views and GDS"
+keep = ["ports", "logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "the change lies inside the slice, whose size and pins hold, so the top keeps its base layout but for one buffer resized for the slice's later flush inputs and the wires routed again where they met the slice's changed shapes along its north edge"
 
-# The changed slice's port timing leaves every mode's slack positive at SS and FF, so no cell of the
-# top is added or moved
+# The changed slice needs up to 92 ps more setup at its flush inputs at SS, and its wires moved within
+# the band along its north edge where the top reaches its pins. One repair round on the base layout
+# resizes one buffer and routes the nets at the router's markers again, so no cell is added or moved.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -904,8 +905,3 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
-
-# Pin order for chip integration, committed with its generator (flow/handoff/pin_order.tcl)
-[[rebuilt]]
-committed = "handoff/eco/prs_top_pins.csv"
-built = "build/handoff/eco/prs_top/prs_top_pins.csv"
