@@ -112,9 +112,14 @@ budgets are the split of the grant path inside the top (Bagpipe-PRS
 specification, Grant path budget and Offer hold budget), and you need them
 only to time a slice on its own.
 
-The clock insertion delay from the ``core_clk`` port to the top's registers
-is [PLACEHOLDER: insertion delay at SS and FF, from the clock latency
-check]. Balance your clock tree to that figure.
+The clock insertion delay from the ``core_clk`` port to the registers of
+both levels is 361 to 434 ps at SS (mean 400 ps) and 213 to 269 ps at FF
+(mean 245 ps), over all 12,318 registers (flat timing of ``make checks`` on
+the r07 layouts). Allow 400 ps at SS and 245 ps at FF at the ``core_clk``
+port, and balance your clock tree to those figures. The top's own port
+registers see a mean of 413 ps at SS and 244 ps at FF, which is where the
+budgets above count from. ``rp_clk`` reaches its 59 registers after 62 to
+65 ps at SS and 35 to 38 ps at FF.
 
 Power and supplies
 ~~~~~~~~~~~~~~~~~~

@@ -415,6 +415,40 @@ passes through the top's own ``core_clk`` flip-flops and then through chain
 the chains: their first two flip-flops have an asynchronous reset, and the
 first of their two plain output stages samples an asynchronous edge.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The top's tree drives the ``core_clk`` pin of each slice and its own
+registers, and each slice's tree then reaches its registers and the clock
+pins of its log macros. The plan allows 450 ps of insertion delay at SS
+from the ``core_clk`` port to any register of either level, 20 ps of skew
+inside a slice, and 60 ps among the top's port registers (sign-off's port
+skew limit). Skew between two slices costs nothing, because slices exchange
+data only through the top's registers. Flat timing over both levels gave the
+following in r07 (``make checks``, ``func`` mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` registers
+     - SS (ps)
+     - FF (ps)
+   * - all 12,318: minimum, mean, maximum
+     - 361, 400, 434
+     - 213, 245, 269
+   * - skew over all registers
+     - 74
+     - 56
+   * - skew inside one slice, worst
+     - 16
+     - 20
+   * - the top's 566 registers
+     - 405 to 434
+     - 237 to 261
+
+Most of the 74 ps lies between slices, whose mean arrivals run from 370 ps
+to 426 ps at SS.
+
 Memories
 --------
 
