@@ -190,3 +190,91 @@ stood; the result before the fix is given with the fix.
        the registers, with the drain left out. The bench counted applied
        updates in that window already.
      - bench run ``test=workload`` (figure ``updates_per_cycle``)
+
+Review of the ECO revision
+--------------------------
+
+The ECO revision's retarget rules were reviewed later against the requirements, the specification and the
+interface alone, by hand traces and a small cycle model of the text kept outside the project. It gave the six
+cases below. In them ``W`` is ``walk_from``, a flush is sampled at ``t`` (the first) or ``s`` (a later one),
+and ``R`` is the edge of the walk's last decrement. Each case became a scenario in ``tests/cases``, which
+``make eco-scenarios`` runs on the ECO revision's RTL and holds to the model at every edge, with the
+expected values typed in from the rules. All of them passed on the RTL and the model as they stood, so the
+fixes are to the text alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - ``W = 20``, a flush to tag 10 at ``t``, then a flush to tag 9 at ``t + 1``. The walk reads tag 9
+       at ``t + 12`` and restores it at ``t + 14``, so renames are held up to ``t + 13``. The interface
+       gave ``t + n + 2`` for each flush (``t + 12`` and ``t + 3``), and nothing for the ECO revision, so
+       no bench could check the hold or the counts by edge.
+     - medium
+     - The specification and the interface state that a flush sampled at ``s < R`` that retargets the
+       walk to ``k`` more groups moves ``R`` to ``max(R, s + 3) + k``, that requests sampled up to
+       ``R - 1`` are held and that the first accepted one is sampled at ``R``. The rule ``t + n + 2`` is
+       given for a flush that meets no walk only. No change to the RTL or model.
+     - ``retarget_restore_edge_eco.txt`` (hold, busy, head and counts at every edge up to ``R = t + 14``);
+       ECO bench run ``test=walks``, ``check_retarget_hold`` at every offset of a second flush and
+       ``retarget_chain``
+   * - R16
+     - ``W = 20``, flushes to tags 19, 18 and 17 at ``t``, ``t + 3`` and ``t + 6``, each after the last
+       read. ``R`` is ``t + 4``, ``t + 7`` and ``t + 10``. The limit of ``n + 5`` read from the first flush
+       over the whole range gives ``t + 8``, and read from each flush's own new groups it fails for any
+       retarget of a long walk. The text gave no reading.
+     - medium
+     - For a flush that retargets a walk, ``n`` in the limit of ``n + 5`` is its distance ``d`` from
+       ``walk_from``, counted from its own sampling edge. The specification notes that its own ``k``
+       groups alone can take longer. No change to the RTL or model.
+     - ``retarget_chain_limit_eco.txt`` (each restore within its own ``d + 5``, busy high throughout);
+       ECO bench run ``test=walks``, ``retarget_chain`` with gaps of 1 to 3 edges
+   * - R17
+     - ``W = 20``, a flush to tag 18 at ``t`` (reads at ``t + 2`` and ``t + 3``), then a flush to tag 16 at
+       ``t + 3``. "The next read at the following edge" allowed tag 17 to be read at ``t + 4`` or at
+       ``t + 5``, with ``R`` at ``t + 7`` or ``t + 8``.
+     - low
+     - A retarget registered at edge ``e`` never changes the read issued at ``e``, and the next read is
+       issued at ``e + 1`` whether or not the walk had reads left. ``R`` is ``t + 8``. No change to the RTL
+       or model.
+     - ``retarget_next_read_eco.txt`` (tags 17 and 16 restored at ``t + 7`` and ``t + 8``, two edges after
+       their reads); ECO bench run ``test=walks``, ``check_retarget_hold`` for second flushes after the
+       last read
+   * - R18
+     - ``W = 20``, a flush to tag 19 at ``t`` (``R = t + 4``), then a flush to tag 16 at ``t + 3``,
+       registered at the last decrement. Had busy fallen for one cycle, the rename sampled at ``t + 4``
+       would be accepted as tag 16 and its log word undone by the walk.
+     - medium
+     - ``rsp_walk_busy`` stays high without a break until the final ``R`` (``t + 9`` here), also when the
+       retarget is registered at the edge of the last decrement. No change to the RTL or model.
+     - ``retarget_last_decrement_eco.txt`` (busy at every edge, the rename at ``t + 4`` held, every count
+       restored once and ``GROUPS`` unchanged); ECO bench run ``test=walks``, ``retarget_chain`` with a gap
+       of 3
+   * - R19
+     - ``W = 5``, a walk to tag 60 (``m = 9``). A flush to tag 3 is numerically older than 60 but has
+       ``d = 2``. A flush to the running target has ``d = m``. The rule of ``d`` and ``m`` was scoped to the
+       base revision, so a tag compare could retarget the walk through 57 live groups.
+     - low
+     - In both revisions a flush during a walk is dropped when ``d = 0`` or ``d <= m`` and in the ECO
+       revision retargets it otherwise. No change to the RTL or model.
+     - ``retarget_wrap_drop_eco.txt`` (flushes to tags 3, 60 and 5 dropped, ``R = t + 12``); ECO bench run
+       ``test=walks``, ``drop_across_wrap``
+   * - R20
+     - ``W = 20``, a flush to tag 15 at ``t``, then a flush to tag 12 at ``t + 1``. The base revision
+       restores at ``t + 13`` and the ECO revision at ``t + 11``, so a rename at ``t + 11`` is held in one
+       and accepted as tag 12 in the other, and a flush to tag 12 at ``t + 12`` is dropped in one and
+       undoes that group in the other. The text said that the ECO bench took over the base revision's
+       checks unchanged. Wording of the base revision's held flush also read as if it applied to both.
+     - low
+     - The ECO bench takes over the base revision's checks whose walk met no second flush, and checks
+       with a join are timed to the ECO revision's ``R``. The held flush is marked as the base revision's
+       in Flush and walk and in Reset. No change to the RTL or model.
+     - ``flush_join_restore.txt`` (base revision) and ``flush_join_restore_eco.txt``, the same requests
+       with each revision's outcome; the ECO bench's ``check_retarget_hold`` replaces the base revision's
+       join window

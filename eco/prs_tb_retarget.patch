@@ -75,7 +75,7 @@
        retire_groups(0);
        make_groups(groups + 6);
        walk_from = head;
-@@ -2104,14 +2117,21 @@
+@@ -2104,17 +2117,90 @@
          2: second = walk_from;
          default: second = target;
        endcase
@@ -88,19 +88,100 @@
 +      for (int c = 0; c <= groups + 8; c++) begin
          if (c == offset)
            flush(second);
--        void'(share_lanes(1, -1));
--        alloc(c % LANES);
 +        if (c < groups + 8) begin
 +          void'(share_lanes(1, -1));
 +          alloc(c % LANES);
 +        end
-         next_cycle();
++        next_cycle();
 +        if (second_edge + 1 <= flush_edge + groups + 3)
 +          check_retarget_hold(flush_edge, groups, second_edge, extra);
++      end
++      settle();
++      compare_counts();
++    endtask
++
++    // Each later flush retargets the walk one group older, gap edges after the
++    // flush before it, which must be less than 4 to meet the walk. A flush
++    // sampled at s before the last decrement R that adds k groups moves R to
++    // max(R, s + 3) + k, and the renames sampled up to R - 1 are held. A gap of
++    // 3 after a walk of one group registers every retarget at the edge of the
++    // last decrement.
++    task retarget_chain(int groups, int gap, int count);
++      int target;
++      int flush_edge;
++      int restore;
++      int sample;
++      retire_groups(0);
++      make_groups(groups + count + 4);
++      target = (head - groups) & (TAGS - 1);
++      flush(target);
++      flush_edge = edge_count + 1;
++      restore = flush_edge + groups + 3;
++      next_cycle();
++      for (int c = 1; c <= groups + count * (gap + 1) + 6; c++) begin
++        sample = flush_edge + c;
++        if (c % gap == 0 && c / gap <= count) begin
++          if (sample >= restore)
++            fail($sformatf("bench: retarget %0d sampled at R", c / gap));
++          target = (target - 1) & (TAGS - 1);
++          flush(target);
++          restore = (restore > sample + 3 ? restore : sample + 3) + 1;
++        end
++        void'(share_lanes(1, -1));
++        alloc(c % LANES);
++        next_cycle();
++        check_hold_as(edge_count - 1 >= flush_edge && edge_count - 1 < restore, edge_count - 1 - flush_edge);
++      end
++      settle();
++      compare_counts();
++    endtask
++
++    // With walk_from 5 a flush to tag 60 undoes m = 9 groups across the wrap.
++    // Flushes to tag 3 (d = 2), to 60 (d = m) and to 5 (d = 0) during the walk
++    // are dropped, although 3 is numerically older than 60.
++    task drop_across_wrap(int offset);
++      int flush_edge;
++      retire_groups(0);
++      make_groups(tag_distance(head, 5) + (tag_distance(head, 5) < 12 ? TAGS : 0));
++      while (head != 5)
++        make_groups(1);
++      flush(60);
++      void'(share_lanes(1, -1));
++      flush_edge = edge_count + 1;
++      next_cycle();
++      for (int c = 1; c <= 14; c++) begin
++        if (c == offset)
++          flush(3);
++        else if (c == offset + 2)
++          flush(60);
++        else if (c == offset + 4)
++          flush(5);
+         void'(share_lanes(1, -1));
+         alloc(c % LANES);
+         next_cycle();
++        check_hold(flush_edge, flush_edge + 9 + 2);
        end
        settle();
        compare_counts();
-@@ -2833,6 +2853,7 @@
++      rp_read(ADDR_STATUS);
+     endtask
+ 
+     // Registers logged by the groups from first up to before last
+@@ -2283,6 +2369,13 @@
+         for (int offset = 0; offset < 24; offset += 3)
+           flush_during_walk(18, offset, kind == 1 || kind == 2 ? kind : 0);
+       end
++      note("chains of retargets, and flushes dropped across the tag wrap");
++      for (int gap = 1; gap <= 3; gap++) begin
++        retarget_chain(1, gap, 3);
++        retarget_chain(4, gap, 3);
++      end
++      drop_across_wrap(1);
++      drop_across_wrap(4);
+       settle_and_check(8);
+     endtask
+ 
+@@ -2867,6 +2960,7 @@
        if (rng_state == 0)
          rng_state = 1;
        rp_phase = 0.4 + real'(below(4200)) / 1000.0;
