@@ -2319,6 +2319,13 @@ module prs_tb;
     // the next two groups must be refused. Commits alone bring the counts
     // down, because a flush undoes only what was counted and would hide a lost
     // increment.
+    function logic [7:0] rotate_lanes(logic [7:0] lanes, int shift);
+      return 8'(({lanes, lanes} << shift) >> 8);
+    endfunction
+
+    // The lanes turn by one each group, so that rank 2 meets every lane from
+    // 2 to 7 at each index in some slice. A rank-2 increment that one lane
+    // loses from the count then shows as a share granted at a count of 7.
     task saturate_every_register();
       int half = REGS_PER_SLICE * SLICES / 2;
       int last = 2 * half + 1;
@@ -2328,22 +2335,23 @@ module prs_tb;
       for (int c = 0; c <= last + 1; c++) begin
         int pair = c / 2;
         int refused = pair - 1;
+        int shift = c % LANES;
 
         // share a pair three times, and once the pair before it
         expected_valid[c & 1] = '0;
         expected_ok[c & 1] = '0;
         if (pair < half) begin
           for (int rank = 0; rank < 3; rank++) begin
-            share(rank, pair);
-            share(rank + 3, pair + half);
+            share((rank + shift) % LANES, pair);
+            share((rank + 3 + shift) % LANES, pair + half);
           end
-          expected_valid[c & 1] = 8'b0011_1111;
-          expected_ok[c & 1] = 8'b0011_1111;
+          expected_valid[c & 1] = rotate_lanes(8'b0011_1111, shift);
+          expected_ok[c & 1] = rotate_lanes(8'b0011_1111, shift);
         end
         if (refused >= 0 && c <= last) begin
-          share(6, refused);
-          share(7, refused + half);
-          expected_valid[c & 1] |= 8'b1100_0000;
+          share((6 + shift) % LANES, refused);
+          share((7 + shift) % LANES, refused + half);
+          expected_valid[c & 1] |= rotate_lanes(8'b1100_0000, shift);
         end
         next_cycle();
 
@@ -2382,6 +2390,9 @@ module prs_tb;
 
     // Each group shares two registers three times, so every register logs
     // an increment of 3 once, and a flush of up to 56 groups undoes them.
+    // While the walk runs, the same shares are sent again and must be held
+    // without an increment, so a held rank-2 share that reaches a count shows
+    // in the count reads that follow.
     task walk_every_register();
       int walks = 0;
       for (int first = 0; first < IDS; first += 112) begin
@@ -2400,6 +2411,16 @@ module prs_tb;
         flush(start_head);
         next_cycle();
         walks++;
+
+        // repeat the shares while the walk holds them
+        for (int pair = first; pair < first + 112 && pair < IDS; pair += 2) begin
+          for (int lane = 0; lane < 3; lane++) begin
+            share(lane, pair);
+            if (pair + 1 < IDS)
+              share(lane + 3, pair + 1);
+          end
+          next_cycle();
+        end
       end
       settle();
       compare_counts();
@@ -2430,7 +2451,11 @@ module prs_tb;
 
     // While a count is read, three other registers of its slice take two
     // shares and up to two commits in every cycle, so the probe meets
-    // pending increments that are not its own.
+    // pending increments that are not its own. The register read and the
+    // next one each take a share and a commit in every cycle, which holds
+    // the count steady with an increment of 1 pending at the probe. The next
+    // register starts early because a share can be committed only once its
+    // group has retired, three cycles later.
     task read_every_count();
       rp_fast = 1;
       for (int r = 0; r < IDS; r++) begin
@@ -2438,12 +2463,21 @@ module prs_tb;
         rp_post(0, ADDR_COUNT + 16'(r << 2), '0);
         while (rp_queue.size() != 0 || rp_busy) begin
           retire_groups(2);
+          for (int k = 0; k < 2 && r + k < IDS; k++) begin
+            int steady = r + k;
+            int commits = 0;
+            share(6 + k, steady);
+            while (commits < 1 + (conf[steady] - claim_commit[steady] > 3 ? 1 : 0) && can_commit(steady)) begin
+              commit(free_lane_commit(), steady);
+              commits++;
+            end
+          end
           for (int k = 1; k <= 3; k++) begin
             int hot_register = preg_id(slice_of(r), ((r >> 3) + 32 * k) % REGS_PER_SLICE);
             int commits = 0;
             share(2 * k - 2, hot_register);
             share(2 * k - 1, hot_register);
-            while (commits < 2 && can_commit(hot_register)) begin
+            while (commits < 2 && can_commit(hot_register) && free_lane_commit() >= 0) begin
               commit(free_lane_commit(), hot_register);
               commits++;
             end
