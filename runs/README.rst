@@ -140,6 +140,36 @@ area without the macros. A record of each run is linked from its name.
      - 
      - 23,621
      - 2,691
+   * - `r09 <r09_clean_checkout.rst>`_
+     - slice, clean checkout
+     - sign-off
+     - +16.0
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 23,654
+     - 2,696
+   * - `r09 <r09_clean_checkout.rst>`_
+     - top, clean checkout
+     - sign-off
+     - +55.5
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 5,318
+     - 678
+   * - `r10 <r10_top_eco.rst>`_
+     - top, ECO slice
+     - sign-off, in parts
+     - +9.6
+     - 0
+     - +18.2
+     - 0
+     - 
+     - 5,318
+     - 678
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement),
 ``slice_route.png`` and ``top_route.png`` (routed), each written from the
