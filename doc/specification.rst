@@ -495,8 +495,10 @@ Inside a slice, request and response pins are on the spine edge, the decoder
 and grant logic beside them, and the count array in the middle. The four
 log macros stand in one column along a long side, unrotated, with their pin
 edges facing the counts across a channel of at least 10 um. The walk logic
-sits between the macros and the counts, with its local placement density
-held to about 60% so that the ECO fits.
+was planned between the macros and the counts, with room for the ECO.
+Placement puts its registers north of the macro column instead, beside the
+log's read pipeline, and the ECO places its new cells next to them (r08),
+because a band beside the macros cost 713 ps of setup there.
 
 Derived sizes
 ~~~~~~~~~~~~~
