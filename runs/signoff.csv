@@ -15,6 +15,22 @@ prs_slice,setup_slack_ns,0.016043
 prs_slice,synth_cells,20660
 prs_slice,timed_endpoints,6560
 prs_slice,wire_length_um,248533
+prs_slice_eco,bench_cycles,2082
+prs_slice_eco,bench_updates_per_cycle,24
+prs_slice_eco,bench_window_end_ns,440.4
+prs_slice_eco,bench_window_start_ns,138.2
+prs_slice_eco,cell_area_um2,2690.64
+prs_slice_eco,core_area_um2,7965.64
+prs_slice_eco,die_area_um2,8137.68
+prs_slice_eco,excepted_endpoints,0
+prs_slice_eco,exceptions,2
+prs_slice_eco,hold_slack_ns,0.009334
+prs_slice_eco,period_ns,1.176
+prs_slice_eco,power_mw,23.4762
+prs_slice_eco,setup_slack_ns,0.011541
+prs_slice_eco,synth_cells,20146
+prs_slice_eco,timed_endpoints,6532
+prs_slice_eco,wire_length_um,249472
 prs_top,bench_cycles,2082
 prs_top,bench_updates_per_cycle,24
 prs_top,bench_window_end_ns,440.4
@@ -32,3 +48,20 @@ prs_top,setup_slack_ns,0.05552
 prs_top,synth_cells,3316
 prs_top,timed_endpoints,5369
 prs_top,wire_length_um,157446
+prs_top_eco,bench_cycles,2082
+prs_top_eco,bench_updates_per_cycle,24
+prs_top_eco,bench_window_end_ns,440.4
+prs_top_eco,bench_window_start_ns,138.2
+prs_top_eco,cell_area_um2,678.16
+prs_top_eco,core_area_um2,132631
+prs_top_eco,die_area_um2,138211
+prs_top_eco,excepted_endpoints,604
+prs_top_eco,exceptions,22
+prs_top_eco,hold_slack_ns,0.018168
+prs_top_eco,max_delays_ns,1.176
+prs_top_eco,period_ns,1.176
+prs_top_eco,power_mw,189.338
+prs_top_eco,setup_slack_ns,0.009638
+prs_top_eco,synth_cells,3316
+prs_top_eco,timed_endpoints,5369
+prs_top_eco,wire_length_um,157402
