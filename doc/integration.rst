@@ -213,3 +213,12 @@ walk at once for an older flush and drops a younger one. In both, a flush
 into the range of groups that a finished walk has undone is dropped until
 new groups take those tags again. They have the same ports, outline, pins
 and timing budgets.
+
+You pick a revision by the views you take: ``build/handoff/base/`` or
+``build/handoff/eco/``. The ECO revision's layouts are built from the base
+revision's routed databases by ``make eco-slice`` and ``make final-top-eco
+gds-top-eco``, so the base revision always stays buildable beside it. On
+the workload the ECO revision draws 23.48 mW a slice and 189.34 mW in all,
+as the base does within 0.1 mW. Its top has less setup margin at SS (+9.6 ps
+against +55.5 ps), because the changed slice's flush inputs need up to
+92 ps more time; the port budgets at the top's pins are the same.
