@@ -118,8 +118,11 @@ puts "stage: [dict size $touched] nets routed again"
 # Route the touched nets again and fill the rows
 global_route -end_incremental
 detailed_route -output_drc $report_dir/round${round}_route.drc.rpt -droute_end_iter 64 -verbose 1
+# Tie the new fillers to the supplies, whose rules a layout read from DEF does not carry
 if {[llength $misses]} {
     filler_placement $fillers
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
     global_connect
 }
 check_placement -verbose
