@@ -52,6 +52,12 @@ repairs on the extracted wires, with the base flow's 6 ps of hold margin.
    * - Hold WNS, FF (ps, sign-off)
      - +7.4
      - +9.3
+   * - Static IR drop (sign-off, whole run of r11's seed)
+     - 0.83%
+     - 0.83%
+   * - Power on the workload
+     - 23.48 mW
+     - 23.48 mW
    * - Gates added
      -
      - 89 (71 from the patch, 18 from repair)
@@ -80,8 +86,10 @@ netlist found two whole chains of 735 and 727 flops.
     PASS  slack        36 of 36 items passed, 340 s
     PASS  clocks       10 of 10 items passed, 688 s
     PASS  routing      6 of 6 items passed, 206 s
- The frozen check allows the seven removed flops in the clock tree.
+
+The frozen check allows the seven removed flops in the clock tree.
 Placement is not kept there, since the 115 swept gates count as removed
 cells. The bench, mutants, coverage, DRC, LVS, power, IR and the goals were
-not run in this record. The procedure that clocks and stitches a new flop
+not run in this record; the whole runs of the ECO slice that followed (on
+the working build, and in r11 from a fresh clone) passed every check. The procedure that clocks and stitches a new flop
 was not exercised, since this patch adds none.
