@@ -905,3 +905,8 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Pin order for chip integration, committed with its generator (flow/handoff/pin_order.tcl)
+[[rebuilt]]
+committed = "handoff/eco/prs_top_pins.csv"
+built = "build/handoff/eco/prs_top/prs_top_pins.csv"
