@@ -170,6 +170,26 @@ area without the macros. A record of each run is linked from its name.
      - 
      - 5,318
      - 678
+   * - `r11 <r11_release_run.rst>`_
+     - slice, ECO slice, top, from a fresh clone
+     - sign-off with release bars
+     - +16.0, +11.5, +55.5
+     - 0
+     - +7.4, +9.3, +18.1
+     - 0
+     - 0
+     - 23,654, 23,621, 5,318
+     - 2,696, 2,691, 678
+   * - `r11 <r11_release_run.rst>`_
+     - top, ECO slice, fillers tied
+     - sign-off with release bars, working build
+     - +9.6
+     - 0
+     - +18.2
+     - 0
+     - 0
+     - 5,318
+     - 678
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement),
 ``slice_route.png`` and ``top_route.png`` (routed), each written from the
