@@ -114,8 +114,10 @@ Open:
   address load, a rank bit, a register-port data bit) and the two of the
   default draw at the top are listed with the reason in `tb/README.rst`.
   One more, drawn only in the ECO top's whole run (`access_start` in
-  `prs_top_regs` held enabled while an access is staged), survived and has
-  not yet been analysed or given a test.
+  `prs_top_regs` held enabled while an access is staged), applies each
+  register-port write four core edges later, before the acknowledge, which
+  the interface leaves free; this is argued from the RTL in `tb/README.rst`
+  and was not simulated.
 * With 128 registers a slice every 7-bit index is valid, so the invalid-ID
   rules and their error bits cannot be exercised.
 * The testbench cannot tell the exact core edge at which a register-port
