@@ -68,3 +68,48 @@ equiv-slice-eco: $(SLICE_ECO)/final.odb $(SLICE_ECO)/synth.v $(ECO_RTL_FILES)
 	$(call run,equivalence job,$(SLICE_ECO_EQ)/job.log,$(slice_eco_job))
 	$(call run,equivalence of the ECO prs_slice with the patched RTL,$(SLICE_ECO_EQ)/run.log,\
 	    (cd $$(realpath $(SLICE_ECO_EQ)) && $(EQUIV_RUN) job.yaml))
+
+# Test of the ECO stage's steps for a new flop (clock leaf, scan enable, chain), which the ECO itself
+# does not take, since it adds no flop. A test patch of the base RTL adds one register to the walk
+# logic; its function does not matter here. The stage runs on the routed base slice as for the ECO,
+# in a folder of its own, and the test passes when the report counts that one flop on an existing
+# clock leaf and the chain trace finds every scan flop in a chain, the new one in the chain of the
+# flop whose leaf it took, one flop longer than in the base.
+ECO_FLOP := build/eco_flop_test
+ECO_FLOP_PATCH := tests/eco/walk_flop.patch
+ECO_FLOP_SOURCES := $(patsubst rtl/%,$(ECO_FLOP)/rtl/%,$(SLICE_SOURCES))
+eco_flop_synth_env = $(subst SYNTH_OUT=$(SLICE),SYNTH_OUT=$(ECO_FLOP),$(subst SYNTH_INCLUDE=rtl,SYNTH_INCLUDE=$(ECO_FLOP)/rtl,\
+    $(subst SYNTH_SOURCES="$(SLICE_SOURCES)",SYNTH_SOURCES="$(ECO_FLOP_SOURCES)",$(slice_synth_env))))
+eco_flop_env = DESIGN=prs_slice BUILD_DIR=$(ECO_FLOP) THREADS=$(THREADS) SDC_FUNC=$(SLICE_SDC) SDC_FLOW=$(SLICE_FLOW_SDC)
+
+.PHONY: eco-flop-test
+eco-flop-test: $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/synth.v
+	@rm -rf $(ECO_FLOP) && mkdir -p $(ECO_FLOP)/scan_base $(ECO_FLOP)/scan
+	@cp -r rtl $(ECO_FLOP)/rtl
+	@patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_FLOP) -i $(CURDIR)/$(ECO_FLOP_PATCH) \
+	    || { echo "eco_flop_test: FAIL, $(ECO_FLOP_PATCH) does not apply to rtl/" >&2; exit 1; }
+	$(call run,synthesis of the test RTL,$(ECO_FLOP)/logs/synth.log,$(eco_flop_synth_env) $(SYNTH_RUN))
+	$(call run,patch of the test RTL,$(ECO_FLOP)/logs/patch.log,python3 flow/prs_slice/eco_patch.py --scope 'u_walk.*' \
+	    --base-synth $(SLICE)/synth.v --eco-synth $(ECO_FLOP)/synth.v --layout $(SLICE)/final.v \
+	    --lefs $(LEFS) --libs $(SS_CELL_LIBS) --tcl $(ECO_FLOP)/patch.tcl --report $(ECO_FLOP)/patch.txt)
+	@grep -q '^eco_add_flop ' $(ECO_FLOP)/patch.tcl || { echo "eco_flop_test: FAIL, the patch adds no flop" >&2; exit 1; }
+	$(call run,ECO stage with the test patch,$(ECO_FLOP)/logs/eco.log,ECO_BASE_DB=$(SLICE)/final.odb \
+	    ECO_PATCH=$(ECO_FLOP)/patch.tcl $(eco_flop_env) $(PNR_RUN) flow/prs_slice/eco.tcl)
+	@grep -E '^eco: .* on clknet_leaf_[0-9]+_core_clk, in the chain behind ' $(ECO_FLOP)/logs/eco.log \
+	    || { echo "eco_flop_test: FAIL, the stage reports no clock leaf and chain for a new flop" >&2; exit 1; }
+	@python3 tests/layout/check_eco.py --base $(SLICE)/final.def --eco $(ECO_FLOP)/route.def \
+	    --report $(ECO_FLOP)/eco_report.txt > $(ECO_FLOP)/logs/eco_report.log 2>&1 \
+	    || { cat $(ECO_FLOP)/logs/eco_report.log; exit 1; }
+	@grep -A2 '^flops_added' $(ECO_FLOP)/eco_report.txt; grep -E '^  flop .* clock ' $(ECO_FLOP)/eco_report.txt
+	@grep -qx 'flops_added 1' $(ECO_FLOP)/eco_report.txt \
+	    || { echo "eco_flop_test: FAIL, the report does not count one added flop" >&2; exit 1; }
+	$(call run,netlist of the test layout,$(ECO_FLOP)/logs/export.log,EXPORT_DB=$(ECO_FLOP)/route.odb \
+	    EXPORT_NETLIST=$(ECO_FLOP)/route.v EXPORT_REMOVE_PORTS= $(eco_flop_env) $(PNR_RUN) flow/common/export_netlist.tcl)
+	@SCAN_TOP=prs_slice SCAN_WORK=$(ECO_FLOP)/scan_base SCAN_NETLISTS=$(SLICE)/final.v \
+	    $(PNR_RUN) tests/scan/scan_chains.tcl > $(ECO_FLOP)/logs/chains_base.log 2>&1 \
+	    || { grep -E '^scan_chains:|^Error' $(ECO_FLOP)/logs/chains_base.log; exit 1; }
+	@SCAN_TOP=prs_slice SCAN_WORK=$(ECO_FLOP)/scan SCAN_NETLISTS=$(ECO_FLOP)/route.v \
+	    $(PNR_RUN) tests/scan/scan_chains.tcl > $(ECO_FLOP)/logs/chains.log 2>&1 \
+	    || { grep -E '^scan_chains:|^Error' $(ECO_FLOP)/logs/chains.log; exit 1; }
+	@tclsh tests/layout/check_flop_chain.tcl $(ECO_FLOP)/scan_base/prs_slice.chains \
+	    $(ECO_FLOP)/scan/prs_slice.chains $(ECO_FLOP)/logs/eco.log

@@ -214,7 +214,8 @@ proc repair_new_logic {steps} {
     foreach inst [$block getInsts] {
         if {[dict exists $base_places [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
         lappend ::new_cells $inst
-        if {![string match eco_* [$inst getName]]} { $inst rename eco_[$inst getName] }
+        # New flops keep their register names, which equivalence and the frozen check's list match
+        if {![string match eco_* [$inst getName]] && $inst ni $::new_flops} { $inst rename eco_[$inst getName] }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set ::touched_nets [$net getName] 1 }

@@ -180,6 +180,14 @@ dict for {chain result} $traced {
     if {[dict keys $clocks] ne $expected} { miss "chain $chain is clocked by [dict keys $clocks], not $expected alone" }
 }
 
+# Check that every flop in a chain shifts while scan_en is high
+dict for {chain result} $traced {
+    set stray [lmap flop [dict get $result flops] {
+        expr {[is_scan_enable [input_net [$block findInst $flop] SE]] ? [continue] : $flop}
+    }]
+    if {[llength $stray]} { miss "chain $chain has [llength $stray] flops whose SE is not scan_en, such as [lindex $stray 0]" }
+}
+
 # Check how each top chain passes through its slice
 # Chain 2s + c runs through the top's own flops and one lockup latch into chain c of slice s, whose
 # flops must come in the order of the slice's own trace.

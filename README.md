@@ -78,7 +78,8 @@ macros rather than the 24 of the planned 96 registers, see the
 specification's derived sizes), testbench with the workload in both
 revisions, scan chains with lockup latches, clock trees, routing, power
 grids to the bump sites, the outline goals, the functional ECO on the routed
-slice (89 gates, no flop, no cell moved, proved equal to the patched RTL)
+slice (89 gates, no flop, no cell moved, proved equal to the patched RTL;
+the stage's steps for a new flop are tested with a patch that adds one)
 and the top around it (one buffer resized, 46 nets rerouted, nothing added
 or moved), the hand-off views of both levels in both revisions, and the
 project's own checks (flat timing with the clock across both levels and
@@ -102,10 +103,8 @@ Open:
   order, outline and the clock tree, and lists the seven removed flops
   under `except`; placement is not held, since the frozen check counts the
   115 removed gates as changes.
-* The ECO stage's steps that clock a new flop from the nearest leaf and
-  stitch it into a chain are written but untested, since this ECO adds no
-  flop. In the ECO revision the read pipeline's last stage is redundant in
-  the walk's busy test (a mutant that drops it is proved equivalent).
+* In the ECO revision the read pipeline's last stage is redundant in the
+  walk's busy test (a mutant that drops it is proved equivalent).
 * Three of the scenario cases for the review's findings (R16, R18, R19)
   also pass on the base RTL, so they pin the rule without telling the
   revisions apart.
@@ -166,6 +165,7 @@ inputs changes. Other targets:
 | `make final-slice`, `make final-top` | route each level and write its GDS and views |
 | `make signoff` | the hand-off views, the whole sign-off of the slice, the ECO slice, the top and the ECO top, then the own checks of both revisions and of the views |
 | `make eco-rtl`, `make eco-slice`, `make final-top-eco gds-top-eco` | the ECO revision: patched RTL, the ECO stage on the routed slice with its report, the top around the ECO slice |
+| `make eco-flop-test` | the ECO stage's steps for a new flop (clock leaf, scan enable, chain), with a test patch that adds one register, on the routed base slice |
 | `make handoff REV=base\|eco\|all`, `make check-handoff` | the views for chip integration, and their check |
 | `make scenarios`, `make eco-scenarios` | the scenario cases on each revision's RTL |
 | `make checks`, `make checks CHECKS_REV=eco` | the project's own checks: flat timing with clock and port tables, scan shift, four-state reset, targets, supply landings |
