@@ -23,10 +23,11 @@ DONT_USE := $(shell tclsh $(PLATFORM) dont_use)
 PROGRESS := ^(synth|stage|floorplan|scan_|abstract|export_netlist|job|check_floorplan|cts|merge_gds|PASS |FAIL )|ERROR|Error|$(TOOL_PROGRESS)
 
 # A stamp holds a hash of the content of its inputs and of its settings ($(1)). It is rewritten only when
-# that hash changes, so a stage reruns when its inputs change, not when their dates do.
+# that hash changes, so a stage reruns when its inputs change, not when their dates do. A stamp leaves
+# out of the hash the inputs named in its STAMP_SKIP, whose content its settings already hold.
 define stamp
 	@mkdir -p $(@D)
-	@sum=$$( { echo '$(strip $(1))'; cat $(filter-out FORCE,$^); } | sha256sum | cut -c1-64 ); \
+	@sum=$$( { echo '$(strip $(1))'; cat $(filter-out FORCE $(STAMP_SKIP),$^); } | sha256sum | cut -c1-64 ); \
 	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$sum" > $@; echo "inputs changed: $@"; fi
 endef
 

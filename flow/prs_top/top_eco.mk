@@ -14,7 +14,9 @@ TOP_ECO_VIEW_FILES := $(TOP_ECO_LEF) $(TOP_ECO_LIBS)
 
 # The base top and the slice databases come in as built. Make builds one only when it is missing and
 # never remakes it by date, because the newer file dates of a checkout would otherwise rebuild the
-# frozen base. Their content still goes into the stamps, so a changed input reruns what follows.
+# frozen base. Their content still goes into the stamps, so a changed input reruns what follows. Each
+# stamp takes their content from its settings alone (STAMP_SKIP), since they are among its inputs only
+# when they were missing as make started, and the hash must not depend on that.
 top_eco_when_missing = $(foreach file,$(1),$(if $(wildcard $(file)),,$(file)))
 top_eco_hash = $(shell cat $(1) | sha256sum | cut -c1-64)
 
@@ -37,6 +39,7 @@ $(TOP_ECO_VIEWS)/prs_slice_views.sdc: $(SLICE_SDC) $(SLICE_FLOW_SDC)
 	@mkdir -p $(@D)
 	{ grep -v '^set_driving_cell' $(SLICE_SDC); grep -v '^source' $(SLICE_FLOW_SDC); } > $@
 
+$(TOP_ECO)/views.stamp: private STAMP_SKIP = $(TOP_ECO_SLICE_DB) $(TOP_ECO_SLICE_SPEF)
 $(TOP_ECO)/views.stamp: $(call top_eco_when_missing,$(TOP_ECO_SLICE_DB) $(TOP_ECO_SLICE_SPEF)) \
         $(TOP_ECO_VIEWS)/prs_slice_views.sdc flow/prs_top/slice_abstract.tcl flow/prs_top/slice_views.tcl $(PLATFORM) FORCE
 	$(call stamp,$(TOP_ECO_SLICE) $(call top_eco_hash,$(TOP_ECO_SLICE_DB) $(TOP_ECO_SLICE_SPEF)))
@@ -55,6 +58,7 @@ $(TOP_ECO_VIEW_FILES) &: $(TOP_ECO)/views.stamp
 	    SLICE_LIB=$(TOP_ECO_VIEWS)/prs_slice_FF.lib $(top_eco_view_env) $(PNR_RUN) flow/prs_top/slice_views.tcl)
 
 # Base top's routed layout around the changed slice, and its extracted wires
+$(TOP_ECO)/start.stamp: private STAMP_SKIP = $(TOP)/final.def $(TOP_SLICE_LEF)
 $(TOP_ECO)/start.stamp: $(call top_eco_when_missing,$(TOP)/final.def $(TOP_SLICE_LEF)) $(TOP_ECO_VIEW_FILES) \
         flow/prs_top/eco_start.tcl flow/prs_top/views.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(call top_eco_hash,$(TOP)/final.def $(TOP_SLICE_LEF)))
@@ -86,6 +90,7 @@ $(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.v $(TOP_ECO)/final.sp
 	@test -f $(TOP_ECO)/final.odb
 
 # GDS of the top with the cells' and the changed slice's layouts
+$(TOP_ECO)/gds.stamp: private STAMP_SKIP = $(TOP_ECO_SLICE_GDS)
 $(TOP_ECO)/gds.stamp: $(TOP_ECO)/final.def $(TOP_ECO_LEF) $(call top_eco_when_missing,$(TOP_ECO_SLICE_GDS)) \
         flow/common/merge_gds.py $(PLATFORM) FORCE
 	$(call stamp,$(call top_eco_hash,$(TOP_ECO_SLICE_GDS)))
