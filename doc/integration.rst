@@ -15,7 +15,9 @@ into ``build/handoff/REV/LEVEL/``, where ``LEVEL`` is ``prs_slice`` or
 ``prs_top``. ``REV=base`` (the default) takes the base revision's layouts,
 ``REV=eco`` the ECO revision's, and ``REV=all`` both. The two revisions have
 the same file names, so you pick one by its folder. ``make check-handoff``
-reads the views back and times the top with them (see below).
+reads the views back and times the top with them (see below). Release 1.0
+is commit ``d44e880``: build the views from a checkout of that commit, in
+which both revisions of both levels pass sign-off.
 
 .. list-table::
    :header-rows: 1

@@ -190,6 +190,16 @@ area without the macros. A record of each run is linked from its name.
      - 0
      - 5,318
      - 678
+   * - `r12 <r12_release_1_0.rst>`_
+     - slice, ECO slice, top, ECO top, from a fresh clone (release 1.0)
+     - sign-off with release bars
+     - +16.0, +11.5, +55.5, +9.6
+     - 0
+     - +7.4, +9.3, +18.1, +18.2
+     - 0
+     - 0
+     - 23,654, 23,621, 5,318, 5,318
+     - 2,696, 2,691, 678, 678
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement),
 ``slice_route.png`` and ``top_route.png`` (routed), each written from the

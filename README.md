@@ -19,13 +19,20 @@ one.
 
 ## Release 1.0
 
-Release 1.0 is not made yet. The release run r11, `make signoff` with the
-release bars from a fresh clone of commit `b191f7d`, gave SIGNOFF PASS for
-the slice, the ECO slice and the top, and failed the ECO top's grid check:
-the fillers that its repair round placed again were on no supply net. That
-is fixed (commit `cca252e`), and the ECO top then gave SIGNOFF PASS (31
-checks passed) in a whole run with the release bars on the working build. The release needs one
-more such run from a fresh clone, with all four levels passing.
+Release 1.0 is commit `d44e880`. The release run r12 built it from a fresh
+clone with an empty build folder and ran `make signoff` with the release
+bars (`--seed 2112 --release`), which hold every figure to the record in
+`runs/signoff.csv`:
+
+    SIGNOFF PASS prs_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS prs_slice_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS prs_top: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS prs_top_eco: 32 passed; not applicable: antenna, faults
+
+The same run passed the own checks of both revisions and the check of both
+revisions' hand-off views. Its four layouts are byte for byte those of the
+earlier runs whose figures the table below gives. The commits after the
+release change no layout (`runs/r12_release_1_0.rst` lists them).
 
 ## Targets and results
 
@@ -33,14 +40,14 @@ Each figure names its run (`runs/README.rst`). The base revision's figures
 come from the clean-checkout sign-off r09 (commit `35a94e0`, layouts equal
 to r07's) and the ECO revision's from r08 and r10 (commit `b191f7d`; the
 ECO top's supply ties were mended in `cca252e`, with the same figures). The
-release run r11 rebuilt the same four layouts byte for byte and gave the
-same figures at the slice, the ECO slice and the top.
+release run r12 (commit `d44e880`) rebuilt the same four layouts byte for
+byte and gave the same figures at all four levels.
 
 | Target | Specification | Slice, base | Slice, ECO | Top, base | Top, ECO | Run |
 |---|---|---|---|---|---|---|
 | Core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +16.0 ps | +11.5 ps | +55.5 ps | +9.6 ps | r09, r08, r10 |
 | Hold at FF (8 ps uncertainty) | no negative slack | +7.4 ps | +9.3 ps | +18.1 ps | +18.2 ps | r09, r08, r10 |
-| Flat timing over both levels, `func`, setup SS / hold FF | no negative slack | | | +57.7 / +9.6 ps | +20.4 / +10.8 ps | r09, r11 (`make checks`, each revision) |
+| Flat timing over both levels, `func`, setup SS / hold FF | no negative slack | | | +57.7 / +9.6 ps | +20.4 / +10.8 ps | r09, r11, r12 (`make checks`, each revision) |
 | Rename inputs (470 ps), setup / hold at SS, FF | met | | | +67.6 / +26.2, +341.0 / +18.3 ps | | r09 (flat timing) |
 | Grant and allocation outputs (470 ps) | met | | | +340.7 / +98.8, +509.6 / +31.3 ps | | r09 (flat timing) |
 | Commit and flush inputs (640 ps) | met | | | +169.4 / +38.2, +301.1 / +22.9 ps | | r09 (flat timing) |
@@ -49,7 +56,7 @@ same figures at the slice, the ECO slice and the top.
 | Updates a cycle on the workload | at least 24 | 24.00 | 24.00 | 24.00 | 24.00 | bench |
 | Grant latency | at most 3 cycles | | | 2 cycles | 2 cycles | bench |
 | Flush of n groups restored | within n + 5 cycles | | | n + 3 cycles | n + 3; a retarget within d + 5 (d from `walk_from`) | bench |
-| Slice utilization | 46% within one point | 45.51% placed, 46.13% routed | 46.07% routed | | | r07, r11 |
+| Slice utilization | 46% within one point | 45.51% placed, 46.13% routed | 46.07% routed | | | r07, r11, r12 |
 | Die area (outline at RTL freeze) | slice at most 8,200 um2, top at most 139,300 um2 | 8,137.7 um2 | 8,137.7 um2 | 138,211 um2 | 138,211 um2 | r09, r10 |
 | Channels between slices | at most 12 um | | | 11.988 um, spine 11.880 um | same | r07 |
 | SLVT share of cells | at most 28% | 16.9% | | 0.0% | | r09 (own check) |
@@ -58,17 +65,16 @@ same figures at the slice, the ECO slice and the top.
 | ECO: gates, flops added | at most 150, a few | | 89, 0 | | 0, 0 | r08, r10 |
 | ECO: existing instances moved | at most 200 | | 0 | | 0 (1 resized) | r08, r10 |
 | ECO: macros, clock tree, new clock buffers | unchanged, none | | unchanged, none | | unchanged, none | r08, r10 |
-| Coverage | 90% of lines and branches | 100% | 100% | 100% | 100% | r09, r11 |
-| Mutants (seed 2112) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | r11 |
-| Sign-off | SIGNOFF PASS at every level | PASS | PASS | PASS | PASS | r09, r11 |
+| Coverage | 90% of lines and branches | 100% | 100% | 100% | 100% | r09, r11, r12 |
+| Mutants (seed 2112) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | r11, r12 |
+| Sign-off | SIGNOFF PASS at every level | PASS | PASS | PASS | PASS | r09, r12 |
 
 ## Status
 
-The base revision is signed off at both levels from a clean checkout (r09,
-and again in r11). The ECO revision is signed off at the slice (r11) and at
-the top (r11, after the fillers' fix, on the working build). Release 1.0,
-one fresh-clone run of all four with the release bars, is still to be run
-after the ECO top's fix.
+Release 1.0 (commit `d44e880`) is signed off at all four levels, the base
+and the ECO revision of the slice and of the top, from a fresh clone with
+the release bars (r12). The base revision was signed off before from a
+clean checkout (r09).
 
 Closed: specification, interface, design review (R1 to R20, the last six
 from the review of the ECO revision's retarget rules), reference model and
@@ -88,9 +94,6 @@ targets, supply landings, ECO report, view check).
 
 Open:
 
-* Release 1.0 is not made: the fresh-clone run of all four levels with the
-  release bars must be repeated after the ECO top's fix (about two and a
-  half hours).
 * The ECO top keeps +9.6 ps of setup at SS, against +55.5 ps in the base.
   The changed slice's flush inputs need up to 92 ps more time, and the
   ECO's rerouting moved wires in the slice's pin band, which the top's
@@ -132,9 +135,6 @@ Open:
   to 7% more capacitance than sign-off's; the kit has one set of extraction
   rules, so the SS and FF files are the same. The top's Liberty views have
   no scan arcs.
-* In a fresh clone the ECO top's views and GDS are built twice, because
-  their stamps hash the ECO slice's files when make reads the makefile; the
-  second build gives the same layout.
 * The slice's setup margin is +16.0 ps (+11.5 ps in the ECO revision). The
   west spine cut carries 279 to 292 nets from one placement run to the next,
   against a limit of 303 (70% of 433 tracks).
