@@ -56,6 +56,9 @@ own_check() {
 # Reference model scenarios
 step model-scenarios bash tests/run_model_tests.sh
 
+# Unit test of the top's register block
+step unit-tests make unit-tests
+
 # Function: RTL, bench and mutants through the sign-off command
 step signoff-function-top signoff run signoff/prs_top.toml --only lock,design,bench,coverage,mutants
 step signoff-function-slice signoff run signoff/prs_slice.toml --only lock,design

@@ -173,3 +173,17 @@ macro-landings:
 	@rm -rf $(LANDINGS) && mkdir -p $(LANDINGS)
 	@echo "== supply landings on the log macros in $(check_slice_db).def"
 	@python3 tests/layout/check_macro_landings.py $(check_slice_db).def $(LEFS) 2>&1 | tee $(LANDINGS)/check.log
+
+# Unit test of the top's register block: a register-port write against error events and counted
+# traffic in the cycles around the edge at which it takes effect
+UNIT := build/unit
+UNIT_RTL_DIR ?= rtl
+.PHONY: unit-tests
+unit-tests:
+	@rm -rf $(UNIT)/regs && mkdir -p $(UNIT)/regs
+	@echo "== unit test of prs_top_regs in $(UNIT_RTL_DIR)"
+	@printf '%s\n' $(UNIT_RTL_DIR)/prs_top_regs.v tests/unit/prs_top_regs_tb.sv > $(UNIT)/regs/files.f
+	@tools/sim_check.sh rtl $(UNIT)/regs/files.f prs_top_regs_tb > $(UNIT)/regs/sim.log 2>&1 \
+	    || { grep -E '^unit|^UNIT|ERROR|rror' $(UNIT)/regs/sim.log || tail -10 $(UNIT)/regs/sim.log; exit 1; }
+	@grep -E '^unit|^UNIT' $(UNIT)/regs/sim.log
+	@grep -qx 'UNIT PASS' $(UNIT)/regs/sim.log

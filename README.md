@@ -90,7 +90,8 @@ and the top around it (one buffer resized, 46 nets rerouted, nothing added
 or moved), the hand-off views of both levels in both revisions, and the
 project's own checks (flat timing with the clock across both levels and
 each port group's slack, scan shift through every chain, four-state reset,
-targets, supply landings, ECO report, view check).
+targets, supply landings, ECO report, view check, the register block's unit
+test).
 
 Open:
 
@@ -116,15 +117,17 @@ Open:
   address load, a rank bit, a register-port data bit) and the two of the
   default draw at the top are listed with the reason in `tb/README.rst`.
   One more, drawn only in the ECO top's whole run (`access_start` in
-  `prs_top_regs` held enabled while an access is staged), applies each
-  register-port write four core edges later, before the acknowledge, which
-  the interface leaves free; this is argued from the RTL in `tb/README.rst`
-  and was not simulated.
+  `prs_top_regs` held enabled while an access is staged), makes a write
+  clear again at every edge until the acknowledge. The testbench can't see
+  that at the unit's ports, where the interface leaves the order free; the
+  register block's unit test (`make unit-tests`) catches it, but sign-off's
+  mutant check runs only the testbench.
 * With 128 registers a slice every 7-bit index is valid, so the invalid-ID
   rules and their error bits cannot be exercised.
 * The testbench cannot tell the exact core edge at which a register-port
-  write takes effect, so an `ERROR` clear that meets a new event in the same
-  cycle is not checked.
+  write takes effect. An `ERROR` clear that meets a new event in the same
+  cycle is checked only by the register block's unit test, at the block's
+  ports.
 * The log macro has only a typical timing view, so paths through it are
   estimates. Sign-off adds the requirements' 0.6 mW for IR analysis to the
   power of the macro's own Liberty view (4.70 mW a macro on the workload),
@@ -150,11 +153,12 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's scenarios, the sign-off command's function checks on the
-top (RTL, bench, coverage and mutants), the ECO revision's scenario cases and
-testbench on its patched RTL, the slice through detailed placement with its
-floorplan check, equivalence and early sign-off, and the top through global
-placement with its floorplan check and early sign-off.
+It runs the model's scenarios, the register block's unit test, the sign-off
+command's function checks on the top (RTL, bench, coverage and mutants), the
+ECO revision's scenario cases and testbench on its patched RTL, the slice
+through detailed placement with its floorplan check, equivalence and early
+sign-off, and the top through global placement with its floorplan check and
+early sign-off.
 
 `make` rebuilds every result from the committed files into `build/` (on the
 work machine a link to a cache folder, made by hand). A stage reruns when the content of its
@@ -169,6 +173,7 @@ inputs changes. Other targets:
 | `make handoff REV=base\|eco\|all`, `make check-handoff` | the views for chip integration, and their check |
 | `make scenarios`, `make eco-scenarios` | the scenario cases on each revision's RTL |
 | `make checks`, `make checks CHECKS_REV=eco` | the project's own checks: flat timing with clock and port tables, scan shift, four-state reset, targets, supply landings |
+| `make unit-tests` | the register block's unit test: a register-port write against error events and counted traffic around its edge |
 | `tb/run_bench.sh` | the testbench in Verilator, or one run in the simulator |
 | `tests/run_model_tests.sh` | the reference model's scenarios |
 
