@@ -16,8 +16,10 @@ into ``build/handoff/REV/LEVEL/``, where ``LEVEL`` is ``prs_slice`` or
 ``REV=eco`` the ECO revision's, and ``REV=all`` both. The two revisions have
 the same file names, so you pick one by its folder. ``make check-handoff``
 reads the views back and times the top with them (see below). Release 1.0
-is commit ``d44e880``: build the views from a checkout of that commit, in
-which both revisions of both levels pass sign-off.
+is commit ``d44e880``, in which both revisions of both levels pass
+sign-off. Later commits change no layout; the top's timing views built from
+them also carry the arcs of ``scan_en`` and ``scan_out[16]``, which those of
+the release lack.
 
 .. list-table::
    :header-rows: 1
@@ -48,10 +50,12 @@ M8 and M9 supply straps.
 Each Liberty view is written in a session with only its own corner loaded,
 from the functional constraints without driving cells, so that the fast
 view carries fast clock-to-output delays and the clock port's driver is not
-counted into every arc. The slice's views keep the arcs of its scan ports,
-because they are written with ``scan_en`` left free, as the views that the
-top's layout and sign-off use. The top's views are written with
-the slice's views of the same corner as blocks.
+counted into every arc. Both levels' views keep the arcs of every scan port
+(``scan_en``, ``scan_in`` and ``scan_out``), because they are written with
+``scan_en`` left free, as the slice's views that the top's layout and
+sign-off use. The functional arcs gave the same values as with ``scan_en``
+held low, where compared. The top's views are written with the slice's views of the same corner
+as blocks.
 
 The PDK gives one set of extraction rules, so the SS file (maximum RC) and
 the FF file (minimum RC) hold the same extraction of the final layout.
@@ -157,7 +161,8 @@ View check
 compares their pins with the pin order, and times the top from its
 netlist, parasitics and hand-off SDC with the slices' Liberty views as
 blocks, one mode and corner a session. It fails on a missing or differing
-pin, a view without arcs, an unconstrained endpoint or a negative slack.
+pin, a view without arcs or with a scan port that has none, an
+unconstrained endpoint or a negative slack.
 On the r07 layouts it gave the following, against sign-off's flat figures
 of the same run.
 

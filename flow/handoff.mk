@@ -47,9 +47,12 @@ $(HANDOFF)/$(1)/$(2)/$(2)_pins.csv: $(3)/final.odb flow/handoff/pin_order.tcl
 	$$(call run,$(1) $(2) pin order,$(HANDOFF)/$(1)/logs/$(2)_pins.log,VIEW_DB=$$< VIEW_PINS=$$@ \
 	    $(PNR_RUN) flow/handoff/pin_order.tcl)
 
+# The timing views leave scan_en free, so that they keep the arcs of every scan port: the slice's
+# through the layout constraints that unset its case analysis, the top's by leaving that out.
 $(HANDOFF)/$(1)/$(2)/$(2)_views.sdc: $(4)
 	@mkdir -p $$(@D)
-	{ grep -v '^set_driving_cell' $(firstword $(4)); $(if $(word 2,$(4)),grep -v '^source' $(word 2,$(4));) } > $$@
+	{ grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports scan_en\]' $(firstword $(4)); \
+	  $(if $(word 2,$(4)),grep -v '^source' $(word 2,$(4));) } > $$@
 
 $(HANDOFF)/$(1)/$(2)/$(2)_%.lib: $(3)/final.odb $(HANDOFF)/$(1)/$(2)/$(2)_SS.spef $(HANDOFF)/$(1)/$(2)/$(2)_views.sdc \
         $(subst CORNER,%,$(5)) flow/handoff/timing_view.tcl $(PLATFORM)

@@ -96,14 +96,24 @@ The ECO top's mutant survivor 107 (``access_start`` held enabled) was drawn
 again; ``tb/README.rst`` now gives the reason it changes only the edge at
 which a register-port write takes effect.
 
-Commits after the release change no layout: an explanation of that mutant,
-a test of the ECO stage's steps for a new flop (which made the stage keep a
-new flop's register name; the ECO revision's layout stayed the same byte for
-byte), a scan-enable check in the chain trace, and stamps of the ECO top
-that no longer depend on whether its frozen inputs existed when make
-started. In r11 and r12 the ECO top's views, start and GDS were built a
-second time at its sign-off step, with the same layout. With that change
-(commit ``83b6b59``), ``make handoff REV=all`` in a fresh clone built them
-once, a second ``make`` of every layout target rebuilt nothing, and the four
-``final.def`` files were again those above; CI (``.ci/run``) passed on a
-clean clone of that commit with 12 steps passed and none failed.
+Commits after the release change no layout:
+
+* an explanation of that mutant, and a unit test of the register block that
+  catches it;
+* a test of the ECO stage's steps for a new flop, which made the stage keep
+  a new flop's register name (the ECO revision's layout stayed the same
+  byte for byte), and a scan-enable check in the chain trace;
+* stamps of the ECO top that no longer depend on whether its frozen inputs
+  existed when make started. In r11 and r12 the ECO top's views, start and
+  GDS were built a second time at its sign-off step, with the same layout.
+  With that change (commit ``83b6b59``), ``make handoff REV=all`` in a fresh
+  clone built them once, a second ``make`` of every layout target rebuilt
+  nothing, and the four ``final.def`` files were again those above; CI
+  (``.ci/run``) passed on a clean clone of that commit with 12 steps passed
+  and none failed;
+* the top's timing views written with ``scan_en`` free. The release's lack
+  the arcs of ``scan_en`` and ``scan_out[16]`` (the view check now fails on
+  them); the base top's SS view has 827 arc sets against 787, and its 577
+  functional arcs give the same first row of values as before (the rest of
+  each table was not compared). ``make check-handoff REV=all`` passes with
+  the new views.

@@ -64,6 +64,16 @@ foreach level {prs_slice prs_top} {
     set arc_sets [llength [$cell timing_arc_sets]]
     if {[llength $missing]} { fail "${level}_$corner.lib lacks [llength $missing] pins, such as [lindex $missing 0]" }
     if {$arc_sets == 0} { fail "${level}_$corner.lib has no timing arcs" }
+
+    # Every scan port must carry an arc, so that integration can time shift mode with the view
+    set timed {}
+    foreach arc_set [$cell timing_arc_sets] {
+        foreach port [list [$arc_set from] [$arc_set to]] {
+            if {$port ne "NULL"} { dict set timed [$port bus_name] 1 }
+        }
+    }
+    set untimed [lmap name $signals { expr {[string match scan_* $name] && ![dict exists $timed $name] ? $name : [continue]} }]
+    if {[llength $untimed]} { fail "${level}_$corner.lib has no arc on the scan ports {$untimed}" }
     puts [format "check_views: %s abstract %.3f x %.3f um, %d signal pins, VDD and VSS; %s view %d arc sets" $level \
         [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] [llength $signals] $corner $arc_sets]
 }

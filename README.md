@@ -32,7 +32,8 @@ bars (`--seed 2112 --release`), which hold every figure to the record in
 The same run passed the own checks of both revisions and the check of both
 revisions' hand-off views. Its four layouts are byte for byte those of the
 earlier runs whose figures the table below gives. The commits after the
-release change no layout (`runs/r12_release_1_0.rst` lists them).
+release change no layout; they add tests and checks, and scan arcs to the
+top's timing views (`runs/r12_release_1_0.rst` lists them).
 
 ## Targets and results
 
@@ -136,8 +137,7 @@ Open:
   pessimistic against 0.6 mW.
 * The hand-off SPEF comes from the layout tool's extractor, which gives 6
   to 7% more capacitance than sign-off's; the kit has one set of extraction
-  rules, so the SS and FF files are the same. The top's Liberty views have
-  no scan arcs.
+  rules, so the SS and FF files are the same.
 * The slice's setup margin is +16.0 ps (+11.5 ps in the ECO revision). The
   west spine cut carries 279 to 292 nets from one placement run to the next,
   against a limit of 303 (70% of 433 tracks).
