@@ -40,3 +40,6 @@ tool-versions:
 	@$(EQUIV) --version
 	@$(SIM) --version
 .PHONY: tool-versions
+
+# Mapping of an ECO's new logic onto the spare kinds: CONE.v OUT.v KINDS LIBS
+SPARE_MAP_RUN = $(SYNTH) tools/spare_map.tcl
