@@ -92,13 +92,13 @@ $(SLICE)/pdn.odb: $(SLICE)/pdn.stamp
 	$(call run,power grid of prs_slice,$(SLICE)/logs/pdn.log,$(slice_flow_env) $(PNR_RUN) flow/prs_slice/pdn.tcl)
 
 # Global placement with chain stitching, then repairs and detailed placement
-$(SLICE)/gpl.stamp: $(SLICE)/pdn.odb flow/prs_slice/place.tcl flow/common/scan_stitch.tcl \
+$(SLICE)/gpl.stamp: $(SLICE)/pdn.odb flow/prs_slice/place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl \
         $(FLOW_COMMON) $(SLICE_SDC) $(SLICE_FLOW_SDC) FORCE
 	$(call stamp)
 $(SLICE)/gpl.odb: $(SLICE)/gpl.stamp
 	$(call run,global placement of prs_slice,$(SLICE)/logs/gpl.log,PLACE_PHASE=global $(slice_flow_env) $(PNR_RUN) flow/prs_slice/place.tcl)
 
-$(SLICE)/place.stamp: $(SLICE)/gpl.odb flow/prs_slice/place.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE_FLOW_SDC) FORCE
+$(SLICE)/place.stamp: $(SLICE)/gpl.odb flow/prs_slice/place.tcl flow/common/spares.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE_FLOW_SDC) FORCE
 	$(call stamp)
 $(SLICE)/place.odb: $(SLICE)/place.stamp
 	$(call run,placement of prs_slice,$(SLICE)/logs/place.log,PLACE_PHASE=detail $(slice_flow_env) $(PNR_RUN) flow/prs_slice/place.tcl)

@@ -117,20 +117,31 @@ proc instances_of {master_name} {
 }
 
 # Cell count, area and threshold mix of the standard cells, taps left out
+# Spare cells are counted apart, since they serve only later changes. The threshold mix counts them in.
 proc report_cells {file} {
     set count 0
     set area 0.0
+    set spares 0
+    set spare_area 0.0
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     set flavors [dict create R 0 L 0 SL 0]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
-        incr count
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+        set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
         if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} { dict incr flavors $flavor }
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            set spare_area [expr {$spare_area + $cell_area}]
+            continue
+        }
+        incr count
+        set area [expr {$area + $cell_area}]
     }
-    set lines [list [format "cells %d" $count] [format "cell_area_um2 %.1f" $area]]
-    dict for {flavor n} $flavors { lappend lines [format "share_%s_pct %.1f" $flavor [expr {100.0 * $n / $count}]] }
+    set lines [list [format "cells %d" $count] [format "cell_area_um2 %.1f" $area] \
+        [format "spare_cells %d" $spares] [format "spare_area_um2 %.1f" $spare_area]]
+    set all [expr {$count + $spares}]
+    dict for {flavor n} $flavors { lappend lines [format "share_%s_pct %.1f" $flavor [expr {100.0 * $n / $all}]] }
     set out [open $file w]
     puts $out [join $lines \n]
     close $out

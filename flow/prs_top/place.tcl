@@ -68,6 +68,41 @@ if {$phase eq "global"} {
     # Spread the cells with timing and congestion in view
     global_placement -timing_driven -routability_driven -density 0.6
 
+    # Spare cells for later changes in the metal layers (Bagpipe-PRS specification, Spare cells)
+    source [file join [file dirname [info script]] .. common spares.tcl]
+    set clock_net [[$block findBTerm core_clk] getNet]
+    proc centroid {pattern} {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach inst [$::block getInsts] {
+            if {![string match $pattern [$inst getName]]} continue
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        if {$count == 0} { error "spares: no cell matches $pattern" }
+        list [expr {$sum_x / $count / $::units}] [expr {$sum_y / $count / $::units}]
+    }
+
+    # Beside the steering and offer logic in the hub, and the register map in the west column
+    set logic_mix {INVx1 2 NAND2x1 2 NOR2x1 2 AO21x1 2 OA21x2 2 AO22x1 2 XNOR2x1 1 BUFx2 2 BUFx4 2}
+    lassign [centroid u_steer.*] x y
+    add_spare_group steer_0 $logic_mix [list [expr {$x - 4}] $y] 2 $clock_net
+    add_spare_group steer_1 $logic_mix [list [expr {$x + 4}] $y] 2 $clock_net
+    add_spare_group offer $logic_mix [centroid u_alloc.*] 2 $clock_net
+    add_spare_group regs $logic_mix [centroid u_regs.*] 2 $clock_net
+
+    # Along the spine, at the middle of each slice's edge on it, where the request buffers stand
+    set spine_mix {BUFx2 2 BUFx4 2 INVx1 1 NAND2x1 1 NOR2x1 1 AO21x1 1}
+    set spine_y [expr {($spine_bottom + $spine_top) / 2.0 / $units}]
+    for {set slice 0} {$slice < 8} {incr slice} {
+        set box [[$block findInst u_slice_$slice] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        add_spare_group spine_$slice $spine_mix [list $x $spine_y] 1 $clock_net
+    }
+
     # Stitch the chains now that the flops have places
     source [file join [file dirname [info script]] scan_stitch.tcl]
 
@@ -87,6 +122,8 @@ if {$phase eq "global"} {
 } else {
     set block [ord::get_db_block]
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    source [file join [file dirname [info script]] .. common spares.tcl]
+    keep_spares
     set hub_west [[[$block findInst u_slice_1] getBBox] xMax]
     set spine_bottom [[[$block findInst u_slice_1] getBBox] yMax]
 
@@ -157,5 +194,6 @@ if {$phase eq "global"} {
 
     estimate_parasitics -placement
     report_setup place
+    report_spares $::report_dir/place.spares
     save_stage place
 }

@@ -74,13 +74,13 @@ $(TOP)/pdn.odb: $(TOP)/pdn.stamp
 	$(call run,power grid of prs_top,$(TOP)/logs/pdn.log,$(top_flow_env) $(PNR_RUN) flow/prs_top/pdn.tcl)
 
 # Global placement with chain stitching, then repairs and detailed placement
-$(TOP)/gpl.stamp: $(TOP)/pdn.odb flow/prs_top/place.tcl flow/prs_top/scan_stitch.tcl \
+$(TOP)/gpl.stamp: $(TOP)/pdn.odb flow/prs_top/place.tcl flow/prs_top/scan_stitch.tcl flow/common/spares.tcl \
         $(FLOW_COMMON) $(TOP_SDC) $(TOP_FLOW_SDC) FORCE
 	$(call stamp)
 $(TOP)/gpl.odb: $(TOP)/gpl.stamp
 	$(call run,global placement of prs_top,$(TOP)/logs/gpl.log,PLACE_PHASE=global $(top_flow_env) $(PNR_RUN) flow/prs_top/place.tcl)
 
-$(TOP)/place.stamp: $(TOP)/gpl.odb flow/prs_top/place.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_FLOW_SDC) FORCE
+$(TOP)/place.stamp: $(TOP)/gpl.odb flow/prs_top/place.tcl flow/common/spares.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_FLOW_SDC) FORCE
 	$(call stamp)
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run,placement of prs_top,$(TOP)/logs/place.log,PLACE_PHASE=detail $(top_flow_env) $(PNR_RUN) flow/prs_top/place.tcl)
