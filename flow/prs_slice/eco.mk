@@ -20,22 +20,32 @@ $(SLICE_ECO)/synth.stamp: $(ECO_RTL_FILES) $(SLICE_SDC) tools/synth.tcl tools/to
 $(SLICE_ECO)/synth.v: $(SLICE_ECO)/synth.stamp
 	$(call run,synthesis of the ECO prs_slice,$(SLICE_ECO)/logs/synth.log,$(slice_eco_synth_env) $(SYNTH_RUN))
 
+# The ECO is made in the metal layers alone (ECO_METHOD = metal): its new logic is mapped onto the kinds
+# of spare cells that the base holds, and its dead cells stay in place, tied off. ECO_METHOD = cells adds
+# and removes cells as release 1.0 did.
+ECO_METHOD ?= metal
+SPARE_KINDS := $(addsuffix _ASAP7_75t_SL,AND2x2 AO21x1 AO22x1 INVx1 MAJx2 NAND2x1 NOR2x1 OA21x2 OA22x2 OR2x2 XNOR2x1 BUFx2)
+eco_patch_options = $(if $(filter metal,$(ECO_METHOD)),--metal-only --spare-kinds $(SPARE_KINDS) \
+    --map-command "$(SPARE_MAP_RUN)" --cone $(SLICE_ECO)/cone.v)
+eco_script = flow/prs_slice/$(if $(filter metal,$(ECO_METHOD)),eco_metal.tcl,eco.tcl)
+
 # Patch from the changed registers' cones in the new netlist. Only registers of the walk logic are
 # compared, since the patch changes no other module and every output of that module is a register.
-$(SLICE_ECO)/patch.stamp: $(SLICE_ECO)/synth.v $(SLICE)/synth.v $(SLICE)/final.v flow/prs_slice/eco_patch.py $(PLATFORM) FORCE
-	$(call stamp)
+$(SLICE_ECO)/patch.stamp: $(SLICE_ECO)/synth.v $(SLICE)/synth.v $(SLICE)/final.v flow/prs_slice/eco_patch.py \
+        tools/spare_map.tcl $(PLATFORM) FORCE
+	$(call stamp,$(ECO_METHOD) $(SPARE_KINDS))
 $(SLICE_ECO)/patch.tcl: $(SLICE_ECO)/patch.stamp
 	$(call run,patch of prs_slice,$(SLICE_ECO)/logs/patch.log,python3 flow/prs_slice/eco_patch.py --scope 'u_walk.*' \
 	    --base-synth $(SLICE)/synth.v --eco-synth $(SLICE_ECO)/synth.v --layout $(SLICE)/final.v \
-	    --lefs $(LEFS) --libs $(SS_CELL_LIBS) --tcl $@ --report $(SLICE_ECO)/patch.txt)
+	    --lefs $(LEFS) --libs $(SS_CELL_LIBS) --tcl $@ --report $(SLICE_ECO)/patch.txt $(eco_patch_options))
 
-# Patched, placed and rerouted database
-$(SLICE_ECO)/route.stamp: $(SLICE_ECO)/patch.tcl $(SLICE)/final.odb flow/prs_slice/eco.tcl $(FLOW_COMMON) \
+# Patched and rerouted database
+$(SLICE_ECO)/route.stamp: $(SLICE_ECO)/patch.tcl $(SLICE)/final.odb $(eco_script) $(FLOW_COMMON) \
         $(SLICE_SDC) $(SLICE_FLOW_SDC) FORCE
-	$(call stamp)
+	$(call stamp,$(ECO_METHOD))
 $(SLICE_ECO)/route.odb: $(SLICE_ECO)/route.stamp
 	$(call run,ECO of prs_slice,$(SLICE_ECO)/logs/eco.log,ECO_BASE_DB=$(SLICE)/final.odb ECO_PATCH=$(SLICE_ECO)/patch.tcl \
-	    $(slice_eco_env) $(PNR_RUN) flow/prs_slice/eco.tcl)
+	    $(slice_eco_env) $(PNR_RUN) $(eco_script))
 
 # Final views and GDS, as for the base
 SLICE_ECO_FINAL := $(SLICE_ECO)/final.odb $(SLICE_ECO)/final.def $(SLICE_ECO)/final.v $(SLICE_ECO)/final.spef

@@ -43,6 +43,9 @@ if {![llength $misses] && ![llength $marked]} {
     write_spef $build_dir/final.spef
     exit
 }
+if {[llength $misses] && $::env(METAL_ONLY)} {
+    error "eco_final: $from misses [join $misses {, }], which a change in the metal layers alone cannot repair by sizing or buffering"
+}
 if {$round > $last_round} {
     error "eco_final: $from still has [join [concat $misses [list "[llength $marked] nets at router markers"]] {, }] after $last_round rounds"
 }

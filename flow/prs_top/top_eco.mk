@@ -24,6 +24,10 @@ top_eco_hash = $(shell cat $(1) | sha256sum | cut -c1-64)
 TOP_ECO_SETUP_MARGIN ?= 0
 TOP_ECO_HOLD_MARGIN ?= 0
 
+# With TOP_ECO_METAL = 1 the top's ECO rounds only reroute, and a timing miss stops the build, because a
+# change in the metal layers alone may not size or add cells
+TOP_ECO_METAL ?= 1
+
 top_eco_env = DESIGN=prs_top BUILD_DIR=$(TOP_ECO) THREADS=$(THREADS) \
     SDC_FUNC=$(TOP_SDC) SDC_FLOW=$(TOP_FLOW_SDC) SLICE_VIEWS=$(TOP_ECO_VIEWS) SLICE_LEF=$(TOP_ECO_LEF) \
     MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7
@@ -80,11 +84,11 @@ $(TOP_ECO)/reports/%_func.summary $(TOP_ECO)/reports/%_shift.summary: $(TOP_ECO)
 TOP_ECO_ROUNDS ?= 3
 $(TOP_ECO)/final.stamp: $(TOP_ECO)/start.odb $(TOP_ECO)/start.spef flow/prs_top/eco_final.tcl \
         flow/prs_top/views.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_FLOW_SDC) FORCE
-	$(call stamp,$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS))
+	$(call stamp,$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_ECO_METAL))
 $(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.v $(TOP_ECO)/final.spef &: $(TOP_ECO)/final.stamp
 	@rm -f $(TOP_ECO)/final.odb $(TOP_ECO)/round*.odb $(TOP_ECO)/round*.def $(TOP_ECO)/round*.spef
 	$(call run,ECO top final database,$(TOP_ECO)/logs/final.log,for round in $$(seq $$(( $(TOP_ECO_ROUNDS) + 1 ))); do \
-	    ECO_ROUND=$$round ECO_LAST_ROUND=$(TOP_ECO_ROUNDS) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	    ECO_ROUND=$$round ECO_LAST_ROUND=$(TOP_ECO_ROUNDS) METAL_ONLY=$(TOP_ECO_METAL) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(top_eco_env) $(PNR_RUN) flow/prs_top/eco_final.tcl || exit 1; \
 	    test -f $(TOP_ECO)/final.odb && break; done)
 	@test -f $(TOP_ECO)/final.odb
