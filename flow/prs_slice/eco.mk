@@ -64,6 +64,13 @@ eco-report: $(SLICE_ECO)/final.def $(SLICE)/final.def
 	$(call run,ECO report of prs_slice,$(SLICE_ECO)/logs/eco_report.log,python3 tests/layout/check_eco.py \
 	    --base $(SLICE)/final.def --eco $(SLICE_ECO)/final.def --report $(SLICE_ECO)/reports/eco_report.txt)
 
+# Metal-only report on doctored copies of the base: one signal net stretched must pass, and one filler
+# moved by a site or one clock net stretched must each fail for that reason
+.PHONY: eco-report-test
+eco-report-test: $(SLICE)/final.def
+	$(call run,metal-only ECO report on doctored layouts,build/eco_report_test/test.log,\
+	    python3 tests/layout/check_eco_test.py --base $(SLICE)/final.def --work build/eco_report_test)
+
 # Equivalence of the ECO layout with the patched RTL, as for the base
 SLICE_ECO_EQ := $(SLICE_ECO)/equiv
 slice_eco_reference = $(call equiv_reference,prs_slice,$(SS_CELL_LIBS),fakeregfile_64x64,scan_out,$(SLICE_ECO_EQ)/in/ref.v,$(ECO_SLICE_SOURCES))
