@@ -170,6 +170,7 @@ inputs changes. Other targets:
 | `make signoff` | the hand-off views, the whole sign-off of the slice, the ECO slice, the top and the ECO top, then the own checks of both revisions and of the views |
 | `make eco-rtl`, `make eco-slice`, `make final-top-eco gds-top-eco` | the ECO revision: patched RTL, the ECO stage on the routed slice with its report, the top around the ECO slice |
 | `make eco-flop-test` | the ECO stage's steps for a new flop (clock leaf, scan enable, chain), with a test patch that adds one register, on the routed base slice |
+| `make eco-report-test` | the metal-only ECO report on doctored copies of the routed base slice: one stretched signal net must pass, one moved filler and one stretched clock net must fail |
 | `make handoff REV=base\|eco\|all`, `make check-handoff` | the views for chip integration, and their check |
 | `make scenarios`, `make eco-scenarios` | the scenario cases on each revision's RTL |
 | `make checks`, `make checks CHECKS_REV=eco` | the project's own checks: flat timing with clock and port tables, scan shift, four-state reset, targets, supply landings |
