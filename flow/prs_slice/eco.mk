@@ -62,6 +62,7 @@ $(SLICE_ECO)/final.gds: $(SLICE_ECO)/final.def flow/common/merge_gds.py $(PLATFO
 # Cells added, removed and moved against the base, and the ECO targets
 eco-report: $(SLICE_ECO)/final.def $(SLICE)/final.def
 	$(call run,ECO report of prs_slice,$(SLICE_ECO)/logs/eco_report.log,python3 tests/layout/check_eco.py \
+	    $(if $(filter metal,$(ECO_METHOD)),--metal-only) \
 	    --base $(SLICE)/final.def --eco $(SLICE_ECO)/final.def --report $(SLICE_ECO)/reports/eco_report.txt)
 
 # Metal-only report on doctored copies of the base: one signal net stretched must pass, and one filler

@@ -362,12 +362,15 @@ def changed_nets(base_nets, eco_nets, base_wiring, eco_wiring):
     order = sorted(layers, key=lambda layer: (not re.match(r"M\d+$", layer), len(layer), layer))
     lines.append("wiring_changed_on %s" % (", ".join("%s %d" % (layer, layers[layer]) for layer in order) or "none"))
 
-    # Clock nets
+    # Clock nets: the tree's drivers and sinks must stay, while the router may move a clock wire to make way
     clocks = {net for nets in (base_nets, eco_nets) for net, entry in nets.items() if entry[1]}
-    clocks_changed = sorted(clocks & changed)
-    lines.append("clock_nets %d changed %d" % (len(clocks), len(clocks_changed)))
+    clocks_changed = sorted(clocks & (added | removed | repinned))
+    clocks_rewired = sorted(clocks & rewired - set(clocks_changed))
+    lines.append("clock_nets %d changed %d rewired %d" % (len(clocks), len(clocks_changed), len(clocks_rewired)))
     for net in clocks_changed[:10]:
         lines.append("  clock_net %s" % net)
+    for net in clocks_rewired[:10]:
+        lines.append("  clock_net_rewired %s" % net)
     if clocks_changed:
         failures.append("clock nets changed: %d (%s)" % (len(clocks_changed), " ".join(clocks_changed[:10])))
     return lines, failures, len(changed)
@@ -394,7 +397,7 @@ def check_metal_only(base, eco, args):
     failures += frame_failures + spare_failures + retired_failures + net_failures
 
     summary = ("metal only: components, die, rows and pins unchanged, spare gates %d <= %d, spare flops %d <= %d, "
-               "%d retired cells tied, %d nets changed, clock nets unchanged"
+               "%d retired cells tied, %d nets changed, clock drivers and sinks unchanged"
                % (gates_used, args.max_gates, flops_used, args.max_flops, retired, changed))
     return lines, failures, summary
 

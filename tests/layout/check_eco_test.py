@@ -41,6 +41,20 @@ def stretch_wire(text, use):
     return text[:start] + edited + text[end:], net, segment.group(1)
 
 
+def drop_clock_sink(text):
+    """Take the last flop's CLK pin off the first clock net that has one."""
+    start = text.index("\nNETS")
+    for statement in re.finditer(r"\n    - [^;]*;", text[start:]):
+        if "+ USE CLOCK" not in statement.group(0):
+            continue
+        sinks = list(re.finditer(r" \( (\S+) CLK \)", statement.group(0)))
+        if sinks:
+            sink = sinks[-1]
+            begin = start + statement.start() + sink.start()
+            return text[:begin] + text[start + statement.start() + sink.end():], statement.group(0).split()[1], sink.group(1)
+    sys.exit("check_eco_test: FAIL, no clock net with a CLK sink in the base")
+
+
 def run_case(label, base, eco, report, expected, patterns):
     """Run the check and require its verdict and report lines."""
     print("check_eco_test: %s" % label)
@@ -91,17 +105,26 @@ def main():
                        os.path.join(args.work, "filler_moved.txt"), "FAIL",
                        [r"^FAIL components moved: 1 \(%s\)$" % re.escape(filler), r"^  moved %s " % re.escape(filler)])
 
-    # One clock net rerouted
+    # One clock net rerouted: listed, and passes
     edited, net, layer = stretch_wire(text, "CLOCK")
     eco = os.path.join(args.work, "clock_rerouted.def")
     with open(eco, "w") as target:
         target.write(edited)
     passed &= run_case("clock net %s stretched on %s" % (net, layer), args.base, eco,
-                       os.path.join(args.work, "clock_rerouted.txt"), "FAIL",
+                       os.path.join(args.work, "clock_rerouted.txt"), "PASS",
+                       [r"^PASS ", r"^clock_nets \d+ changed 0 rewired 1$", r"^  clock_net_rewired %s$" % re.escape(net)])
+
+    # One sink taken off a clock net
+    edited, net, sink = drop_clock_sink(text)
+    eco = os.path.join(args.work, "clock_sink_dropped.def")
+    with open(eco, "w") as target:
+        target.write(edited)
+    passed &= run_case("sink %s taken off clock net %s" % (sink, net), args.base, eco,
+                       os.path.join(args.work, "clock_sink_dropped.txt"), "FAIL",
                        [r"^FAIL clock nets changed: 1 \(%s\)$" % re.escape(net)])
 
     if passed:
-        print("PASS metal-only report: stretched signal net passed, moved filler and stretched clock net failed")
+        print("PASS metal-only report: stretched signal and clock nets passed, moved filler and dropped clock sink failed")
     else:
         print("FAIL metal-only report: a doctored layout got the wrong verdict")
     return 0 if passed else 1
