@@ -497,8 +497,9 @@ log macros stand in one column along a long side, unrotated, with their pin
 edges facing the counts across a channel of at least 10 um. The walk logic
 was planned between the macros and the counts, with room for the ECO.
 Placement puts its registers north of the macro column instead, beside the
-log's read pipeline, and the ECO places its new cells next to them (r08),
-because a band beside the macros cost 713 ps of setup there.
+log's read pipeline. The ECO of release 1.0 placed its new cells next to
+them (r08), because a band beside the macros cost 713 ps of setup there, and
+the base now holds spare cells there for the ECO to take (see Spare cells).
 
 Derived sizes
 ~~~~~~~~~~~~~
@@ -624,3 +625,144 @@ output budget of 940 ps (it must leave about 200 ps after the clock) and
 550 ps for the two spine crossings and the gate, and the slice 390 ps behind
 the pin. The grant path does not pass through this loop, because
 ``rsp_grant_ok`` does not wait for ``req_group_valid``.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold spare gates and flops, so that a change that comes after
+the base masks can be made in the metal layers alone. A spare gate has every
+input tied low by a tie cell of its group (``TIELOx1``, at most 24 pins a tie
+net) and its output open. A spare flop (``SDFHx1``, LVT like most registers)
+has ``D`` tied low, ``CLK`` on the core clock and ``SE`` on ``scan_en``. It
+is placed before the clock tree is built and the chains are stitched, so it
+hangs on a clock leaf and sits in a chain like any other register, and a
+change that takes it over rewires only ``D`` and ``QN``. The gates are SLVT,
+because a change joins existing paths with wires longer than placement
+would give them, and the flops are the base's own kind. The spares are
+placed after global placement, next to the logic found by query, and the
+detailed placer legalizes them with the rest. Repair may not size or remove
+a spare gate or its tie net.
+
+The kinds follow the walk ECO. Its patch of release 1.0, mapped onto a short
+list of kinds, needs 109 gates, and its
+repair in release 1.0 added 18 buffers. Twice that stands around the walk
+registers, for the walk ECO and one more change of like size. The two-input
+gates and the AO/OA kinds cover the tag compares and the head and address
+muxes, ``MAJx2`` the carry of the wrap-around compares, and ``BUFx2`` the
+repair and hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Walk ECO (mapped)
+     - Around the walk registers
+     - At the log macros' pins
+     - Thin spread
+     - Slice total
+   * - ``AND2x2``
+     - 19
+     - 40
+     -
+     -
+     - 40
+   * - ``AO21x1``
+     - 26
+     - 56
+     - 4
+     - 12
+     - 72
+   * - ``AO22x1``
+     - 14
+     - 32
+     - 4
+     - 12
+     - 48
+   * - ``INVx1``
+     - 10
+     - 24
+     - 4
+     - 12
+     - 40
+   * - ``MAJx2``
+     - 8
+     - 16
+     -
+     -
+     - 16
+   * - ``NAND2x1``
+     - 3
+     - 10
+     - 4
+     - 12
+     - 26
+   * - ``NOR2x1``
+     - 4
+     - 10
+     - 4
+     - 12
+     - 26
+   * - ``OA21x2``
+     - 8
+     - 16
+     - 4
+     - 12
+     - 32
+   * - ``OA22x2``
+     - 4
+     - 8
+     -
+     -
+     - 8
+   * - ``OR2x2``
+     - 12
+     - 24
+     -
+     -
+     - 24
+   * - ``XNOR2x1``
+     - 1
+     - 2
+     -
+     -
+     - 2
+   * - ``BUFx2``
+     - 18 (repair)
+     - 40
+     - 8
+     - 12
+     - 60
+   * - ``BUFx4``
+     -
+     -
+     - 4
+     -
+     - 4
+   * - ``SDFHx1`` flop
+     -
+     - 16
+     - 4
+     - 12
+     - 32
+   * - ``TIELOx1``
+     -
+     - 33
+     - 4
+     - 12
+     - 49
+
+Around the walk registers, which placement puts north of the macro column
+beside the flush pins, eight groups of 34 gates and two flops stand in two
+rows of three and one of two, 6 um apart, with a small group of XNOR, NAND
+and NOR gates below them. A group of nine gates and a flop stands 3 um west
+of each log macro's pin edge, beside the read address and write data that
+reach the macro, and twelve groups of seven gates and a flop are spread over
+the rest of the slice west of the macros.
+
+The top's spares stand beside the steering logic (two groups), the offer
+logic and the register map (one group each), with 15 gates and two flops a
+group, and along the spine, one group of eight gates and a flop at the
+middle of each slice's pin edge, 3 um into the spine from that edge. The ECO
+top of release 1.0 needed one buffer upsized on a flush path along the
+spine, so the spine groups hold buffers of two strengths: a change in metal
+swaps a driver by rewiring its net to the stronger spare.

@@ -70,17 +70,22 @@ reason = "scan flip-flops are swapped in and chains stitched in the layout flow"
 # What the ECO keeps from the routed base slice, and the ECO's own targets (Bagpipe-PRS requirements, ECO)
 [frozen]
 start = "build/prs_slice/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_walk.held_group[0]$_SDFFE_PP0P_", "u_walk.held_group[1]$_SDFFE_PP0P_", "u_walk.held_group[2]$_SDFFE_PP0P_", "u_walk.held_group[3]$_SDFFE_PP0P_", "u_walk.held_group[4]$_SDFFE_PP0P_", "u_walk.held_group[5]$_SDFFE_PP0P_", "u_walk.held_valid$_SDFF_PP0_"]
-reason = "the walk patch removes the held flush entry's seven flops, which leave the clock tree's sinks"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+reason = "the change must go in through the metal layers alone if it is approved after the base masks are made, so it takes spare cells of the base and leaves every cell, filler and tap where it was, its retired cells tied off; the clock tree keeps its cells, places and sinks"
 
+# The change takes spares, so no cell is added, removed or moved; the ECO report counts the spares
+# taken against the ECO's limit of 150 gates and a few flops.
 [[goal]]
 figure = "cells_added"
-max = 154
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 200
+max = 0
 
 # Pin order for chip integration, committed with its generator (flow/handoff/pin_order.tcl)
 [[rebuilt]]

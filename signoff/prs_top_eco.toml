@@ -891,19 +891,21 @@ sources.VSS = [
 # What the ECO revision keeps of the routed base top (Bagpipe-PRS requirements, ECO)
 [frozen]
 start = "build/prs_top/final.def"
-keep = ["ports", "logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "logic", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-reason = "the change lies inside the slice, whose size and pins hold, so the top keeps its base layout but for one buffer resized for the slice's later flush inputs and the wires routed again where they met the slice's changed shapes along its north edge"
+reason = "the change lies inside the slice, whose size and pins hold, and must go in through the metal layers alone if it is approved after the base masks are made, so the top keeps every cell, filler and tap of its base layout and routes again only the wires that meet the slice's changed shapes"
 
-# The changed slice needs up to 92 ps more setup at its flush inputs at SS, and its wires moved within
-# the band along its north edge where the top reaches its pins. One repair round on the base layout
-# resizes one buffer and routes the nets at the router's markers again, so no cell is added or moved.
+# The top keeps its cells as they are; a repair would have to take its spares
 [[goal]]
 figure = "cells_added"
 max = 0
 
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 # Pin order for chip integration, committed with its generator (flow/handoff/pin_order.tcl)

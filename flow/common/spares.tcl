@@ -4,7 +4,8 @@
 # gate and the D pin of a flop are tied low, and every output is left open, so that a later change can
 # take the cells over in the metal layers alone. The flops get the core clock and scan_en here and SI from
 # the chain stitching, so that the clock tree and the chains take them in like any other register.
-# Cells are named spare_GROUP_N and tie nets spare_GROUP_tie_N; the ECO stage finds them by these names.
+# Cells are named spare_GROUP_N, tie cells spare_GROUP_tie_N and tie nets spare_GROUP_low_N, since a net
+# may not share a cell's name in the netlist. The ECO stage finds the spares by these names.
 
 set spare_flop_master SDFHx1_ASAP7_75t_L
 set spare_tie_master TIELOx1_ASAP7_75t_SL
@@ -80,7 +81,7 @@ proc add_spare_group {group counts center flops clock_net} {
             set tie [odb::dbInst_create $block [spare_master $::spare_tie_master] spare_${group}_tie_$tie_count]
             $tie setLocation {*}[[lindex $run [expr {[llength $run] / 2}]] getLocation]
             $tie setPlacementStatus PLACED
-            set net [odb::dbNet_create $block spare_${group}_tie_$tie_count]
+            set net [odb::dbNet_create $block spare_${group}_low_$tie_count]
             [$tie findITerm L] connect $net
             foreach iterm $pins { $iterm connect $net }
             lappend added $tie
@@ -103,7 +104,7 @@ proc keep_spares {} {
         incr kept
     }
     foreach net [[ord::get_db_block] getNets] {
-        if {[string match spare_*_tie_* [$net getName]]} { $net setDoNotTouch 1 }
+        if {[string match spare_*_low_* [$net getName]]} { $net setDoNotTouch 1 }
     }
     puts "spares: $kept gates and tie cells kept from repair"
 }

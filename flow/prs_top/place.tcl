@@ -96,11 +96,15 @@ if {$phase eq "global"} {
 
     # Along the spine, at the middle of each slice's edge on it, where the request buffers stand
     set spine_mix {BUFx2 2 BUFx4 2 INVx1 1 NAND2x1 1 NOR2x1 1 AO21x1 1}
-    set spine_y [expr {($spine_bottom + $spine_top) / 2.0 / $units}]
     for {set slice 0} {$slice < 8} {incr slice} {
         set box [[$block findInst u_slice_$slice] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-        add_spare_group spine_$slice $spine_mix [list $x $spine_y] 1 $clock_net
+        if {[$box yMax] <= $spine_bottom} {
+            set y [expr {double($spine_bottom) / $units + 3}]
+        } else {
+            set y [expr {double($spine_top) / $units - 3}]
+        }
+        add_spare_group spine_$slice $spine_mix [list $x $y] 1 $clock_net
     }
 
     # Stitch the chains now that the flops have places
