@@ -197,6 +197,8 @@ package prs_model_pkg;
       int applied;
       int distance;
       int undone;
+      bit flush_valid;
+      logic [5:0] flush_group;
       logic [3:0] next_error;
       logic [2:0] next_count [REGS_PER_SLICE];
       int         commit_count [REGS_PER_SLICE];
@@ -294,17 +296,26 @@ package prs_model_pkg;
       // it, because that tag names a squashed group or none. Treat a flush that finds busy
       // high only from reset as arriving outside a walk, so no held entry can be left behind
       // with no walk to start it.
-      distance = int'(6'(walk_from - req.flush_group));
+      // The ECO revision registers the flush first (held_valid, held_group) and takes it one
+      // edge later, so the entry of the base revision is not used there.
+      if (revision == PRS_ECO) begin
+        flush_valid = held_valid;
+        flush_group = held_group;
+      end else begin
+        flush_valid = req.flush_valid;
+        flush_group = req.flush_group;
+      end
+      distance = int'(6'(walk_from - flush_group));
       undone = int'(6'(walk_from - head));
-      if (req.flush_valid && distance > undone) begin
+      if (flush_valid && distance > undone) begin
         if (!walk_running) begin
-          next_head = req.flush_group;
+          next_head = flush_group;
           next_read_active = 1'b1;
           next_read_address = head - 6'd1;
-          next_read_target = req.flush_group;
+          next_read_target = flush_group;
         end else if (revision == PRS_ECO) begin
-          next_head = req.flush_group;
-          next_read_target = req.flush_group;
+          next_head = flush_group;
+          next_read_target = flush_group;
           // With the reads already done, read on from the old target at the next edge.
           if (!next_read_active) begin
             next_read_active = 1'b1;
@@ -316,8 +327,15 @@ package prs_model_pkg;
         end
       end
 
+      // register the flush
+      if (revision == PRS_ECO) begin
+        next_held_valid = req.flush_valid;
+        if (req.flush_valid)
+          next_held_group = req.flush_group;
+      end
+
       // start the held flush at the last decrement
-      if (last_decrement && next_held_valid) begin
+      if (revision == PRS_BASE && last_decrement && next_held_valid) begin
         next_head = next_held_group;
         next_read_active = 1'b1;
         next_read_address = head - 6'd1;
@@ -354,7 +372,8 @@ package prs_model_pkg;
       read_active = next_read_active;
       read_address = next_read_address;
       read_target = next_read_target;
-      busy = read_active || ram_valid || data_valid;
+      // In the ECO revision every flush raises busy for the edge its compare takes.
+      busy = read_active || ram_valid || data_valid || (revision == PRS_ECO && req.flush_valid);
       error = next_error;
     endfunction
   endclass
