@@ -23,8 +23,8 @@ build=build/eco_scenarios/$revision
 binary=$build/obj/scenario_tb
 
 # Pick the cases of the revision
-# A case without a revision line leaves the model in the base revision and has no flush
-# that reaches a running walk, so it runs on the RTL of both revisions.
+# A case without a revision line expects the same at the ports in both revisions, so it
+# runs on the RTL of both, with the model in the revision of the run.
 if [ $# -gt 0 ]; then
     cases=("$@")
 else
@@ -72,7 +72,7 @@ passed=0
 failed=0
 for file in "${cases[@]}"; do
     log=$build/$(basename "$file" .txt).log
-    "$binary" +case="$file" > "$log" 2>&1 || true
+    "$binary" +case="$file" +revision="$revision" > "$log" 2>&1 || true
     verdict=$(grep -E '^SCENARIO (PASS|FAIL)' "$log" | tail -1 || true)
     if [[ "$verdict" == "SCENARIO PASS"* ]] && ! grep -q -E '%Error|%Fatal' "$log"; then
         echo "PASS  ${verdict#SCENARIO PASS }"

@@ -451,6 +451,7 @@ module scenario_tb;
   initial begin
     int fd;
     string line;
+    string revision_name;
     string tokens[$];
 
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -464,7 +465,10 @@ module scenario_tb;
     end
 
     // Start the model at the first edge, both sides in reset
+    // A case without a revision line runs with the model in the revision given by +revision.
     model = new();
+    if ($value$plusargs("revision=%s", revision_name) && revision_name == "eco")
+      model.revision = PRS_ECO;
     next_in = idle_input();
     port_in = idle_input();
     $display("case %s", case_name);
