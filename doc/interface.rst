@@ -201,11 +201,14 @@ until it and every older group have committed.
 Commit lanes take effect at edge 2 after sampling. A flush sampled at edge
 ``t`` that meets no walk holds the request sampled at ``t``, and, when it has
 groups to undo, every request until edge ``t + n + 2``. ``gr_hold`` shows
-which. In the ECO revision a flush sampled at ``s`` during a walk whose last
-decrement is at edge ``R`` either is dropped or retargets the walk to ``k``
-more groups, and then moves ``R`` to ``max(R, s + 3) + k``. Requests sampled
-up to ``R - 1`` are held in both cases, and the first accepted one is sampled
-at ``R``.
+which. In the ECO revision every flush also holds the request sampled at
+``t + 1``, and a flush with groups to undo holds every request until edge
+``t + n + 3``. A flush sampled at ``s`` during a walk whose last decrement is
+at edge ``R`` (``t + n + 4`` for the flush that started it) either is
+dropped, and then requests sampled up to ``max(R, s + 2) - 1`` are held, or
+retargets the walk to ``k`` more groups and moves ``R`` to
+``max(R, s + 4) + k``, and then requests sampled up to ``R - 1`` are held.
+The first accepted request is sampled at the end of that window.
 
 Outcomes where requests meet
 ----------------------------
@@ -247,12 +250,14 @@ Outcomes where requests meet
    * - Flush and rename sampled in one cycle
      - The rename is held; the flush is taken.
    * - Flush with ``fl_group`` equal to the head
-     - Nothing is undone. Only the rename sampled with it is held.
+     - Nothing is undone. Only the rename sampled with it is held, and in the
+       ECO revision also the one sampled one edge later.
    * - Flush to a group that an earlier flush has undone, whether or not
        that walk is still running
      - Dropped, as long as no new group has taken that tag again. Once a
        new group has the tag, a flush to it undoes the new group. Only the
-       rename sampled with it is held.
+       rename sampled with it is held, and in the ECO revision also the one
+       sampled one edge later.
    * - Allocation lanes valid and no register free in any slice
      - The request is held (``gr_hold`` high) and uses no tag.
    * - Flush sampled while a walk runs (base revision)
@@ -262,8 +267,9 @@ Outcomes where requests meet
    * - Flush sampled while a walk runs (ECO revision)
      - Dropped when its target is already being undone (``d = 0`` or
        ``d <= m``, as in the specification). Otherwise it retargets the walk
-       at once, with no gap in the reads, and moves the last decrement as
-       stated above. Renames stay held, without a break, until then.
+       two edges after it is sampled, with no gap in the reads, and moves the
+       last decrement as stated above. Renames stay held, without a break,
+       until then.
    * - Commit sampled during a walk
      - Applied as usual; walk decrements are applied first at the same edge.
    * - Two register-port accesses

@@ -253,6 +253,8 @@ subtracted at ``t + 4``. The ``n``-th group is restored at edge ``t + n +
 up to edge ``t + n + 3``, so the first group that can be accepted is the one
 sampled at ``t + n + 3``, and it sees the restored counts. The youngest
 logged group is written at ``t + 1`` at the latest, before the first read.
+The ECO revision takes each of these steps one edge later (see Flush in the
+ECO revision).
 
 A flush is held (base revision) or retargets the walk (ECO revision) only
 while a walk is running. The ``rsp_walk_busy`` that a
@@ -293,29 +295,82 @@ with ``walk_from`` unchanged. ``rsp_walk_busy`` stays high across the join,
 so renames stay held until the held flush's groups are restored as well. A
 flush arriving in the last cycle of a walk is merged before that start.
 
-The ECO revision changes only this. A flush during a walk is dropped when
-``d = 0`` or ``d <= m``, as in the base revision, and otherwise retargets the
-running walk at once: the head moves to its target and the walk reads on
-without a gap. A retarget registered at edge ``e`` never changes the read
-issued at ``e``. The next read, the running target minus one, is issued at
-``e + 1``, whether or not the running walk had reads left to issue.
+Flush in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Let ``R`` be the edge of the running walk's last decrement (``t + n + 3``
+The ECO revision changes two things. The slices register the flush
+(``held_valid``, ``held_group``) before the tag compare, and a flush that
+reaches a running walk retargets it instead of waiting in the entry. The
+compare and the head, read and busy logic behind it then start from
+registers, not from the ``req_flush_*`` ports, and every step of a walk comes
+one edge later than in the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flush sampled at ``t``, ``n`` groups
+     - Base revision
+     - ECO revision
+   * - slices register the flush
+     - ``t + 1``
+     - ``t + 1``
+   * - tag compare, head set to ``fl_group``
+     - ``t + 1``
+     - ``t + 2``
+   * - first read issued (group ``head - 1``)
+     - ``t + 2``
+     - ``t + 3``
+   * - ``n``-th group restored (last decrement)
+     - ``t + n + 3``
+     - ``t + n + 4``
+   * - ``rsp_walk_busy`` high
+     - ``t + 1`` up to ``t + n + 3``
+     - ``t + 1`` up to ``t + n + 4``
+   * - first request that can be accepted
+     - sampled at ``t + n + 3``
+     - sampled at ``t + n + 4``
+   * - requests held for ``n = 0`` or a dropped flush
+     - sampled at ``t``
+     - sampled at ``t`` and ``t + 1``
+
+The last decrement at ``t + n + 4`` is one edge inside the limit of
+``n + 5``. ``rsp_walk_busy`` rises at ``t + 1`` for every flush, before its
+compare has decided whether it undoes anything, so that no group is accepted
+while the compare runs. A flush with nothing to undo, and one that is dropped,
+therefore also holds the request sampled one edge after it.
+
+A flush during a walk is dropped when ``d = 0`` or ``d <= m``, as in the base
+revision, and otherwise retargets the running walk: at ``s + 2`` for a flush
+sampled at ``s``, the head moves to its target and the walk reads on without a
+gap. A retarget taken at edge ``e`` never changes the read issued at ``e``.
+The next read, the running target minus one, is issued at ``e + 1``, whether
+or not the running walk had reads left to issue. The compare uses the head
+and ``walk_from`` of the edge at which it runs, so a flush sampled one edge
+after another is compared against the first one's target.
+
+Let ``R`` be the edge of the running walk's last decrement (``t + n + 4``
 for the flush that started it). A flush sampled at ``s < R`` that retargets
-the walk to ``k`` more groups moves ``R`` to ``max(R, s + 3) + k``.
+the walk to ``k`` more groups moves ``R`` to ``max(R, s + 4) + k``.
 ``rsp_walk_busy`` stays high without a break until ``R``, also when the
-retarget is registered at the edge of the last decrement, so requests
-sampled up to ``R - 1`` are held and the first accepted one is sampled at
-``R``. For a flush that retargets a walk, ``n`` in the limit of ``n + 5``
-is its distance ``d`` from ``walk_from``. Its own ``k`` groups alone can
-take longer, because the walk first finishes the groups above them, and no
-walk that reads one word a cycle can avoid that.
+retarget is taken at the edge of the last decrement, so requests sampled up
+to ``R - 1`` are held and the first accepted one is sampled at ``R``. A flush
+sampled at ``s`` that is dropped leaves ``R`` where it is, and the first
+accepted request is sampled at ``max(R, s + 2)``.
+
+For a flush that retargets a walk, ``n`` in the limit of ``n + 5`` is its
+distance ``d`` from ``walk_from``. When the retarget is taken at ``s + 2``,
+the running walk has at most ``m`` reads left to issue, so its last read is
+issued by ``s + 2 + m`` and the retarget's ``k`` groups follow one a cycle.
+With ``d = m + k`` the last decrement is at most ``s + d + 4``, one edge
+inside the limit. Its own ``k`` groups alone can take longer, because the
+walk first finishes the groups above them, and no walk that reads one word a
+cycle can avoid that.
 
 The undone range after a walk (see Flush and walk) is the same in both
 revisions, so a flush into it is dropped in the ECO revision too. The ECO
 revision's bench runs take over the base revision's flush-after-walk checks
-whose walk met no second flush, and checks with a join are timed to the ECO
-revision's ``R``. Both revisions ship.
+whose walk met no second flush, timed one edge later, and checks with a join
+are timed to the ECO revision's ``R``. Both revisions ship.
 
 Reset
 -----
