@@ -16,14 +16,21 @@ if {[info exists ::env(TARGETS_DB)]} {
     set cells 0
     set slvt 0
     set used 0.0
+    set spares 0
+    set spare_used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set type [$master getType]
         if {$type eq "CORE_SPACER"} continue
-        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set used [expr {$used + $area}]
         if {[$master isBlock] || $type in {CORE_WELLTAP ENDCAP}} continue
         incr cells
         if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            set spare_used [expr {$spare_used + $area}]
+        }
     }
     set core [$block getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy]}]
@@ -33,11 +40,13 @@ if {[info exists ::env(TARGETS_DB)]} {
     }
     set share [expr {100.0 * $slvt / $cells}]
     set utilization [expr {100.0 * $used / $core_area}]
+    set spare_utilization [expr {100.0 * $spare_used / $core_area}]
     set out [open $::env(TARGETS_OUT) w]
-    puts $out [list level $level database $::env(TARGETS_DB) cells $cells slvt $slvt slvt_pct $share utilization_pct $utilization]
+    puts $out [list level $level database $::env(TARGETS_DB) cells $cells slvt $slvt slvt_pct $share \
+        utilization_pct $utilization spares $spares spare_pct $spare_utilization]
     close $out
-    puts [format "check_targets: %s %s, %d cells, %d SLVT (%.1f%%), utilization %.2f%%" \
-        $level $::env(TARGETS_DB) $cells $slvt $share $utilization]
+    puts [format "check_targets: %s %s, %d cells (%d of them spares), %d SLVT (%.1f%%), utilization %.2f%% (spares %.2f%%)" \
+        $level $::env(TARGETS_DB) $cells $spares $slvt $share $utilization $spare_utilization]
     exit 0
 }
 
@@ -71,9 +80,11 @@ row "SLVT share of cells" [format "at most %.0f%%" $slvt_limit] \
     [format "%.1f%% (%d of %d)" [dict get $top slvt_pct] [dict get $top slvt] [dict get $top cells]] \
     [expr {$slvt_ok(prs_slice) && $slvt_ok(prs_top)}]
 
+# Spares take room in the rows, so the utilization counts them; the figure without them is given beside it
 set utilization [dict get $slice utilization_pct]
 row "Slice utilization" [format "%.0f%% within %.0f point" $target_utilization $utilization_margin] \
-    [format "%.2f%%" $utilization] "" [expr {abs($utilization - $target_utilization) <= $utilization_margin}]
+    [format "%.2f%% (%.2f%% spares)" $utilization [dict get $slice spare_pct]] "" \
+    [expr {abs($utilization - $target_utilization) <= $utilization_margin}]
 
 # Take the channel widths from the top's floorplan check, which judges them against the same limit
 if {[regexp -line {^(PASS|FAIL) channels\s+between slices ([0-9. {}]+) um,} $log -> verdict widths]} {

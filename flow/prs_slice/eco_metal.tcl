@@ -225,13 +225,26 @@ puts "eco: [dict size $touched_nets] nets changed, $removed_nets nets left with 
 # Reroute the nets whose pins changed, and time both corners on extracted wires
 proc reroute_and_time {name} {
     global report_dir build_dir platform_dir block
+    set kept 0
     foreach net_name [dict keys $::touched_nets] {
         set net [$block findNet $net_name]
         if {$net eq "NULL"} continue
         set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        if {$wire eq "NULL"} continue
+        # Keep the wire of a net on a port, which the router extends to the new pins, so that the shapes
+        # at the pin that the top's wires reach stay as they are
+        if {[llength [$net getBTerms]]} {
+            incr kept
+            continue
+        }
+        odb::dbWire_destroy $wire
     }
-    puts "eco: [dict size $::touched_nets] nets to reroute"
+    puts "eco: [dict size $::touched_nets] nets to reroute, $kept of them on ports keep their wires"
+
+    # Route the changed nets on M2 to M4 alone
+    # The top reaches the slice's pins on M5 in the band along the north edge, where its abstract keeps the
+    # slice's own shapes, grown to merge. New M5 and M6 wires near the pins came within spacing of them there.
+    set_net_routing -layers M2-M4 [get_nets [dict keys $::touched_nets]]
     global_route -end_incremental -congestion_report_file $report_dir/${name}_congestion.rpt
 
     detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $report_dir/${name}_route_drc.rpt -verbose 1
@@ -240,6 +253,10 @@ proc reroute_and_time {name} {
     close $report
     puts "eco: $markers routing markers after detailed routing"
     if {$markers > 0} { error "detailed routing left $markers markers, see $report_dir/${name}_route_drc.rpt" }
+
+    set faults [check_wiring]
+    puts "eco: $faults wiring faults after detailed routing"
+    if {$faults > 0} { error "detailed routing left $faults opens or other wiring faults" }
 
     set antenna_violations [check_antennas -report_file $report_dir/${name}_antenna.rpt]
     puts "eco: $antenna_violations antenna violations after detailed routing"
