@@ -101,15 +101,25 @@ proc eco_remove {name} { error "eco: the patch removes $name, which a change in 
 source $::env(ECO_PATCH)
 puts "eco: the patch takes [llength $new_cells] gates and [llength $new_flops] flops, and retires [llength $retired] cells"
 
-# Place each new cell at the middle of the placed cells that it connects to, and each cell that connects
-# only to new cells at the middle of their places, in a few passes
-proc pin_places {connections} {
+# Place each new cell at the middle of the cells that it connects to, and each cell that connects only to
+# new cells at the middle of their places, in a few passes. An input counts its net's driver alone, and an
+# output the net's loads, since the other loads of a net that the cell reads (the log macros' address pins,
+# say) do not draw the cell towards them.
+proc pin_places {master_name connections} {
+    set master [[ord::get_db] findMaster $master_name]
     set places {}
     foreach {pin reference} $connections {
         lassign $reference kind name
         if {$kind ne "old"} continue
-        foreach iterm [[dict get $::nets $name] getITerms] {
-            if {[[$iterm getInst] isPlaced]} { lappend places [center [$iterm getInst]] }
+        set net [dict get $::nets $name]
+        set input [expr {[[$master findMTerm $pin] getIoType] eq "INPUT"}]
+        foreach iterm [$net getITerms] {
+            if {![[$iterm getInst] isPlaced] || [$iterm isOutputSignal] != $input} continue
+            lappend places [center [$iterm getInst]]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
     }
     return $places
@@ -119,7 +129,7 @@ set wanted [concat $new_cells $new_flops]
 for {set pass 0} {$pass < 20} {incr pass} {
     foreach cell $wanted {
         lassign $cell name master_name connections
-        set places [pin_places $connections]
+        set places [pin_places $master_name $connections]
         foreach {pin reference} $connections {
             foreach other $wanted {
                 if {[lindex $other 0] eq $name || ![dict exists $targets [lindex $other 0]]} continue
@@ -137,12 +147,10 @@ for {set pass 0} {$pass < 20} {incr pass} {
     }
 }
 
-# Give each new cell the nearest free spare of its master, cells with the most placed pins first
-proc take_spare {name master_name} {
-    if {![dict exists $::targets $name]} { error "eco: $name connects to no placed cell" }
-    lassign [dict get $::targets $name] x y
+# Take the free spare of a master nearest to a place
+proc claim_spare {master_name x y purpose} {
     if {![dict exists $::free_spares $master_name] || ![llength [dict get $::free_spares $master_name]]} {
-        error "eco: no free spare $master_name is left for $name"
+        error "eco: no free spare $master_name is left for $purpose"
     }
     set best ""
     foreach inst [dict get $::free_spares $master_name] {
@@ -151,12 +159,19 @@ proc take_spare {name master_name} {
         if {$best eq "" || $distance < $best_distance} { set best $inst; set best_distance $distance }
     }
     dict set ::free_spares $master_name [lsearch -all -inline -not -exact [dict get $::free_spares $master_name] $best]
-    dict set ::instances $name $best
-    dict set ::targets $name [center $best]
-    puts [format "eco: %s on %s, %.1f um from its place" $name [$best getName] [expr {double($best_distance) / $::units}]]
+    puts [format "eco: %s on %s, %.1f um from its place" $purpose [$best getName] [expr {double($best_distance) / $::units}]]
     return $best
 }
-set ranked [lsort -integer -decreasing -index 0 [lmap cell $new_cells { list [llength [pin_places [lindex $cell 2]]] {*}$cell }]]
+
+# Give each new cell the nearest free spare of its master, cells with the most placed pins first
+proc take_spare {name master_name} {
+    if {![dict exists $::targets $name]} { error "eco: $name connects to no placed cell" }
+    set spare [claim_spare $master_name {*}[dict get $::targets $name] $name]
+    dict set ::instances $name $spare
+    dict set ::targets $name [center $spare]
+    return $spare
+}
+set ranked [lsort -integer -decreasing -index 0 [lmap cell $new_cells { list [llength [pin_places {*}[lrange $cell 1 2]]] {*}$cell }]]
 foreach entry $ranked {
     lassign $entry count name master_name connections
     set spare [take_spare $name $master_name]
@@ -270,4 +285,33 @@ proc reroute_and_time {name} {
 estimate_parasitics -placement
 report_corners eco_placed
 reroute_and_time eco
+
+# Mend hold with spare buffers, in up to three more rounds on extracted wires
+# A flop whose hold slack at either corner is under the margin gets the nearest free spare buffer ahead of
+# its D pin. The margin is the 6 ps that the base flow leaves for flat timing across the levels.
+set hold_margin 6.0
+set hold_buffer BUFx2_ASAP7_75t_SL
+for {set round 2} {$round <= 4} {incr round} {
+    set short {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set pin [get_pins [get_name [get_cells [$inst getName]]]/D]
+        set slack [expr {min([get_property $pin slack_min_rise], [get_property $pin slack_min_fall])}]
+        if {$slack < $hold_margin} { lappend short [list $inst $slack] }
+    }
+    if {![llength $short]} break
+    puts "eco: round $round, [llength $short] flops under the hold margin of $hold_margin ps"
+    global_route -start_incremental
+    foreach entry $short {
+        lassign $entry flop slack
+        set data [$flop findITerm D]
+        set net [$data getNet]
+        set buffer [claim_spare $hold_buffer {*}[center $flop] "hold buffer of [$flop getName] ([format %.1f $slack] ps)"]
+        set delayed [odb::dbNet_create $block [$flop getName]_hold_$round]
+        patch_connect $flop D $delayed
+        patch_connect $buffer A $net
+        patch_connect $buffer Y $delayed
+    }
+    reroute_and_time eco_$round
+}
 save_stage route
