@@ -699,8 +699,9 @@ detailed placer legalizes them with the rest. Repair may not size or remove
 a spare gate or its tie net.
 
 The kinds follow the walk ECO. Its patch of release 1.0, mapped onto a short
-list of kinds, needs 109 gates, and its
-repair in release 1.0 added 18 buffers. Twice that stands around the walk
+list of kinds, needs 109 gates, and its repair in release 1.0 added 18
+buffers. The reworked patch, which compares the registered flush, maps onto
+111 gates and takes seven more spare buffers for hold (r14). Twice that stands around the walk
 registers, for the walk ECO and one more change of like size. The two-input
 gates and the AO/OA kinds cover the tag compares and the head and address
 muxes, ``MAJx2`` the carry of the wrap-around compares, and ``BUFx2`` the
@@ -815,9 +816,34 @@ reach the macro, and twelve groups of seven gates and a flop are spread over
 the rest of the slice west of the macros.
 
 The top's spares stand beside the steering logic (two groups), the offer
-logic and the register map (one group each), with 15 gates and two flops a
+logic and the register map (one group each), with 17 gates and two flops a
 group, and along the spine, one group of eight gates and a flop at the
 middle of each slice's pin edge, 3 um into the spine from that edge. The ECO
 top of release 1.0 needed one buffer upsized on a flush path along the
 spine, so the spine groups hold buffers of two strengths: a change in metal
 swaps a driver by rewiring its net to the stronger spare.
+
+The spares are counted apart from the function's cells in every size figure.
+From the layouts of r13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spare cells (gates, flops, ties)
+     - Share of all cells
+     - Spare area
+     - Share of cell area
+     - Share of the core
+   * - Slice
+     - 479 (398, 32, 49)
+     - 2.0% (of 24,134)
+     - 50.0 um2
+     - 1.8% (of 2,760 um2)
+     - 0.63 of the 46.95 points of utilization
+   * - Top
+     - 160 (132, 16, 12)
+     - 2.8% (of 5,623)
+     - 18.0 um2
+     - 2.4% (of 750 um2)
+     - 0.01%
