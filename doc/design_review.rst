@@ -200,7 +200,8 @@ cases below. In them ``W`` is ``walk_from``, a flush is sampled at ``t`` (the fi
 and ``R`` is the edge of the walk's last decrement. Each case became a scenario in ``tests/cases``, which
 ``make eco-scenarios`` runs on the ECO revision's RTL and holds to the model at every edge, with the
 expected values typed in from the rules. All of them passed on the RTL and the model as they stood, so the
-fixes are to the text alone.
+fixes are to the text alone. The edge numbers are those of the ECO revision as it ships, which registers
+each flush before its compare (see Registered flush below).
 
 .. list-table::
    :header-rows: 1
@@ -213,22 +214,24 @@ fixes are to the text alone.
      - Covered by
    * - R15
      - ``W = 20``, a flush to tag 10 at ``t``, then a flush to tag 9 at ``t + 1``. The walk reads tag 9
-       at ``t + 12`` and restores it at ``t + 14``, so renames are held up to ``t + 13``. The interface
-       gave ``t + n + 2`` for each flush (``t + 12`` and ``t + 3``), and nothing for the ECO revision, so
-       no bench could check the hold or the counts by edge.
+       at ``t + 13`` and restores it at ``t + 15``, so renames are held up to ``t + 14``. The interface
+       gave the rule of a flush that meets no walk for each flush (``t + n + 3``, so ``t + 13`` and
+       ``t + 5``), and nothing for a flush during a walk in the ECO revision, so no bench could check the
+       hold or the counts by edge.
      - medium
      - The specification and the interface state that a flush sampled at ``s < R`` that retargets the
-       walk to ``k`` more groups moves ``R`` to ``max(R, s + 3) + k``, that requests sampled up to
-       ``R - 1`` are held and that the first accepted one is sampled at ``R``. The rule ``t + n + 2`` is
-       given for a flush that meets no walk only. No change to the RTL or model.
-     - ``retarget_restore_edge_eco.txt`` (hold, busy, head and counts at every edge up to ``R = t + 14``);
+       walk to ``k`` more groups moves ``R`` to ``max(R, s + 4) + k``, that requests sampled up to
+       ``R - 1`` are held and that the first accepted one is sampled at ``R``. The rules ``t + n + 2``
+       (base revision) and ``t + n + 3`` (ECO revision) are given for a flush that meets no walk only. No
+       change to the RTL or model.
+     - ``retarget_restore_edge_eco.txt`` (hold, busy, head and counts at every edge up to ``R = t + 15``);
        ECO bench run ``test=walks``, ``check_retarget_hold`` at every offset of a second flush and
        ``retarget_chain``
    * - R16
-     - ``W = 20``, flushes to tags 19, 18 and 17 at ``t``, ``t + 3`` and ``t + 6``, each after the last
-       read. ``R`` is ``t + 4``, ``t + 7`` and ``t + 10``. The limit of ``n + 5`` read from the first flush
-       over the whole range gives ``t + 8``, and read from each flush's own new groups it fails for any
-       retarget of a long walk. The text gave no reading.
+     - ``W = 20``, flushes to tags 19, 18 and 17 at ``t``, ``t + 3`` and ``t + 6``, the later two each
+       taken at the last decrement before it. ``R`` is ``t + 5``, ``t + 8`` and ``t + 11``. The limit of
+       ``n + 5`` read from the first flush over the whole range gives ``t + 8``, and read from each
+       flush's own new groups it fails for any retarget of a long walk. The text gave no reading.
      - medium
      - For a flush that retargets a walk, ``n`` in the limit of ``n + 5`` is its distance ``d`` from
        ``walk_from``, counted from its own sampling edge. The specification notes that its own ``k``
@@ -236,24 +239,24 @@ fixes are to the text alone.
      - ``retarget_chain_limit_eco.txt`` (each restore within its own ``d + 5``, busy high throughout);
        ECO bench run ``test=walks``, ``retarget_chain`` with gaps of 1 to 3 edges
    * - R17
-     - ``W = 20``, a flush to tag 18 at ``t`` (reads at ``t + 2`` and ``t + 3``), then a flush to tag 16 at
-       ``t + 3``. "The next read at the following edge" allowed tag 17 to be read at ``t + 4`` or at
-       ``t + 5``, with ``R`` at ``t + 7`` or ``t + 8``.
+     - ``W = 20``, a flush to tag 18 at ``t`` (reads at ``t + 3`` and ``t + 4``), then a flush to tag 16 at
+       ``t + 3``, taken at ``t + 5``. "The next read at the following edge" allowed tag 17 to be read at
+       ``t + 5`` or at ``t + 6``, with ``R`` at ``t + 8`` or ``t + 9``.
      - low
-     - A retarget registered at edge ``e`` never changes the read issued at ``e``, and the next read is
-       issued at ``e + 1`` whether or not the walk had reads left. ``R`` is ``t + 8``. No change to the RTL
+     - A retarget taken at edge ``e`` never changes the read issued at ``e``, and the next read is
+       issued at ``e + 1`` whether or not the walk had reads left. ``R`` is ``t + 9``. No change to the RTL
        or model.
-     - ``retarget_next_read_eco.txt`` (tags 17 and 16 restored at ``t + 7`` and ``t + 8``, two edges after
+     - ``retarget_next_read_eco.txt`` (tags 17 and 16 restored at ``t + 8`` and ``t + 9``, two edges after
        their reads); ECO bench run ``test=walks``, ``check_retarget_hold`` for second flushes after the
        last read
    * - R18
-     - ``W = 20``, a flush to tag 19 at ``t`` (``R = t + 4``), then a flush to tag 16 at ``t + 3``,
-       registered at the last decrement. Had busy fallen for one cycle, the rename sampled at ``t + 4``
+     - ``W = 20``, a flush to tag 19 at ``t`` (``R = t + 5``), then a flush to tag 16 at ``t + 3``,
+       taken at the last decrement. Had busy fallen for one cycle, the rename sampled at ``t + 5``
        would be accepted as tag 16 and its log word undone by the walk.
      - medium
-     - ``rsp_walk_busy`` stays high without a break until the final ``R`` (``t + 9`` here), also when the
-       retarget is registered at the edge of the last decrement. No change to the RTL or model.
-     - ``retarget_last_decrement_eco.txt`` (busy at every edge, the rename at ``t + 4`` held, every count
+     - ``rsp_walk_busy`` stays high without a break until the final ``R`` (``t + 10`` here), also when the
+       retarget is taken at the edge of the last decrement. No change to the RTL or model.
+     - ``retarget_last_decrement_eco.txt`` (busy at every edge, the rename at ``t + 5`` held, every count
        restored once and ``GROUPS`` unchanged); ECO bench run ``test=walks``, ``retarget_chain`` with a gap
        of 3
    * - R19
@@ -263,18 +266,92 @@ fixes are to the text alone.
      - low
      - In both revisions a flush during a walk is dropped when ``d = 0`` or ``d <= m`` and in the ECO
        revision retargets it otherwise. No change to the RTL or model.
-     - ``retarget_wrap_drop_eco.txt`` (flushes to tags 3, 60 and 5 dropped, ``R = t + 12``); ECO bench run
+     - ``retarget_wrap_drop_eco.txt`` (flushes to tags 3, 60 and 5 dropped, ``R = t + 13``); ECO bench run
        ``test=walks``, ``drop_across_wrap``
    * - R20
      - ``W = 20``, a flush to tag 15 at ``t``, then a flush to tag 12 at ``t + 1``. The base revision
-       restores at ``t + 13`` and the ECO revision at ``t + 11``, so a rename at ``t + 11`` is held in one
-       and accepted as tag 12 in the other, and a flush to tag 12 at ``t + 12`` is dropped in one and
+       restores at ``t + 13`` and the ECO revision at ``t + 12``, so a rename at ``t + 12`` is held in one
+       and accepted as tag 12 in the other, and a flush to tag 12 right after it is dropped in one and
        undoes that group in the other. The text said that the ECO bench took over the base revision's
        checks unchanged. Wording of the base revision's held flush also read as if it applied to both.
      - low
      - The ECO bench takes over the base revision's checks whose walk met no second flush, and checks
        with a join are timed to the ECO revision's ``R``. The held flush is marked as the base revision's
        in Flush and walk and in Reset. No change to the RTL or model.
-     - ``flush_join_restore.txt`` (base revision) and ``flush_join_restore_eco.txt``, the same requests
-       with each revision's outcome; the ECO bench's ``check_retarget_hold`` replaces the base revision's
-       join window
+     - ``flush_join_restore.txt`` (base revision) and ``flush_join_restore_eco.txt``, the same two
+       flushes with each revision's outcome. The base case samples the flush to tag 12 at ``t + 12``,
+       inside its walk, and the ECO case at ``t + 13``, after its rename has taken tag 12. The ECO bench's
+       ``check_retarget_hold`` replaces the base revision's join window
+
+Registered flush
+----------------
+
+The ECO revision as it ships registers each flush (``held_valid``, ``held_group``) before its tag
+compare, so every step of a walk comes one edge later, the last decrement is at ``t + n + 4``, a
+retarget moves ``R`` to ``max(R, s + 4) + k``, and every flush also holds the request sampled one edge
+after it. The walk patch was read against these rules and cases were traced by hand, then typed in as
+scenarios and run with ``make eco-scenarios`` on the patched RTL, where every edge is also held to the
+model, and with ``tests/run_model_tests.sh``. Cases that agreed with the text and gave no row: restore at
+``t + n + 4``, a retarget sampled at ``R - 1`` and a new flush sampled at ``R``, flushes at ``d = m`` and
+``d = m + 1`` on consecutive edges, and a retarget across the tag wrap. The ECO bench runs
+``test=walks``, ``test=review`` and ``test=resets`` passed as well. The RTL and the model agreed at every
+edge of every case, so the three findings below are in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - ``W = 20``, a flush to tag 16 at ``t`` (tags 19 to 16 read at ``t + 3`` to ``t + 6``,
+       ``R = t + 8``), then a flush to tag 15 at ``t + 1``, taken at ``e = t + 3``. The specification says
+       that the next read, the running target minus one, is issued at ``e + 1`` whether or not the
+       running walk had reads left. Read so, tag 15 is read at ``t + 4`` and restored at ``t + 6``. The
+       RTL and the model read tag 18 at ``t + 4`` and tag 15 at ``t + 7``, and restore it at
+       ``R = t + 9``, as ``max(R, s + 4) + k`` gives. When the retarget is taken after the last read, no
+       read is issued between that read and ``e + 1``, which "reads on without a gap" in the
+       specification and "with no gap in the reads" in the interface deny.
+     - low
+     - Not yet made in the text: the read at ``e + 1`` is the running walk's next group while it has
+       reads left, and the running target minus one after its last read, so the reads pause up to
+       ``e + 1`` when the retarget comes after the last read. No change to the RTL or model.
+     - ``retarget_read_order_eco.txt`` (tag 15's register unchanged up to ``t + 8`` and restored at
+       ``t + 9``). A copy of the RTL that loads the read address from the head at a retarget fails it
+       at ``t + 6`` (``count of 7 is 0x2 on the RTL, expected 0x3``) and fails
+       ``retarget_restore_edge_eco.txt``. ``retarget_next_read_eco.txt`` for the pause
+   * - R22
+     - A flush at the head (``n = 0``) at ``t``, then a flush to tag 18 at ``t + 1`` with ``W = 20``. In
+       the ECO revision ``rsp_walk_busy`` is high at ``t + 1`` for the first flush alone, with no walk.
+       The interface gives ``rsp_walk_busy`` (and ``STATUS[8]``) as walk running or slice in reset, and
+       the specification excepts only the busy of reset from "while a walk is running". A check written
+       from the port table would fail at ``t + 1``, and a reader who takes busy as a running walk has no
+       ``R`` for the second flush. The RTL and the model take it as a new flush and restore at
+       ``t + 7``, which the retarget rule also gives for any ``R`` up to ``s + 4``.
+     - low
+     - Not yet made in the text: in the ECO revision ``rsp_walk_busy`` is also high in the edge after a
+       flush is registered, while its compare runs, and that edge does not make a walk. No change to the
+       RTL or model.
+     - ``flush_after_dropped_flush_eco.txt`` (busy at every edge, the second flush restored at
+       ``t + 7``, then a flush into the open range dropped and an older one taken);
+       ``r4_flush_at_head_eco.txt``. A copy of the RTL that raises busy from a flush only during a walk
+       fails both at ``t + 1`` (``busy is 0x0 on the RTL, expected 0x1``)
+   * - R23
+     - Head 3, ``core_rst_n`` falls before edge ``A``, a flush to tag 2 is sampled at ``A`` and one to
+       the older tag 1 at ``A + 1``. In the ECO revision the slices take the first at ``A + 2`` and
+       register the second at ``A + 2``, whose compare would retarget the walk at their reset edge
+       ``A + 3``. Reset lists the base revision's held flush among what a core reset clears, but not the
+       ECO revision's registered flush, and says only that the slices may act on a request sampled at
+       ``A + 1`` at ``A + 2``. Nothing shows at the ports, because the top answers with reset values from
+       ``A + 2`` and the slices clear counts, head and walk at ``A + 3``. The RTL and the model clear the
+       registered flush.
+     - low
+     - Not yet made in the text: a core reset clears the registered flush in the ECO revision, and a
+       flush sampled at ``A + 1`` is registered but never taken. No change to the RTL or model.
+     - ``reset_during_flush_eco.txt`` (head 2 at ``A + 2`` and 0 at ``A + 3``, busy until ``E + 5``, and
+       the rename sampled at ``E + 5`` accepted as tag 0). A copy of the RTL in which the compare
+       overrides the reset of the head fails it at ``A + 3`` (``head is 0x1 on the RTL, expected
+       0x0``), where the other reset cases pass
