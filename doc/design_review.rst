@@ -295,7 +295,7 @@ model, and with ``tests/run_model_tests.sh``. Cases that agreed with the text an
 ``t + n + 4``, a retarget sampled at ``R - 1`` and a new flush sampled at ``R``, flushes at ``d = m`` and
 ``d = m + 1`` on consecutive edges, and a retarget across the tag wrap. The ECO bench runs
 ``test=walks``, ``test=review`` and ``test=resets`` passed as well. The RTL and the model agreed at every
-edge of every case, so the three findings below are in the text.
+edge of every case, so the three findings below were in the text, and the text is now fixed.
 
 .. list-table::
    :header-rows: 1
@@ -316,9 +316,10 @@ edge of every case, so the three findings below are in the text.
        read is issued between that read and ``e + 1``, which "reads on without a gap" in the
        specification and "with no gap in the reads" in the interface deny.
      - low
-     - Not yet made in the text: the read at ``e + 1`` is the running walk's next group while it has
-       reads left, and the running target minus one after its last read, so the reads pause up to
-       ``e + 1`` when the retarget comes after the last read. No change to the RTL or model.
+     - The specification (Flush and walk, ECO revision) and the interface now say that the read at
+       ``e + 1`` is the running walk's next group while it has reads left, and the running target
+       minus one after its last read, so the reads pause up to ``e + 1`` when the retarget comes after
+       the last read. No change to the RTL or model.
      - ``retarget_read_order_eco.txt`` (tag 15's register unchanged up to ``t + 8`` and restored at
        ``t + 9``). A copy of the RTL that loads the read address from the head at a retarget fails it
        at ``t + 6`` (``count of 7 is 0x2 on the RTL, expected 0x3``) and fails
@@ -332,8 +333,9 @@ edge of every case, so the three findings below are in the text.
        ``R`` for the second flush. The RTL and the model take it as a new flush and restore at
        ``t + 7``, which the retarget rule also gives for any ``R`` up to ``s + 4``.
      - low
-     - Not yet made in the text: in the ECO revision ``rsp_walk_busy`` is also high in the edge after a
-       flush is registered, while its compare runs, and that edge does not make a walk. No change to the
+     - The specification and the interface (slice ports, ``STATUS[8]``) now say that in the ECO
+       revision ``rsp_walk_busy`` is also high in the edge after a flush is registered, while its
+       compare runs, and that a flush sampled in that edge is taken as a new flush. No change to the
        RTL or model.
      - ``flush_after_dropped_flush_eco.txt`` (busy at every edge, the second flush restored at
        ``t + 7``, then a flush into the open range dropped and an older one taken);
@@ -349,8 +351,8 @@ edge of every case, so the three findings below are in the text.
        ``A + 2`` and the slices clear counts, head and walk at ``A + 3``. The RTL and the model clear the
        registered flush.
      - low
-     - Not yet made in the text: a core reset clears the registered flush in the ECO revision, and a
-       flush sampled at ``A + 1`` is registered but never taken. No change to the RTL or model.
+     - Reset now lists the ECO revision's registered flush among what a core reset clears, and says
+       that a flush sampled at ``A + 1`` is registered but never taken. No change to the RTL or model.
      - ``reset_during_flush_eco.txt`` (head 2 at ``A + 2`` and 0 at ``A + 3``, busy until ``E + 5``, and
        the rename sampled at ``E + 5`` accepted as tag 0). A copy of the RTL in which the compare
        overrides the reset of the head fails it at ``A + 3`` (``head is 0x1 on the RTL, expected

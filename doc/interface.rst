@@ -267,8 +267,10 @@ Outcomes where requests meet
    * - Flush sampled while a walk runs (ECO revision)
      - Dropped when its target is already being undone (``d = 0`` or
        ``d <= m``, as in the specification). Otherwise it retargets the walk
-       two edges after it is sampled, with no gap in the reads, and moves the
-       last decrement as stated above. Renames stay held, without a break,
+       two edges after it is sampled and moves the last decrement as stated
+       above. The walk reads on through its own groups and then the new
+       ones; after its last read, the reads pause until the edge after the
+       retarget. Renames stay held, without a break,
        until then.
    * - Commit sampled during a walk
      - Applied as usual; walk decrements are applied first at the same edge.
@@ -342,8 +344,9 @@ Unlisted addresses read 0 and ignore writes.
 A share error reaches ``ERROR`` at the third edge after the lane is
 sampled, and a commit error at the fourth. A held cycle raises no error. When
 a write to ``ERROR`` clears a bit in the same cycle as a new event sets it,
-the bit stays set. ``STATUS[9]`` is the hold that the top applies in the
-current cycle. ``GROUPS`` and ``FLUSHES`` count at the edge after sampling,
+the bit stays set. ``STATUS[8]`` is slice 0's ``rsp_walk_busy``, so in the
+ECO revision it is also set in the edge after a flush is registered.
+``STATUS[9]`` is the hold that the top applies in the current cycle. ``GROUPS`` and ``FLUSHES`` count at the edge after sampling,
 and ``FLUSHES`` counts every flush that the top registers outside reset,
 including those dropped or with nothing to undo.
 
@@ -420,7 +423,8 @@ top logic. Lane ``i`` of an index bus occupies bits ``7i + 6`` to ``7i``.
    * - ``rsp_walk_busy``
      - out
      - 1
-     - walk running or slice in reset
+     - walk running or slice in reset; in the ECO revision also the edge
+       after a flush is registered
    * - ``rsp_log_head``
      - out
      - 6

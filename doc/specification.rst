@@ -336,15 +336,19 @@ one edge later than in the base revision.
 The last decrement at ``t + n + 4`` is one edge inside the limit of
 ``n + 5``. ``rsp_walk_busy`` rises at ``t + 1`` for every flush, before its
 compare has decided whether it undoes anything, so that no group is accepted
-while the compare runs. A flush with nothing to undo, and one that is dropped,
-therefore also holds the request sampled one edge after it.
+while the compare runs. It is high in the edge after every flush is
+registered, also when that flush starts no walk. A flush with nothing to undo,
+and one that is dropped, therefore also holds the request sampled one edge
+after it. A flush sampled in that edge is taken as a new flush.
 
 A flush during a walk is dropped when ``d = 0`` or ``d <= m``, as in the base
 revision, and otherwise retargets the running walk: at ``s + 2`` for a flush
-sampled at ``s``, the head moves to its target and the walk reads on without a
-gap. A retarget taken at edge ``e`` never changes the read issued at ``e``.
-The next read, the running target minus one, is issued at ``e + 1``, whether
-or not the running walk had reads left to issue. The compare uses the head
+sampled at ``s``, the head moves to its target. A retarget taken at edge
+``e`` never changes the read issued at ``e``. While the running walk has
+reads left, it reads on without a gap through its own groups and then
+through the retarget's, so the read at ``e + 1`` is its next group. After
+its last read, the next read, the running target minus one, is issued at
+``e + 1``, so the reads pause up to that edge. The compare uses the head
 and ``walk_from`` of the edge at which it runs, so a flush sampled one edge
 after another is compared against the first one's target.
 
@@ -394,14 +398,17 @@ reset values at ``A + 2`` and the slices' at ``A + 3``. Requests sampled at
 replaced by the reset values (``gr_hold`` high, every ``gr_valid`` and
 ``al_valid`` low). The slices may still act on a request sampled at
 ``A + 1`` at edge ``A + 2`` (a head advance, a count update), which their own
-reset clears at ``A + 3``. The register-port handshake sees ``rp_rst_n`` the same
+reset clears at ``A + 3``. In the ECO revision a flush sampled at ``A + 1`` is
+registered at ``A + 2`` but never taken, because the reset at ``A + 3`` clears
+it before its compare acts. The register-port handshake sees ``rp_rst_n`` the same
 way, two ``rp_clk`` edges later on the ``rp_clk`` side and two ``core_clk``
 edges later on the core side.
 
 Core reset alone (``core_rst_n``):
 
-* clears every count, the log heads, the walk, the held flush (base revision), the offers,
-  the start slice, the counters and the error bits;
+* clears every count, the log heads, the walk, the held flush (base
+  revision) or the registered flush (ECO revision), the offers, the start
+  slice, the counters and the error bits;
 * holds renames (``gr_hold`` high) until the slices' registered reset has
   ended and their offers are valid;
 * drops commits and flushes sampled while the top is in reset;
