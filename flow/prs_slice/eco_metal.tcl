@@ -42,9 +42,15 @@ puts "eco: [llength $tie_cells] spare tie cells, free spares: [join [lmap {maste
 
 global_route -start_incremental
 set touched_nets [dict create]
+set cut_nets [dict create]
 
 proc touch {net} {
     if {$net ne "NULL"} { dict set ::touched_nets [$net getName] 1 }
+}
+
+# Mark a net that loses a pin, whose old wire would then reach a pin of another net
+proc cut {net} {
+    if {$net ne "NULL"} { dict set ::cut_nets [$net getName] 1 }
 }
 
 proc patch_net {reference} {
@@ -64,6 +70,7 @@ proc patch_connect {inst pin net} {
     if {$old eq $net} return
     if {$old ne "NULL"} {
         touch $old
+        cut $old
         $iterm disconnect
     }
     $iterm connect $net
@@ -202,6 +209,43 @@ foreach flop $new_flops {
     }
 }
 
+# Buffer far patch loads off the base nets that they join
+# A base net that gains a spare's input far from its driver gets the free spare buffer nearest that driver,
+# which takes the far loads. Otherwise the new wire loads a weak base driver: a reset inverter's net
+# gained a load 86 um away (25 fF), which slowed the edge at its other load, a flop's D pin, and cost that
+# flop 10 ps of setup.
+set patch_spares [lmap cell [concat $new_cells $new_flops] { [dict get $instances [lindex $cell 0]] getName }]
+set isolate_distance [expr {20 * $units}]
+set isolated 0
+foreach net_name [dict keys $touched_nets] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [$driver getName] in $patch_spares} continue
+    lassign [center $driver] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [$inst getName] ni $patch_spares} continue
+        lassign [center $inst] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $isolate_distance} { lappend far $iterm }
+    }
+    if {![llength $far]} continue
+    set buffer [claim_spare BUFx2_ASAP7_75t_SL $driver_x $driver_y "buffer of $net_name for [llength $far] far patch loads"]
+    set branch [odb::dbNet_create $block ${net_name}_patch]
+    patch_connect $buffer A $net
+    patch_connect $buffer Y $branch
+    foreach iterm $far {
+        set pin [[$iterm getMTerm] getName]
+        patch_connect [$iterm getInst] $pin $branch
+    }
+    incr isolated
+}
+puts "eco: $isolated base nets give their far patch loads a spare buffer"
+
 # Retire the dead cells in place: inputs to the nearest tie net, outputs open
 # A retired flop keeps its clock, scan enable and chain, so that the clock tree and chains stay as they are.
 foreach name $retired {
@@ -217,6 +261,7 @@ foreach name $retired {
         if {$flop && $pin in {CLK SE SI QN}} continue
         if {[$iterm isOutputSignal]} {
             touch $net
+            cut $net
             $iterm disconnect
         } else {
             patch_connect $inst $pin $tie
@@ -246,20 +291,27 @@ proc reroute_and_time {name} {
         if {$net eq "NULL"} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        # Keep the wire of a net on a port, which the router extends to the new pins, so that the shapes
-        # at the pin that the top's wires reach stay as they are
-        if {[llength [$net getBTerms]]} {
+        # Keep the wire of a net that only gains pins, which the router extends to them, so that its base
+        # wiring and the shapes at a pin that the top's wires reach stay as they are
+        # Rerouted whole on M2 to M4, the input buffer's net of req_group_valid lost 11 ps to its far load.
+        if {[llength [$net getBTerms]] || ![dict exists $::cut_nets $net_name]} {
             incr kept
             continue
         }
         odb::dbWire_destroy $wire
     }
-    puts "eco: [dict size $::touched_nets] nets to reroute, $kept of them on ports keep their wires"
+    puts "eco: [dict size $::touched_nets] nets to reroute, $kept of them only gain pins and keep their wires"
 
     # Route the changed nets on M2 to M4 alone
     # The top reaches the slice's pins on M5 in the band along the north edge, where its abstract keeps the
     # slice's own shapes, grown to merge. New M5 and M6 wires near the pins came within spacing of them there.
-    set_net_routing -layers M2-M4 [get_nets [dict keys $::touched_nets]]
+    # A net that keeps its wire keeps its layers, which a limit here would make the router tear out.
+    set new_nets [lmap net_name [dict keys $::touched_nets] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [$net getWire] ne "NULL"} continue
+        set net_name
+    }]
+    set_net_routing -layers M2-M4 [get_nets $new_nets]
     global_route -end_incremental -congestion_report_file $report_dir/${name}_congestion.rpt
 
     detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $report_dir/${name}_route_drc.rpt -verbose 1
