@@ -231,3 +231,19 @@ signoff:
 	$(MAKE) checks
 	$(MAKE) checks CHECKS_REV=eco
 	$(MAKE) check-handoff REV=all
+
+# ---------------------------------------------------------------- pictures
+
+# Routed pictures of both levels for the run records, drawn by OpenROAD without a display
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) openroad -no_init -no_splash -exit flow/common/picture.tcl
+.PHONY: pictures
+pictures: $(SLICE)/final.def $(TOP)/final.def $(SLICE_ECO)/final.def
+	PICTURE_DEF=$(SLICE)/final.def PICTURE_EXTRA_LEFS= PICTURE_WIDTH=800 PICTURE_PNG=runs/slice_route.png $(PICTURE_RUN)
+	PICTURE_DEF=$(TOP)/final.def PICTURE_EXTRA_LEFS=$(TOP)/slice/prs_slice.lef PICTURE_WIDTH=1400 PICTURE_PNG=runs/top_route.png $(PICTURE_RUN)
+	$(SPARE_PICTURE) --def $(SLICE_ECO)/final.def --eco --width 600 --title "prs_slice, spares and those the ECO uses" --out runs/slice_spares.png
+	$(SPARE_PICTURE) --def $(TOP)/final.def --lef $(TOP)/slice/prs_slice.lef --width 1000 --title "prs_top, spares" --out runs/top_spares.png
+
+# Spare cells by group, drawn by KLayout's Python module
+PICTURE_LEFS = $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+    asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
+SPARE_PICTURE = env -u DISPLAY $${PYTHON_EXE:-python3} flow/common/spare_picture.py $(PICTURE_LEFS)

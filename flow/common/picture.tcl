@@ -14,5 +14,10 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# Check the file, since a failed write is only a warning
+file delete -force $::env(PICTURE_PNG)
 save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+if {![file exists $::env(PICTURE_PNG)]} {
+    error "picture: $::env(PICTURE_PNG) was not written"
+}
 puts "picture: wrote $::env(PICTURE_PNG)"
