@@ -3,18 +3,18 @@ prs_slice,bench_cycles,2082
 prs_slice,bench_updates_per_cycle,24
 prs_slice,bench_window_end_ns,440.4
 prs_slice,bench_window_start_ns,138.2
-prs_slice,cell_area_um2,2695.58
+prs_slice,cell_area_um2,2760.26
 prs_slice,core_area_um2,7965.64
 prs_slice,die_area_um2,8137.68
 prs_slice,excepted_endpoints,0
 prs_slice,exceptions,2
-prs_slice,hold_slack_ns,0.007409
+prs_slice,hold_slack_ns,0.007547
 prs_slice,period_ns,1.176
-prs_slice,power_mw,23.4839
-prs_slice,setup_slack_ns,0.016043
+prs_slice,power_mw,23.5525
+prs_slice,setup_slack_ns,0.018887
 prs_slice,synth_cells,20660
-prs_slice,timed_endpoints,6560
-prs_slice,wire_length_um,248533
+prs_slice,timed_endpoints,6624
+prs_slice,wire_length_um,250274
 prs_slice_eco,bench_cycles,2082
 prs_slice_eco,bench_updates_per_cycle,24
 prs_slice_eco,bench_window_end_ns,440.4
