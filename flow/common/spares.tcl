@@ -63,6 +63,7 @@ proc add_spare_group {group counts center flops clock_net} {
     }
 
     # Tie the inputs in runs of up to spare_tie_loads pins, each run with a tie cell at its middle
+    set last [lindex $added end]
     set tie_count 0
     set pins {}
     set run {}
@@ -77,7 +78,7 @@ proc add_spare_group {group counts center flops clock_net} {
             }
         }
         lappend run $inst
-        if {[llength $pins] >= $::spare_tie_loads - 4 || $inst eq [lindex $added end]} {
+        if {[llength $pins] >= $::spare_tie_loads - 4 || ($inst eq $last && [llength $pins])} {
             set tie [odb::dbInst_create $block [spare_master $::spare_tie_master] spare_${group}_tie_$tie_count]
             $tie setLocation {*}[[lindex $run [expr {[llength $run] / 2}]] getLocation]
             $tie setPlacementStatus PLACED
