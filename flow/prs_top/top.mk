@@ -62,11 +62,13 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(call run,synthesis of prs_top,$(TOP)/logs/synth.log,$(top_synth_env) $(SYNTH_RUN))
 
 # Floorplan with scan flops, then the power grid
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP_SLICE_VIEW_FILES) flow/prs_top/floorplan.tcl \
+# The pin order of release 1.0 holds: the floorplan puts the south and west pins where it lists them.
+TOP_PIN_ORDER := handoff/base/prs_top_pins.csv
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP_SLICE_VIEW_FILES) flow/prs_top/floorplan.tcl $(TOP_PIN_ORDER) \
         flow/common/scan_swap.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
 	$(call stamp)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
-	$(call run,floorplan of prs_top,$(TOP)/logs/floorplan.log,$(top_flow_env) $(PNR_RUN) flow/prs_top/floorplan.tcl)
+	$(call run,floorplan of prs_top,$(TOP)/logs/floorplan.log,PIN_ORDER=$(TOP_PIN_ORDER) $(top_flow_env) $(PNR_RUN) flow/prs_top/floorplan.tcl)
 
 $(TOP)/pdn.stamp: $(TOP)/floorplan.odb flow/prs_top/pdn.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
