@@ -34,7 +34,7 @@ proc layout_state {} {
 # Repair setup and hold
 lassign [layout_state] cells_before pins_before
 global_route -start_incremental
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
