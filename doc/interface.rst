@@ -341,14 +341,15 @@ Unlisted addresses read 0 and ignore writes.
      - read
      - [2:0] the count of register ``ID`` (0 to 1023); 0 for an invalid ID
 
-A share error reaches ``ERROR`` at the third edge after the lane is
-sampled, and a commit error at the fourth. A held cycle raises no error. When
-a write to ``ERROR`` clears a bit in the same cycle as a new event sets it,
-the bit stays set. ``STATUS[8]`` is slice 0's ``rsp_walk_busy``, so in the
-ECO revision it is also set in the edge after a flush is registered.
-``STATUS[9]`` is the hold that the top applies in the current cycle. ``GROUPS`` and ``FLUSHES`` count at the edge after sampling,
-and ``FLUSHES`` counts every flush that the top registers outside reset,
-including those dropped or with nothing to undo.
+A share error reaches ``ERROR`` at the third edge after the lane is sampled,
+and a commit error at the fourth. A held cycle raises no error. When a write
+to ``ERROR`` clears a bit in the same cycle as a new event sets it, the bit
+stays set. ``STATUS[8]`` is slice 0's ``rsp_walk_busy``, so in the ECO
+revision it is also set in the edge after a flush is registered.
+``STATUS[9]`` is the hold that the top applies in the current cycle.
+``GROUPS`` and ``FLUSHES`` count at the edge after sampling, and ``FLUSHES``
+counts every flush that the top registers outside reset, including those
+dropped or with nothing to undo.
 
 Slice ports
 -----------

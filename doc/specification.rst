@@ -585,7 +585,8 @@ r07.
    * - Slice core
      - (2,433 um2 of cells x 1.12 + 4 x 234 um2 of macros) / 0.46, 50.0 um wide
      - 50.0 x 159.3 um core in a 51.1 x 159.3 um die (8,138 um2);
-       45.5% placed, 46.1% routed
+       45.5% placed, 46.1% routed; with the spares of r13, 46.95% routed
+       (46.32% without them)
    * - Log macro column
      - 4 x 28.08 um, on the east edge, pins facing west
      - 112.3 x 8.4 um, with a 10 um pin channel
@@ -849,8 +850,8 @@ From the layouts of r13:
      - 1.8% (of 2,760 um2)
      - 0.63 of the 46.95 points of utilization
    * - Top
-     - 160 (132, 16, 12)
-     - 2.8% (of 5,623)
-     - 18.0 um2
-     - 2.4% (of 750 um2)
+     - 164 (132, 16, 16)
+     - 2.8% (of 5,774)
+     - 18.2 um2
+     - 2.4% (of 749 um2)
      - 0.01%
