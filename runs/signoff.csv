@@ -35,19 +35,19 @@ prs_top,bench_cycles,2082
 prs_top,bench_updates_per_cycle,24
 prs_top,bench_window_end_ns,440.4
 prs_top,bench_window_start_ns,138.2
-prs_top,cell_area_um2,678.13
+prs_top,cell_area_um2,748.843
 prs_top,core_area_um2,132631
 prs_top,die_area_um2,138211
 prs_top,excepted_endpoints,604
 prs_top,exceptions,22
-prs_top,hold_slack_ns,0.018097
+prs_top,hold_slack_ns,0.015976
 prs_top,max_delays_ns,1.176
 prs_top,period_ns,1.176
-prs_top,power_mw,189.397
-prs_top,setup_slack_ns,0.05552
-prs_top,synth_cells,3316
-prs_top,timed_endpoints,5369
-prs_top,wire_length_um,157446
+prs_top,power_mw,190.069
+prs_top,setup_slack_ns,0.047698
+prs_top,synth_cells,3326
+prs_top,timed_endpoints,5401
+prs_top,wire_length_um,160440
 prs_top_eco,bench_cycles,2082
 prs_top_eco,bench_updates_per_cycle,24
 prs_top_eco,bench_window_end_ns,440.4
