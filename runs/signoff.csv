@@ -19,18 +19,18 @@ prs_slice_eco,bench_cycles,2082
 prs_slice_eco,bench_updates_per_cycle,24
 prs_slice_eco,bench_window_end_ns,440.4
 prs_slice_eco,bench_window_start_ns,138.2
-prs_slice_eco,cell_area_um2,2690.64
+prs_slice_eco,cell_area_um2,2760.26
 prs_slice_eco,core_area_um2,7965.64
 prs_slice_eco,die_area_um2,8137.68
 prs_slice_eco,excepted_endpoints,0
 prs_slice_eco,exceptions,2
-prs_slice_eco,hold_slack_ns,0.009334
+prs_slice_eco,hold_slack_ns,0.0076
 prs_slice_eco,period_ns,1.176
-prs_slice_eco,power_mw,23.4762
-prs_slice_eco,setup_slack_ns,0.011541
-prs_slice_eco,synth_cells,20146
-prs_slice_eco,timed_endpoints,6532
-prs_slice_eco,wire_length_um,249472
+prs_slice_eco,power_mw,23.561
+prs_slice_eco,setup_slack_ns,0.015497
+prs_slice_eco,synth_cells,20562
+prs_slice_eco,timed_endpoints,6624
+prs_slice_eco,wire_length_um,252124
 prs_top,bench_cycles,2082
 prs_top,bench_updates_per_cycle,24
 prs_top,bench_window_end_ns,440.4
