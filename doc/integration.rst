@@ -15,11 +15,14 @@ into ``build/handoff/REV/LEVEL/``, where ``LEVEL`` is ``prs_slice`` or
 ``prs_top``. ``REV=base`` (the default) takes the base revision's layouts,
 ``REV=eco`` the ECO revision's, and ``REV=all`` both. The two revisions have
 the same file names, so you pick one by its folder. ``make check-handoff``
-reads the views back and times the top with them (see below). Release 1.0
-is commit ``d44e880``, in which both revisions of both levels pass
-sign-off. Later commits change no layout; the top's timing views built from
-them also carry the arcs of ``scan_en`` and ``scan_out[16]``, which those of
-the release lack.
+reads the views back and times the top with them (see below).
+
+Release 1.1 (tag ``release-1.1``) is the one to take. Its base revision
+carries spare cells in both levels, and its ECO revision changes only the
+metal layers of the base layouts. The top's timing views of release 1.1
+carry the arcs of ``scan_en`` and ``scan_out[16]``. Those of release 1.0
+(tag ``release-1.0``, commit ``d44e880``) lack them, so a top built from
+1.0's views does not time the scan enable or the last chain's output.
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +227,12 @@ and timing budgets.
 You pick a revision by the views you take: ``build/handoff/base/`` or
 ``build/handoff/eco/``. The ECO revision's layouts are built from the base
 revision's routed databases by ``make eco-slice`` and ``make final-top-eco
-gds-top-eco``, so the base revision always stays buildable beside it. On
-the workload the ECO revision draws 23.48 mW a slice and 189.34 mW in all,
-as the base does within 0.1 mW. Its top has less setup margin at SS (+9.6 ps
-against +55.5 ps), because the changed slice's flush inputs need up to
-92 ps more time; the port budgets at the top's pins are the same.
+gds-top-eco``, so the base revision always stays buildable beside it. The
+ECO revision uses only spare cells that the base layouts already hold, and
+changes no base layer (diffusion, poly, contacts and M1 as well as every
+cell's place and master), so it can go in after the base masks are made by
+new metal masks alone. Its slices register the flush before the tag compare,
+so a flush walk starts one edge later than in the base revision (see the
+specification's Flush and walk), and the flush ports need no more time than
+in the base revision. On the workload the ECO revision draws 23.56 mW a slice and 190.14 mW in
+all, as the base revision does within 0.1 mW (r13, r14).

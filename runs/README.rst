@@ -200,9 +200,32 @@ area without the macros. A record of each run is linked from its name.
      - 0
      - 23,654, 23,621, 5,318, 5,318
      - 2,696, 2,691, 678, 678
+   * - `r13 <r13_spares.rst>`_
+     - slice, top, with spare cells
+     - sign-off
+     - +18.9, +47.7
+     - 0
+     - +7.5, +16.0
+     - 0
+     - 0
+     - 23,655 and 479, 5,610 and 164
+     - 2,760, 749
+   * - `r14 <r14_metal_eco.rst>`_
+     - ECO slice, ECO top, metal only
+     - sign-off
+     - +15.5, +47.2
+     - 0
+     - +7.6, +16.0
+     - 0
+     - 0
+     - 23,655 and 479, 5,610 and 164
+     - 2,760, 749
 
-Pictures: ``slice_place.png`` and ``top_place.png`` (placement),
-``slice_route.png`` and ``top_route.png`` (routed), each written from the
-stage's DEF by ``flow/common/picture.tcl``. ``signoff.csv`` holds the figures
+Pictures: ``slice_place.png`` and ``top_place.png`` (placement, release
+1.0), ``slice_route.png`` and ``top_route.png`` (routed, r13), each written
+from the stage's DEF by ``flow/common/picture.tcl``, and
+``slice_spares.png`` and ``top_spares.png`` (the spares by group, those that
+the ECO takes over marked), written by ``flow/common/spare_picture.py``.
+``make pictures`` writes the last four. ``signoff.csv`` holds the figures
 of the last recorded sign-off runs, as the sign-off command's ``--record``
 writes them.

@@ -52,16 +52,16 @@ prs_top_eco,bench_cycles,2082
 prs_top_eco,bench_updates_per_cycle,24
 prs_top_eco,bench_window_end_ns,440.4
 prs_top_eco,bench_window_start_ns,138.2
-prs_top_eco,cell_area_um2,678.16
+prs_top_eco,cell_area_um2,748.843
 prs_top_eco,core_area_um2,132631
 prs_top_eco,die_area_um2,138211
 prs_top_eco,excepted_endpoints,604
 prs_top_eco,exceptions,22
-prs_top_eco,hold_slack_ns,0.018168
+prs_top_eco,hold_slack_ns,0.015976
 prs_top_eco,max_delays_ns,1.176
 prs_top_eco,period_ns,1.176
-prs_top_eco,power_mw,189.338
-prs_top_eco,setup_slack_ns,0.009638
-prs_top_eco,synth_cells,3316
-prs_top_eco,timed_endpoints,5369
-prs_top_eco,wire_length_um,157402
+prs_top_eco,power_mw,190.137
+prs_top_eco,setup_slack_ns,0.047189
+prs_top_eco,synth_cells,3326
+prs_top_eco,timed_endpoints,5401
+prs_top_eco,wire_length_um,160436

@@ -10,118 +10,133 @@ The unit is built in ASAP7 at 850 MHz as eight hardened slices and a top
 around them, in an L-shaped outline beside the rename map table.
 
 Two revisions ship. The base revision holds a flush that arrives during a
-walk until the walk ends. The ECO revision, a functional ECO on the routed
-slice that awaits the core team's approval, lets an older flush retarget the
-walk at once and drops a younger one. `doc/integration.rst` says how to pick
-one.
+walk until the walk ends. The ECO revision, a functional ECO that awaits the
+core team's approval, lets an older flush retarget the walk at once and
+drops a younger one. Both levels of the base revision carry spare cells, and
+the ECO revision takes some of them over in the metal layers alone, so it
+can go in after the base masks are made. `doc/integration.rst` says how to
+pick one.
 
 ![Routed top: eight slices in an L around the rename map table's notch](runs/top_route.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `d44e880`. The release run r12 built it from a fresh
-clone with an empty build folder and ran `make signoff` with the release
-bars (`--seed 2112 --release`), which hold every figure to the record in
-`runs/signoff.csv`:
+Release 1.1 is the commit tagged `release-1.1`. Both revisions of both
+levels give SIGNOFF PASS in the runs r13 and r14, whose figures
+`runs/signoff.csv` records and the table below gives. The release run
+(`make signoff SIGNOFF_ARGS="--seed 2112 --release"` from a fresh clone
+with an empty build folder) is r15.
 
-    SIGNOFF PASS prs_slice: 30 passed; not applicable: frozen, antenna, levels, faults
-    SIGNOFF PASS prs_slice_eco: 31 passed; not applicable: antenna, levels, faults
-    SIGNOFF PASS prs_top: 31 passed; not applicable: frozen, antenna, faults
-    SIGNOFF PASS prs_top_eco: 32 passed; not applicable: antenna, faults
+What changed since release 1.0:
 
-The same run passed the own checks of both revisions and the check of both
-revisions' hand-off views. Its four layouts are byte for byte those of the
-earlier runs whose figures the table below gives. The commits after the
-release change no layout; they add tests and checks, and scan arcs to the
-top's timing views (`runs/r12_release_1_0.rst` lists them).
+* Spare cells in both levels of the base revision (479 in the slice, 164 in
+  the top), planned in the specification's physical plan (Spare cells) and
+  placed by the base flow after global placement (r13). The base RTL did
+  not change.
+* The walk ECO changes only metal: 123 spare gates taken over, 109 dead
+  gates left in place with their inputs tied, no cell added, removed, moved
+  or resized (r14). Its RTL patch registers the flush before the tag
+  compare, so each walk starts one edge later, and the ECO top keeps the
+  base top's margin instead of +9.6 ps.
+* The review of the registered flush (design review R21 to R23) fixed three
+  gaps in the text; rows R15 to R20 give the registered flush's edges.
+* The top's timing views carry the arcs of `scan_en` and `scan_out[16]`,
+  which those of release 1.0 lack.
+* The top's south and west pins follow release 1.0's committed pin order,
+  and the routed top is repaired to 40 ps of setup margin.
+
+Release 1.0 stays buildable at its tag: `git checkout release-1.0` (commit
+`d44e880`), then `make signoff SIGNOFF_ARGS="--seed 2112 --release"` in an
+empty build folder. Its README gives its own figures.
 
 ## Targets and results
 
 Each figure names its run (`runs/README.rst`). The base revision's figures
-come from the clean-checkout sign-off r09 (commit `35a94e0`, layouts equal
-to r07's) and the ECO revision's from r08 and r10 (commit `b191f7d`; the
-ECO top's supply ties were mended in `cca252e`, with the same figures). The
-release run r12 (commit `d44e880`) rebuilt the same four layouts byte for
-byte and gave the same figures at all four levels.
+come from r13 and the ECO revision's from r14, both recorded in
+`runs/signoff.csv`; the release run r15 rebuilds the same layouts from a fresh clone.
 
 | Target | Specification | Slice, base | Slice, ECO | Top, base | Top, ECO | Run |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +16.0 ps | +11.5 ps | +55.5 ps | +9.6 ps | r09, r08, r10 |
-| Hold at FF (8 ps uncertainty) | no negative slack | +7.4 ps | +9.3 ps | +18.1 ps | +18.2 ps | r09, r08, r10 |
-| Flat timing over both levels, `func`, setup SS / hold FF | no negative slack | | | +57.7 / +9.6 ps | +20.4 / +10.8 ps | r09, r11, r12 (`make checks`, each revision) |
-| Rename inputs (470 ps), setup / hold at SS, FF | met | | | +67.6 / +26.2, +341.0 / +18.3 ps | | r09 (flat timing) |
-| Grant and allocation outputs (470 ps) | met | | | +340.7 / +98.8, +509.6 / +31.3 ps | | r09 (flat timing) |
-| Commit and flush inputs (640 ps) | met | | | +169.4 / +38.2, +301.1 / +22.9 ps | | r09 (flat timing) |
-| Register port in / out (2.5 ns) | met | | | in +2,010.8 / +35.1, +2,239.9 / +15.1; out +2,134.1 / +146.4, +2,308.2 / +69.3 ps | | r09 (flat timing) |
-| Register-port clock, every `rp_clk` path | 5.0 ns | | | +374.8 / +35.1, +771.9 / +15.1 ps | | r09 (flat timing) |
+| Core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +18.9 ps | +15.5 ps | +47.7 ps | +47.2 ps | r13, r14 |
+| Hold at FF (8 ps uncertainty) | no negative slack | +7.5 ps | +7.6 ps | +16.0 ps | +16.0 ps | r13, r14 |
+| Flat timing over both levels, `func`, setup SS / hold FF | no negative slack | | | +46.9 / +7.5 ps | +46.4 / +7.6 ps | r13, r14 (`make checks`, each revision) |
+| Rename inputs (470 ps), setup / hold at SS, FF | met | | | +49.8 / +27.8, +317.4 / +33.3 ps | +50.4 / +28.6, +317.3 / +33.4 ps | flat timing |
+| Grant and allocation outputs (470 ps) | met | | | +343.0 / +102.4, +527.9 / +25.8 ps | +343.8 / +103.2, +527.5 / +25.8 ps | flat timing |
+| Commit and flush inputs (640 ps) | met | | | +170.2 / +42.5, +303.9 / +35.5 ps | +171.0 / +43.3, +303.9 / +35.5 ps | flat timing |
+| Register port in / out (2.5 ns) | met | | | in +1,996.5 / +41.5, +2,237.1 / +16.4; out +2,103.2 / +172.8, +2,293.9 / +78.1 ps | | flat timing |
+| Register-port clock, every `rp_clk` path | 5.0 ns | | | +316.1 / +41.5, +749.2 / +16.4 ps | | flat timing |
 | Updates a cycle on the workload | at least 24 | 24.00 | 24.00 | 24.00 | 24.00 | bench |
 | Grant latency | at most 3 cycles | | | 2 cycles | 2 cycles | bench |
-| Flush of n groups restored | within n + 5 cycles | | | n + 3 cycles | n + 3; a retarget within d + 5 (d from `walk_from`) | bench |
-| Slice utilization | 46% within one point | 45.51% placed, 46.13% routed | 46.07% routed | | | r07, r11, r12 |
-| Die area (outline at RTL freeze) | slice at most 8,200 um2, top at most 139,300 um2 | 8,137.7 um2 | 8,137.7 um2 | 138,211 um2 | 138,211 um2 | r09, r10 |
-| Channels between slices | at most 12 um | | | 11.988 um, spine 11.880 um | same | r07 |
-| SLVT share of cells | at most 28% | 16.9% | | 0.0% | | r09 (own check) |
-| Static IR drop (estimate, see Open) | 3% (1% slice, 2% top) | 0.83% | 0.83% | 1.35% | 1.35% | r09, ECO runs of r08 and r10 |
-| Cells placed | about 20,000 a slice, 10,000 top | 23,654 | 23,621 | 5,318 | 5,318 | r09, r08, r10 |
-| ECO: gates, flops added | at most 150, a few | | 89, 0 | | 0, 0 | r08, r10 |
-| ECO: existing instances moved | at most 200 | | 0 | | 0 (1 resized) | r08, r10 |
-| ECO: macros, clock tree, new clock buffers | unchanged, none | | unchanged, none | | unchanged, none | r08, r10 |
-| Coverage | 90% of lines and branches | 100% | 100% | 100% | 100% | r09, r11, r12 |
-| Mutants (seed 2112) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | r11, r12 |
-| Sign-off | SIGNOFF PASS at every level | PASS | PASS | PASS | PASS | r09, r12 |
+| Flush of n groups restored | within n + 5 cycles | | | n + 3 cycles | n + 4; a retarget within d + 5 (d from `walk_from`) | bench |
+| Slice utilization | 46% within one point | 46.95% routed (46.32% without spares) | 46.95% | | | r13, r14 |
+| Die area (outline at RTL freeze) | slice at most 8,200 um2, top at most 139,300 um2 | 8,137.7 um2 | 8,137.7 um2 | 138,211 um2 | 138,211 um2 | r13, r14 |
+| Channels between slices | at most 12 um | | | 11.988 um, spine 11.880 um | same | r13 |
+| SLVT share of cells (spares included) | at most 28% | 19.0% | 19.0% | 2.6% | | r13 (own check) |
+| Static IR drop (estimate, see Open) | 3% (1% slice, 2% top) | 0.83% | 0.83% | 1.35% | 1.35% | r13, r14 |
+| Cells placed, function and spares | about 20,000 a slice, 10,000 top | 23,655 and 479 | 23,655 and 479 | 5,610 and 164 | 5,610 and 164 | r13, r14 |
+| ECO: spare gates, spare flops taken | at most 150, a few | | 123, 0 | | 0, 0 | r14 |
+| ECO: cells added, removed, moved, resized | none (metal only) | | 0, 0, 0, 0 (109 gates retired in place) | | 0, 0, 0, 0 | r14 |
+| ECO: macros, clock tree, base layers | unchanged | | unchanged | | unchanged | r14 |
+| Coverage | 90% of lines and branches | 100% | 100% | 100% | 100% | r13, r14 |
+| Mutants (seed 2112) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20E | r13, r14 |
+| Sign-off | SIGNOFF PASS at every level | PASS | PASS | PASS | PASS | r13, r14, r15 |
 
 ## Status
 
-Release 1.0 (commit `d44e880`) is signed off at all four levels, the base
-and the ECO revision of the slice and of the top, from a fresh clone with
-the release bars (r12). The base revision was signed off before from a
-clean checkout (r09).
+Release 1.1 is signed off at all four levels, the base and the ECO
+revision of the slice and of the top (r13, r14), with the spares of the
+base revision and the ECO in the metal layers alone. Release 1.0 (commit
+`d44e880`, tag `release-1.0`) was signed off from a fresh clone with the
+release bars (r12).
 
-Closed: specification, interface, design review (R1 to R20, the last six
-from the review of the ECO revision's retarget rules), reference model and
-its scenarios in both revisions, RTL of both levels at 128 registers a slice
-(the size that comes nearest 20,000 cells a slice at synthesis; 32 log
+Closed: specification with the spare plan, interface, design review (R1 to
+R23; R21 to R23 from the review of the registered flush), reference model
+and its scenarios in both revisions, RTL of both levels at 128 registers a
+slice (the size that comes nearest 20,000 cells a slice at synthesis; 32 log
 macros rather than the 24 of the planned 96 registers, see the
 specification's derived sizes), testbench with the workload in both
-revisions, scan chains with lockup latches, clock trees, routing, power
-grids to the bump sites, the outline goals, the functional ECO on the routed
-slice (89 gates, no flop, no cell moved, proved equal to the patched RTL;
-the stage's steps for a new flop are tested with a patch that adds one)
-and the top around it (one buffer resized, 46 nets rerouted, nothing added
-or moved), the hand-off views of both levels in both revisions, and the
-project's own checks (flat timing with the clock across both levels and
+revisions, scan chains with lockup latches, spare cells in both levels,
+clock trees, routing, power grids to the bump sites, the outline goals, the
+functional ECO in the metal layers alone on the routed slice (123 spare
+gates, no cell added, removed, moved or resized, proved equal to the
+patched RTL) and the top around it (nets at 9 router markers rerouted,
+no cell changed), the hand-off views of both levels in both revisions, and
+the project's own checks (flat timing with the clock across both levels and
 each port group's slack, scan shift through every chain, four-state reset,
 targets, supply landings, ECO report, view check, the register block's unit
 test).
 
 Open:
 
-* The ECO top keeps +9.6 ps of setup at SS, against +55.5 ps in the base.
-  The changed slice's flush inputs need up to 92 ps more time, and the
-  ECO's rerouting moved wires in the slice's pin band, which the top's
-  wiring then met. Flat timing of the ECO revision gives +20.4 ps of setup
-  at SS, against +57.7 ps in the base. Keeping the ECO out of that band and its flush compare
-  off the input path would leave the top unchanged; that was not tried.
-* The ECO's new cells stand beside the walk registers, north of the log
-  macros, not in a band beside the macros as planned: there a band cost
-  713 ps of setup. The ECO slice's `[frozen]` table keeps ports, pins, pin
-  order, outline and the clock tree, and lists the seven removed flops
-  under `except`; placement is not held, since the frozen check counts the
-  115 removed gates as changes.
-* In the ECO revision the read pipeline's last stage is redundant in the
-  walk's busy test (a mutant that drops it is proved equivalent).
+* The ECO slice keeps +15.5 ps of setup at SS against +18.9 ps in the
+  base. The patch's cone still adds loads to base nets, and its rerouted
+  nets run beside base wires, so some base paths slow by a few ps.
+* The ECO top's whole run drew a mutant that the bench misses (survivor 5,
+  seed 2112): the log word of a register that an allocation takes is
+  written as 0 instead of 1 in slice 2's second log macro, so a flush that
+  undoes that allocation would leave the register counted. It was found in
+  the last sign-off run, and no better test has been written for it yet.
+* The metal-only ECO stage has steps for a new register, which takes a
+  spare flop that already sits on a clock leaf and in a scan chain, but the
+  walk ECO needs no flop and no test patch has run them. `make
+  eco-flop-test` runs the earlier method's steps, which add a flop.
+* In release 1.0's ECO revision, a mutant that drops the read pipeline's
+  last stage from the walk's busy test was proved equivalent. The reworked
+  patch was not checked for the same redundancy.
+* The router moved the wires of two clock nets beside the ECO's nets
+  (`clknet_2_1_0_core_clk`, `clknet_leaf_26_core_clk`). Their drivers and
+  sinks are unchanged, and the ECO report lists them rather than failing.
 * Three of the scenario cases for the review's findings (R16, R18, R19)
-  also pass on the base RTL, so they pin the rule without telling the
-  revisions apart.
+  were written to pin rules that hold in both revisions. Their edges now
+  follow the registered flush, so run on the base RTL without their
+  revision line they fail (15 to 18 expectations each), but only by the
+  one-edge shift; the rule each pins is not told apart by its own case.
 * Mutants that survive with seed 2112 and cannot be caught by legal
   stimulus (reset values of `write_q` and `decrement_valid`, the log
-  address load, a rank bit, a register-port data bit) and the two of the
-  default draw at the top are listed with the reason in `tb/README.rst`.
-  One more, drawn only in the ECO top's whole run (`access_start` in
-  `prs_top_regs` held enabled while an access is staged), makes a write
-  clear again at every edge until the acknowledge. The testbench can't see
-  that at the unit's ports, where the interface leaves the order free; the
-  register block's unit test (`make unit-tests`) catches it, but sign-off's
+  address load, a register-port data bit) are listed with the reason in
+  `tb/README.rst`. One more, drawn in release 1.0's ECO top (`access_start`
+  in `prs_top_regs` held enabled while an access is staged), is caught only
+  by the register block's unit test (`make unit-tests`), since sign-off's
   mutant check runs only the testbench.
 * With 128 registers a slice every 7-bit index is valid, so the invalid-ID
   rules and their error bits cannot be exercised.
@@ -138,9 +153,8 @@ Open:
 * The hand-off SPEF comes from the layout tool's extractor, which gives 6
   to 7% more capacitance than sign-off's; the kit has one set of extraction
   rules, so the SS and FF files are the same.
-* The slice's setup margin is +16.0 ps (+11.5 ps in the ECO revision). The
-  west spine cut carries 279 to 292 nets from one placement run to the next,
-  against a limit of 303 (70% of 433 tracks).
+* The west spine cut carries 280 nets against a limit of 303 (70% of 433
+  tracks) in r13, and 279 to 292 in earlier placements.
 
 ## Building and testing
 
@@ -168,13 +182,14 @@ inputs changes. Other targets:
 |---|---|
 | `make final-slice`, `make final-top` | route each level and write its GDS and views |
 | `make signoff` | the hand-off views, the whole sign-off of the slice, the ECO slice, the top and the ECO top, then the own checks of both revisions and of the views |
-| `make eco-rtl`, `make eco-slice`, `make final-top-eco gds-top-eco` | the ECO revision: patched RTL, the ECO stage on the routed slice with its report, the top around the ECO slice |
-| `make eco-flop-test` | the ECO stage's steps for a new flop (clock leaf, scan enable, chain), with a test patch that adds one register, on the routed base slice |
+| `make eco-rtl`, `make eco-slice`, `make final-top-eco gds-top-eco` | the ECO revision: patched RTL, the metal-only ECO stage on the routed slice with its report, the top around the ECO slice |
+| `make eco-flop-test` | the steps of the earlier ECO stage (`ECO_METHOD=cells`) for a new flop (clock leaf, scan enable, chain), with a test patch that adds one register, on the routed base slice |
 | `make eco-report-test` | the metal-only ECO report on doctored copies of the routed base slice: one stretched signal net must pass, one moved filler and one stretched clock net must fail |
 | `make handoff REV=base\|eco\|all`, `make check-handoff` | the views for chip integration, and their check |
 | `make scenarios`, `make eco-scenarios` | the scenario cases on each revision's RTL |
 | `make checks`, `make checks CHECKS_REV=eco` | the project's own checks: flat timing with clock and port tables, scan shift, four-state reset, targets, supply landings |
 | `make unit-tests` | the register block's unit test: a register-port write against error events and counted traffic around its edge |
+| `make pictures` | the routed pictures of both levels and the pictures of the spares in `runs/` |
 | `tb/run_bench.sh` | the testbench in Verilator, or one run in the simulator |
 | `tests/run_model_tests.sh` | the reference model's scenarios |
 
