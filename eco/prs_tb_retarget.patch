@@ -59,7 +59,7 @@
        head = target;
      endfunction
  
-@@ -1534,8 +1530,9 @@
+@@ -1543,8 +1539,9 @@
      // taken from E + 4 and renames accepted from E + 5. Either free
      // registers are committed from E to E + 3 and a flush sampled at E + 4,
      // or a free register is committed at E + 4 and flushes sampled at E + 2
@@ -71,7 +71,7 @@
      task rename_after_reset(int length);
        int release_edge;
        bit late_commit = length % 2 == 1;
-@@ -1557,7 +1554,7 @@
+@@ -1566,7 +1563,7 @@
            flush(head);
          next_cycle();
          if (c > 0)
@@ -80,7 +80,7 @@
        end
        idle_cycles(2);
        settle_and_check(2);
-@@ -1978,8 +1975,10 @@
+@@ -1987,8 +1984,10 @@
        void'(share_lanes(2, -1));
        next_cycle();
        idle_cycles(2);
@@ -91,7 +91,7 @@
        alloc(0);
        next_cycle();
        idle_cycles(3);
-@@ -2086,14 +2085,34 @@
+@@ -2095,14 +2094,34 @@
            alloc(c % LANES);
          end
          next_cycle();
@@ -127,7 +127,7 @@
        retire_groups(0);
        make_groups(groups + 6);
        walk_from = head;
-@@ -2104,19 +2123,92 @@
+@@ -2113,19 +2132,92 @@
          2: second = walk_from;
          default: second = target;
        endcase
@@ -221,7 +221,7 @@
      // Registers logged by the groups from first up to before last
      function void logged_registers(int first, int last, ref int found[$]);
        for (int tag = first; tag != last; tag = (tag + 1) & (TAGS - 1))
-@@ -2135,8 +2227,9 @@
+@@ -2144,8 +2236,9 @@
        end
      endtask
  
@@ -233,7 +233,7 @@
      task renames_after_drop(int drop_edge, int hold_until, int cycles);
        for (int c = 0; c <= cycles; c++) begin
          if (c < cycles) begin
-@@ -2144,7 +2237,8 @@
+@@ -2153,7 +2246,8 @@
            alloc(c % LANES);
          end
          next_cycle();
@@ -243,7 +243,7 @@
        end
      endtask
  
-@@ -2186,7 +2280,7 @@
+@@ -2195,7 +2289,7 @@
        alloc(1);
        next_cycle();
        drop_edge = edge_count;
@@ -252,7 +252,7 @@
        settle();
        compare_counts();
        rp_read(ADDR_STATUS);
-@@ -2245,7 +2339,7 @@
+@@ -2254,7 +2348,7 @@
        alloc(1);
        next_cycle();
        drop_edge = edge_count;
@@ -261,7 +261,7 @@
        settle();
        compare_counts();
        rp_read(ADDR_STATUS);
-@@ -2283,6 +2377,13 @@
+@@ -2352,6 +2446,13 @@
          for (int offset = 0; offset < 24; offset += 3)
            flush_during_walk(18, offset, kind == 1 || kind == 2 ? kind : 0);
        end
@@ -275,7 +275,7 @@
        settle_and_check(8);
      endtask
  
-@@ -2867,6 +2968,7 @@
+@@ -2942,6 +3043,7 @@
        if (rng_state == 0)
          rng_state = 1;
        rp_phase = 0.4 + real'(below(4200)) / 1000.0;

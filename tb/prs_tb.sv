@@ -473,9 +473,18 @@ module prs_tb;
       if (al_valid !== expected.al_valid)
         fail($sformatf("al_valid %b, model %b", al_valid, expected.al_valid));
       if (al_preg !== expected.al_preg)
-        fail($sformatf("al_preg %h, model %h", al_preg, expected.al_preg));
+        fail($sformatf("al_preg %h, model %h%s", al_preg, expected.al_preg,
+                       allocation_difference(al_preg, expected.al_preg)));
       if (scan_out !== '0)
         fail($sformatf("scan_out %h in functional mode", scan_out));
+    endfunction
+
+    // Name the first lane whose register differs from the model
+    function string allocation_difference(logic [79:0] seen, logic [79:0] modelled);
+      for (int lane = 0; lane < LANES; lane++)
+        if (seen[lane*10 +: 10] !== modelled[lane*10 +: 10])
+          return $sformatf(" (lane %0d register %0d, model %0d)", lane, seen[lane*10 +: 10], modelled[lane*10 +: 10]);
+      return "";
     endfunction
 
     // Core clock domain
@@ -2251,7 +2260,67 @@ module prs_tb;
       rp_read(ADDR_STATUS);
     endtask
 
+    // Commit indices first to last of every slice, eight registers a cycle
+    task commit_indices(int first, int last);
+      int lane = 0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int index = first; index <= last; index++) begin
+          if (lane == LANES) begin
+            next_cycle();
+            lane = 0;
+          end
+          commit(lane, preg_id(slice, index));
+          lane++;
+        end
+      end
+      next_cycle();
+    endtask
+
+    // For one log macro of every slice at a time, the registers are released
+    // and allocated again in groups that a flush then undoes, so each log word
+    // holds a take. A take left out of its word keeps the count at 1 after the
+    // walk. The macro is then allocated once more, because a register is
+    // offered only at a count of 0 and the offers show every count. A COUNT
+    // read takes about 30 cycles, so only one a slice is read.
+    task undo_every_take();
+      int words = REGS_PER_SLICE / LOG_MACROS;
+      allocate_every_register();
+      for (int macro = 0; macro < LOG_MACROS; macro++) begin
+        int first = macro * words;
+        int start_head;
+        commit_indices(first, first + words - 1);
+        idle_cycles(4);
+
+        // take the macro's registers and undo the groups
+        start_head = head;
+        allocate_until_full();
+        note($sformatf("log macro %0d: %0d groups of takes undone", macro, tag_distance(start_head, head)));
+        flush(start_head);
+        next_cycle();
+        settle();
+        compare_counts();
+
+        // read one count of the macro in each slice
+        rp_fast = 1;
+        for (int slice = 0; slice < SLICES; slice++)
+          rp_post(0, ADDR_COUNT + 16'(preg_id(slice, first + (9 * slice + 5 * macro) % words) << 2), '0);
+        rp_wait();
+        rp_fast = 0;
+
+        // allocate the macro again, which the model offers in the same order
+        allocate_until_full();
+        retire_groups(0);
+      end
+
+      // release every register
+      commit_indices(0, REGS_PER_SLICE - 1);
+      settle();
+      compare_counts();
+    endtask
+
     task test_walks();
+      note("every log word takes an allocation that a walk undoes");
+      undo_every_take();
       build_map(8);
       note("flush and walk for every n from 1 to 63");
       for (int n = 1; n < TAGS; n++) begin
@@ -2300,18 +2369,24 @@ module prs_tb;
     endfunction
 
     task allocate_every_register();
+      allocate_until_full();
+      retire_groups(0);
+    endtask
+
+    // Allocate in every lane until the bench holds every register
+    task allocate_until_full();
       int cycles = 0;
       while (total_conf() < REGS_PER_SLICE * SLICES) begin
         alloc_all();
         next_cycle();
         cycles++;
         if (cycles > REGS_PER_SLICE + 8) begin
-          fail($sformatf("only %0d registers allocated after %0d cycles", total_conf(), cycles));
+          fail($sformatf("only %0d registers allocated after %0d cycles, register %0d is still free",
+                         total_conf(), cycles, free_register(-1)));
           break;
         end
       end
       idle_cycles(2);
-      retire_groups(0);
     endtask
 
     // Two registers of one slice, half the slice apart, take ranks 0 to 2
