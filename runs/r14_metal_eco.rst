@@ -197,6 +197,7 @@ Flat timing of the ECO revision (``make checks CHECKS_REV=eco``) gives
 inputs keep +171.0 ps of setup at SS.
 
 The ECO top's whole run drew a mutant that the bench missed: survivor 5,
-which writes the log word of a register taken by an allocation as 0 in slice
-2's second log macro. It is listed as open; no test for it was written in
-this run.
+which writes the log word of one register taken by an allocation as 0 in
+slice 2's second log macro. A later check in ``+test=walks`` undoes a take
+in every log word and catches it on a mutated copy of either revision's RTL
+(``tb/README.rst``). No sign-off run has counted it yet.

@@ -111,11 +111,14 @@ Open:
 * The ECO slice keeps +15.5 ps of setup at SS against +18.9 ps in the
   base. The patch's cone still adds loads to base nets, and its rerouted
   nets run beside base wires, so some base paths slow by a few ps.
-* The ECO top's whole run drew a mutant that the bench misses (survivor 5,
-  seed 2112): the log word of a register that an allocation takes is
-  written as 0 instead of 1 in slice 2's second log macro, so a flush that
-  undoes that allocation would leave the register counted. It was found in
-  the last sign-off run, and no better test has been written for it yet.
+* The ECO top's whole run in r14 drew a mutant that the bench missed
+  (survivor 5, seed 2112): the log word of one register that an allocation
+  takes, in slice 2's second log macro, is written as 0 instead of 1, so a
+  flush that undoes that allocation leaves the register counted. No run
+  undid a take in that word. `+test=walks` now undoes a take in every log
+  word of every slice and catches it in both revisions (`tb/README.rst`),
+  but that check came after the release commit, so no sign-off run has
+  counted it yet.
 * The metal-only ECO stage has steps for a new register, which takes a
   spare flop that already sits on a clock leaf and in a scan chain, but the
   walk ECO needs no flop and no test patch has run them. `make
