@@ -1,6 +1,10 @@
 include = "signoff/prs_slice.limits.toml"
 design = "designs/prs_slice_eco.json"
 
+# The gate-level bench of the synthesized ECO netlist compiles as one 12 MB C++ file, which took 58 of the
+# 60 minutes that the default patience allows on an idle machine and timed out under load.
+patience = 5
+
 [files]
 synth = "build/prs_slice_eco/synth.v"
 def = "build/prs_slice_eco/final.def"
