@@ -220,6 +220,16 @@ area without the macros. A record of each run is linked from its name.
      - 0
      - 23,655 and 479, 5,610 and 164
      - 2,760, 749
+   * - `r15 <r15_release_1_1.rst>`_
+     - slice, ECO slice, top, from a fresh clone (release 1.1 candidate)
+     - sign-off with release bars; ECO slice failed gatesim on a time-out
+     - +18.9, +15.5, +47.7
+     - 0
+     - +7.5, +7.6, +16.0
+     - 0
+     - 0
+     - 23,655 and 479 a slice, 5,610 and 164 at the top
+     - 2,760, 2,760, 749
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement, release
 1.0), ``slice_route.png`` and ``top_route.png`` (routed, r13), each written

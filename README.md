@@ -21,11 +21,25 @@ pick one.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `release-1.1`. Both revisions of both
-levels give SIGNOFF PASS in the runs r13 and r14, whose figures
-`runs/signoff.csv` records and the table below gives. The release run
-(`make signoff SIGNOFF_ARGS="--seed 2112 --release"` from a fresh clone
-with an empty build folder) is r15.
+Release 1.1 is not yet tagged. Its candidate is commit `1c58aa3`, in
+which both revisions of both levels give SIGNOFF PASS in the recorded runs
+r13 and r14 (`runs/signoff.csv`), whose figures the table below gives. The
+release run r15 (`make signoff SIGNOFF_ARGS="--seed 2112 --release -j 14"`
+from a fresh clone of `1c58aa3` with an empty build folder) rebuilt the
+four layouts byte for byte and gave the lines below. `make signoff`
+stopped at the ECO slice, so the base top was then signed off on its own
+in the same clone (`make signoff-top`, release bars), and the base
+revision's own checks and view check passed there too.
+
+    SIGNOFF PASS prs_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF FAIL prs_slice_eco (not signed off): 29 passed; failed: gatesim; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS prs_top: 30 passed; not applicable: lock, frozen, antenna, faults
+    (prs_top_eco not run)
+
+The ECO slice's gate-level bench compile, which took 58 of its 60 minutes
+in r14, ran past them while other jobs loaded the machine. The ECO slice's
+configuration now gives it a patience of 5 (commit `27d5660`); the release
+run has to be repeated from that commit before release 1.1 is tagged.
 
 What changed since release 1.0:
 
@@ -53,7 +67,8 @@ empty build folder. Its README gives its own figures.
 
 Each figure names its run (`runs/README.rst`). The base revision's figures
 come from r13 and the ECO revision's from r14, both recorded in
-`runs/signoff.csv`; the release run r15 rebuilds the same layouts from a fresh clone.
+`runs/signoff.csv`; the release run r15 rebuilt the same layouts from a
+fresh clone.
 
 | Target | Specification | Slice, base | Slice, ECO | Top, base | Top, ECO | Run |
 |---|---|---|---|---|---|---|
@@ -78,14 +93,16 @@ come from r13 and the ECO revision's from r14, both recorded in
 | ECO: cells added, removed, moved, resized | none (metal only) | | 0, 0, 0, 0 (109 gates retired in place) | | 0, 0, 0, 0 | r14 |
 | ECO: macros, clock tree, base layers | unchanged | | unchanged | | unchanged | r14 |
 | Coverage | 90% of lines and branches | 100% | 100% | 100% | 100% | r13, r14 |
-| Mutants (seed 2112) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20E | r13, r14 |
-| Sign-off | SIGNOFF PASS at every level | PASS | PASS | PASS | PASS | r13, r14, r15 |
+| Mutants (seed 2112) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | 29 of 30, 19 of 20 | 27 of 30, 18 of 20 | r13, r14 |
+| Sign-off | SIGNOFF PASS at every level | PASS | PASS | PASS | PASS | r13, r14 (r15 with release bars: see above) |
 
 ## Status
 
-Release 1.1 is signed off at all four levels, the base and the ECO
-revision of the slice and of the top (r13, r14), with the spares of the
-base revision and the ECO in the metal layers alone. Release 1.0 (commit
+Both revisions of both levels are signed off (r13, r14), with the spares
+of the base revision and the ECO in the metal layers alone. The release run
+with the release bars passed the slice and the top, failed the ECO
+slice's gate-level simulation on a time-out, and did not reach the ECO top,
+so release 1.1 is not yet tagged. Release 1.0 (commit
 `d44e880`, tag `release-1.0`) was signed off from a fresh clone with the
 release bars (r12).
 
@@ -108,6 +125,11 @@ test).
 
 Open:
 
+* Release 1.1 is not tagged. The release run from a fresh clone (r15)
+  passed the slice and the top with the release bars, but the ECO slice's
+  gate-level simulation timed out and the ECO top did not run. It must be
+  repeated from commit `27d5660` or later, which gives the ECO slice more
+  patience, on an otherwise idle machine (about two and a half hours).
 * The ECO slice keeps +15.5 ps of setup at SS against +18.9 ps in the
   base. The patch's cone still adds loads to base nets, and its rerouted
   nets run beside base wires, so some base paths slow by a few ps.
