@@ -17,7 +17,7 @@ into ``build/handoff/REV/LEVEL/``, where ``LEVEL`` is ``prs_slice`` or
 the same file names, so you pick one by its folder. ``make check-handoff``
 reads the views back and times the top with them (see below).
 
-Release 1.1, once tagged ``release-1.1``, is the one to take. Its base
+Release 1.1 (tag ``release-1.1``, commit ``bb3ab06``) is the one to take. Its base
 revision carries spare cells in both levels, and its ECO revision changes
 only the metal layers of the base layouts. The top's timing views of release 1.1
 carry the arcs of ``scan_en`` and ``scan_out[16]``. Those of release 1.0

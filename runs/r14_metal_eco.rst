@@ -112,8 +112,10 @@ The top
 
 The ECO top starts from the base top of r13 with the ECO slice's views and
 reroutes only the nets at router markers. It met the margins in its first
-round, which rerouted 5 nets at 9 markers, with no cell added, removed,
-moved or resized.
+round, which rerouted 3 nets at 5 markers, with no cell added, removed,
+moved or resized. (This record first gave 5 nets at 9 markers, the figure
+of a build before the base top's last change; the stage's log in r16,
+which rebuilt this layout byte for byte, gives 3 at 5.)
 
 The ECO slice's views ask far less time at the flush inputs than those of
 release 1.0's ECO slice, since the flush now goes straight into a register.
@@ -200,4 +202,5 @@ The ECO top's whole run drew a mutant that the bench missed: survivor 5,
 which writes the log word of one register taken by an allocation as 0 in
 slice 2's second log macro. A later check in ``+test=walks`` undoes a take
 in every log word and catches it on a mutated copy of either revision's RTL
-(``tb/README.rst``). No sign-off run has counted it yet.
+(``tb/README.rst``). No sign-off run had counted it then; the release run
+r16 kills it.

@@ -21,25 +21,25 @@ pick one.
 
 ## Release 1.1
 
-Release 1.1 is not yet tagged. Its candidate is commit `1c58aa3`, in
-which both revisions of both levels give SIGNOFF PASS in the recorded runs
-r13 and r14 (`runs/signoff.csv`), whose figures the table below gives. The
-release run r15 (`make signoff SIGNOFF_ARGS="--seed 2112 --release -j 14"`
-from a fresh clone of `1c58aa3` with an empty build folder) rebuilt the
-four layouts byte for byte and gave the lines below. `make signoff`
-stopped at the ECO slice, so the base top was then signed off on its own
-in the same clone (`make signoff-top`, release bars), and the base
-revision's own checks and view check passed there too.
+Release 1.1 is commit `bb3ab06`, tag `release-1.1`. The release run r16
+(`make signoff SIGNOFF_ARGS="--seed 2112 --release -j 14"` from a fresh
+clone of that commit with an empty build folder, 2 h 1 min) built both
+revisions of both levels with their hand-off views, rebuilt the four
+layouts of r13 and r14 byte for byte, and gave:
 
     SIGNOFF PASS prs_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
-    SIGNOFF FAIL prs_slice_eco (not signed off): 29 passed; failed: gatesim; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS prs_slice_eco: 30 passed; not applicable: lock, antenna, levels, faults
     SIGNOFF PASS prs_top: 30 passed; not applicable: lock, frozen, antenna, faults
-    (prs_top_eco not run)
+    SIGNOFF PASS prs_top_eco: 31 passed; not applicable: lock, antenna, faults
 
-The ECO slice's gate-level bench compile, which took 58 of its 60 minutes
-in r14, ran past them while other jobs loaded the machine. The ECO slice's
-configuration now gives it a patience of 5 (commit `27d5660`); the release
-run has to be repeated from that commit before release 1.1 is tagged.
+The project's own checks of both revisions (`make checks`, `make checks
+CHECKS_REV=eco`) and the view check (`make check-handoff REV=all`) passed
+in the same run. `lock` is not applicable in a clone that has no
+specification lock beside it; in the work tree, `signoff lock` passes at
+the same commit. The run before it, r15 from the candidate `1c58aa3`,
+passed the slice and the top but timed out in the ECO slice's gate-level
+simulation on a loaded machine; `bb3ab06` gives that level a patience of
+5 and adds the walks run's log-word check, and changes no layout.
 
 What changed since release 1.0:
 
@@ -65,16 +65,17 @@ empty build folder. Its README gives its own figures.
 
 ## Targets and results
 
-Each figure names its run (`runs/README.rst`). The base revision's figures
-come from r13 and the ECO revision's from r14, both recorded in
-`runs/signoff.csv`; the release run r15 rebuilt the same layouts from a
-fresh clone.
+Each figure names its run (`runs/README.rst`). All come from the release
+run r16 at `bb3ab06`, which rebuilt the layouts of r13 (base revision) and
+r14 (ECO revision) byte for byte and held each figure to their records in
+`runs/signoff.csv`; the flat-timing rows come from its `make checks` of
+each revision.
 
 | Target | Specification | Slice, base | Slice, ECO | Top, base | Top, ECO | Run |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +18.9 ps | +15.5 ps | +47.7 ps | +47.2 ps | r13, r14 |
-| Hold at FF (8 ps uncertainty) | no negative slack | +7.5 ps | +7.6 ps | +16.0 ps | +16.0 ps | r13, r14 |
-| Flat timing over both levels, `func`, setup SS / hold FF | no negative slack | | | +46.9 / +7.5 ps | +46.4 / +7.6 ps | r13, r14 (`make checks`, each revision) |
+| Core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +18.9 ps | +15.5 ps | +47.7 ps | +47.2 ps | r16 |
+| Hold at FF (8 ps uncertainty) | no negative slack | +7.5 ps | +7.6 ps | +16.0 ps | +16.0 ps | r16 |
+| Flat timing over both levels, `func`, setup SS / hold FF | no negative slack | | | +46.9 / +7.5 ps | +46.4 / +7.6 ps | r16 (`make checks`, each revision) |
 | Rename inputs (470 ps), setup / hold at SS, FF | met | | | +49.8 / +27.8, +317.4 / +33.3 ps | +50.4 / +28.6, +317.3 / +33.4 ps | flat timing |
 | Grant and allocation outputs (470 ps) | met | | | +343.0 / +102.4, +527.9 / +25.8 ps | +343.8 / +103.2, +527.5 / +25.8 ps | flat timing |
 | Commit and flush inputs (640 ps) | met | | | +170.2 / +42.5, +303.9 / +35.5 ps | +171.0 / +43.3, +303.9 / +35.5 ps | flat timing |
@@ -83,28 +84,26 @@ fresh clone.
 | Updates a cycle on the workload | at least 24 | 24.00 | 24.00 | 24.00 | 24.00 | bench |
 | Grant latency | at most 3 cycles | | | 2 cycles | 2 cycles | bench |
 | Flush of n groups restored | within n + 5 cycles | | | n + 3 cycles | n + 4; a retarget within d + 5 (d from `walk_from`) | bench |
-| Slice utilization | 46% within one point | 46.95% routed (46.32% without spares) | 46.95% | | | r13, r14 |
-| Die area (outline at RTL freeze) | slice at most 8,200 um2, top at most 139,300 um2 | 8,137.7 um2 | 8,137.7 um2 | 138,211 um2 | 138,211 um2 | r13, r14 |
-| Channels between slices | at most 12 um | | | 11.988 um, spine 11.880 um | same | r13 |
-| SLVT share of cells (spares included) | at most 28% | 19.0% | 19.0% | 2.6% | | r13 (own check) |
-| Static IR drop (estimate, see Open) | 3% (1% slice, 2% top) | 0.83% | 0.83% | 1.35% | 1.35% | r13, r14 |
-| Cells placed, function and spares | about 20,000 a slice, 10,000 top | 23,655 and 479 | 23,655 and 479 | 5,610 and 164 | 5,610 and 164 | r13, r14 |
-| ECO: spare gates, spare flops taken | at most 150, a few | | 123, 0 | | 0, 0 | r14 |
-| ECO: cells added, removed, moved, resized | none (metal only) | | 0, 0, 0, 0 (109 gates retired in place) | | 0, 0, 0, 0 | r14 |
-| ECO: macros, clock tree, base layers | unchanged | | unchanged | | unchanged | r14 |
-| Coverage | 90% of lines and branches | 100% | 100% | 100% | 100% | r13, r14 |
-| Mutants (seed 2112) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | 29 of 30, 19 of 20 | 27 of 30, 18 of 20 | r13, r14 |
-| Sign-off | SIGNOFF PASS at every level | PASS | PASS | PASS | PASS | r13, r14 (r15 with release bars: see above) |
+| Slice utilization | 46% within one point | 46.95% routed (46.32% without spares) | 46.95% | | | r16 |
+| Die area (outline at RTL freeze) | slice at most 8,200 um2, top at most 139,300 um2 | 8,137.7 um2 | 8,137.7 um2 | 138,211 um2 | 138,211 um2 | r16 |
+| Channels between slices | at most 12 um | | | 11.988 um, spine 11.880 um | same | r16 |
+| SLVT share of cells (spares included) | at most 28% | 19.0% | 19.0% | 2.6% | | r16 (own check) |
+| Static IR drop (estimate, see Open) | 3% (1% slice, 2% top) | 0.83% | 0.83% | 1.35% | 1.35% | r16 |
+| Cells placed, function and spares | about 20,000 a slice, 10,000 top | 23,655 and 479 | 23,655 and 479 | 5,610 and 164 | 5,610 and 164 | r16 |
+| ECO: spare gates, spare flops taken | at most 150, a few | | 123, 0 | | 0, 0 | r14 (ECO report), layout rebuilt in r16 |
+| ECO: cells added, removed, moved, resized | none (metal only) | | 0, 0, 0, 0 (109 gates retired in place) | | 0, 0, 0, 0 | r14 (ECO report), layout rebuilt in r16 |
+| ECO: macros, clock tree, base layers | unchanged | | unchanged | | unchanged | r14 (ECO report), layout rebuilt in r16 |
+| Coverage | 90% of lines and branches | 100% | 100% | 100% | 100% | r16 |
+| Mutants (seed 2112) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | r16 |
+| Sign-off | SIGNOFF PASS at every level | PASS | PASS | PASS | PASS | r16, with the release bars |
 
 ## Status
 
-Both revisions of both levels are signed off (r13, r14), with the spares
-of the base revision and the ECO in the metal layers alone. The release run
-with the release bars passed the slice and the top, failed the ECO
-slice's gate-level simulation on a time-out, and did not reach the ECO top,
-so release 1.1 is not yet tagged. Release 1.0 (commit
-`d44e880`, tag `release-1.0`) was signed off from a fresh clone with the
-release bars (r12).
+Release 1.1 (commit `bb3ab06`, tag `release-1.1`) is signed off: both
+revisions of both levels gave SIGNOFF PASS with the release bars in one
+`make signoff` from a fresh clone (r16), with the spares of the base
+revision and the ECO in the metal layers alone. Release 1.0 (commit
+`d44e880`, tag `release-1.0`) was signed off the same way (r12).
 
 Closed: specification with the spare plan, interface, design review (R1 to
 R23; R21 to R23 from the review of the registered flush), reference model
@@ -116,7 +115,7 @@ revisions, scan chains with lockup latches, spare cells in both levels,
 clock trees, routing, power grids to the bump sites, the outline goals, the
 functional ECO in the metal layers alone on the routed slice (123 spare
 gates, no cell added, removed, moved or resized, proved equal to the
-patched RTL) and the top around it (nets at 9 router markers rerouted,
+patched RTL) and the top around it (3 nets at 5 router markers rerouted,
 no cell changed), the hand-off views of both levels in both revisions, and
 the project's own checks (flat timing with the clock across both levels and
 each port group's slack, scan shift through every chain, four-state reset,
@@ -125,22 +124,16 @@ test).
 
 Open:
 
-* Release 1.1 is not tagged. The release run from a fresh clone (r15)
-  passed the slice and the top with the release bars, but the ECO slice's
-  gate-level simulation timed out and the ECO top did not run. It must be
-  repeated from commit `27d5660` or later, which gives the ECO slice more
-  patience, on an otherwise idle machine (about two and a half hours).
 * The ECO slice keeps +15.5 ps of setup at SS against +18.9 ps in the
   base. The patch's cone still adds loads to base nets, and its rerouted
   nets run beside base wires, so some base paths slow by a few ps.
-* The ECO top's whole run in r14 drew a mutant that the bench missed
-  (survivor 5, seed 2112): the log word of one register that an allocation
-  takes, in slice 2's second log macro, is written as 0 instead of 1, so a
-  flush that undoes that allocation leaves the register counted. No run
-  undid a take in that word. `+test=walks` now undoes a take in every log
-  word of every slice and catches it in both revisions (`tb/README.rst`),
-  but that check came after the release commit, so no sign-off run has
-  counted it yet.
+* The ECO top's whole run in r14 left two mutants (seed 2112) that the
+  bench missed: survivor 5, which writes the log word of one register that
+  an allocation takes in slice 2's second log macro as 0, and survivor 3,
+  bit 1 of a share rank stuck at 0 in slice 1's grant, which r14's record
+  did not list. `+test=walks` now undoes a take in every log word of every
+  slice (`tb/README.rst`), and the release run r16 kills both (29 of 30).
+  Which of the walks run's new steps kills survivor 3 was not traced.
 * The metal-only ECO stage has steps for a new register, which takes a
   spare flop that already sits on a clock leaf and in a scan chain, but the
   walk ECO needs no flop and no test patch has run them. `make
