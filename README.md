@@ -122,6 +122,10 @@ each port group's slack, scan shift through every chain, four-state reset,
 targets, supply landings, ECO report, view check, the register block's unit
 test).
 
+The read pipeline's last stage, redundant in the walk's busy test of
+release 1.0's ECO revision, is not redundant in the reworked patch: the
+bench fails 9 of its 10 runs on a copy without it (`tb/README.rst`).
+
 Open:
 
 * The ECO slice keeps +15.5 ps of setup at SS against +18.9 ps in the
@@ -138,9 +142,6 @@ Open:
   spare flop that already sits on a clock leaf and in a scan chain, but the
   walk ECO needs no flop and no test patch has run them. `make
   eco-flop-test` runs the earlier method's steps, which add a flop.
-* In release 1.0's ECO revision, a mutant that drops the read pipeline's
-  last stage from the walk's busy test was proved equivalent. The reworked
-  patch was not checked for the same redundancy.
 * The router moved the wires of two clock nets beside the ECO's nets
   (`clknet_2_1_0_core_clk`, `clknet_leaf_26_core_clk`). Their drivers and
   sinks are unchanged, and the ECO report lists them rather than failing.
