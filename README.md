@@ -138,10 +138,13 @@ Open:
   did not list. `+test=walks` now undoes a take in every log word of every
   slice (`tb/README.rst`), and the release run r16 kills both (29 of 30).
   Which of the walks run's new steps kills survivor 3 was not traced.
-* The metal-only ECO stage has steps for a new register, which takes a
-  spare flop that already sits on a clock leaf and in a scan chain, but the
-  walk ECO needs no flop and no test patch has run them. `make
-  eco-flop-test` runs the earlier method's steps, which add a flop.
+* The metal-only ECO stage's steps for a new register have run only on a
+  test patch (`make eco-metal-flop-test`, `tests/README.rst`), which maps
+  its logic without OA22x2 and takes 178 spare gates against the 150 that
+  an ECO may take, and whose timing is not judged. A patch of the walk
+  logic is as large as the cones that synthesis rewrites (22 registers'
+  for one new register), and the spare mapping does not weigh how many of
+  each kind are left.
 * The router moved the wires of two clock nets beside the ECO's nets
   (`clknet_2_1_0_core_clk`, `clknet_leaf_26_core_clk`). Their drivers and
   sinks are unchanged, and the ECO report lists them rather than failing.
@@ -203,6 +206,7 @@ inputs changes. Other targets:
 | `make signoff` | the hand-off views, the whole sign-off of the slice, the ECO slice, the top and the ECO top, then the own checks of both revisions and of the views |
 | `make eco-rtl`, `make eco-slice`, `make final-top-eco gds-top-eco` | the ECO revision: patched RTL, the metal-only ECO stage on the routed slice with its report, the top around the ECO slice |
 | `make eco-flop-test` | the steps of the earlier ECO stage (`ECO_METHOD=cells`) for a new flop (clock leaf, scan enable, chain), with a test patch that adds one register, on the routed base slice |
+| `make eco-metal-flop-test` | the metal-only ECO stage's steps for a new register (a spare flop already on a clock leaf and in a chain), with a test patch that adds one register, on the routed base slice, proved equal to that patch's RTL |
 | `make eco-report-test` | the metal-only ECO report on doctored copies of the routed base slice: one stretched signal net must pass, one moved filler and one stretched clock net must fail |
 | `make handoff REV=base\|eco\|all`, `make check-handoff` | the views for chip integration, and their check |
 | `make scenarios`, `make eco-scenarios` | the scenario cases on each revision's RTL |
