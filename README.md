@@ -40,6 +40,9 @@ the same commit. The run before it, r15 from the candidate `1c58aa3`,
 passed the slice and the top but timed out in the ECO slice's gate-level
 simulation on a loaded machine; `bb3ab06` gives that level a patience of
 5 and adds the walks run's log-word check, and changes no layout.
+The commits on main after `bb3ab06` add the run records, a probe of the
+ECO patch and a test of the metal-only ECO's steps for a new register
+(`make eco-metal-flop-test`); they change no input of the four layouts.
 
 What changed since release 1.0:
 
