@@ -21,7 +21,7 @@ EQUIV_WALL  ?= 3600
 
 # Reference for the check: $(1) top, $(2) cell libraries, $(3) black boxes, $(4) outputs left out,
 # $(5) the file to write, $(6) sources
-equiv_reference = $(SYNTH_REF) --top $(1) $(addprefix --lib ,$(2)) $(addprefix --blackbox ,$(3)) -I rtl \
+equiv_reference = $(SYNTH_REF) --top $(1) $(addprefix --lib ,$(2)) $(addprefix --blackbox ,$(3)) -I $(SIZE_INCLUDE) \
     $(addprefix --remove-port ,$(4)) --findings $(5).findings -o $(5) $(6)
 
 # Job in folder $(1), with the stages $(2): $(3) top, $(4) clocks, $(5) inputs held (name value ..), $(6) libraries
