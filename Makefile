@@ -12,6 +12,16 @@ export FLOW_HOME ?= /opt/orfs/flow
 # while a fresh checkout (as in CI) starts with an empty folder.
 $(shell mkdir -p build)
 
+# Registers a slice: 128 for the unit as released, 96 for its derivative. Each size reads its own
+# header from rtl/sizeN/ and builds into folders and sign-off configurations of its own, named with
+# _96 for the derivative.
+SIZE ?= 128
+ifeq ($(filter 128 96,$(SIZE)),)
+$(error SIZE is 128 or 96, not $(SIZE))
+endif
+SIZE_TAG := $(if $(filter 128,$(SIZE)),,_$(SIZE))
+SIZE_INCLUDE := rtl/size$(SIZE)
+
 PLATFORM := flow/common/platform.tcl
 FLOW_COMMON := $(PLATFORM) flow/common/stage.tcl
 SS_LIBS := $(shell tclsh $(PLATFORM) libs SS)
@@ -50,9 +60,9 @@ ci:
 
 # ---------------------------------------------------------------- slice
 
-SLICE := build/prs_slice
+SLICE := build/prs_slice$(SIZE_TAG)
 SLICE_SOURCES := $(sort $(wildcard rtl/prs_slice*.v)) rtl/prs_log_ram.v rtl/prs_clock_gate.v macros/fakeregfile_64x64.v
-SLICE_INPUTS := $(SLICE_SOURCES) rtl/prs_config.vh
+SLICE_INPUTS := $(SLICE_SOURCES) $(SIZE_INCLUDE)/prs_config.vh
 SLICE_SDC := constraints/prs_slice_func.sdc
 SLICE_FLOW_SDC := constraints/prs_slice_flow.sdc
 
@@ -71,7 +81,7 @@ final-slice: $(SLICE)/final.def $(SLICE)/final.odb $(SLICE)/final.gds
 # Synthesis
 slice_synth_env = SYNTH_TOP=prs_slice SYNTH_OUT=$(SLICE) SYNTH_THREADS=$(THREADS) \
     SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
-    SYNTH_FIGURES="$(SYNTH_FIGURES)" SYNTH_INCLUDE=rtl SYNTH_BLACKBOXES=fakeregfile_64x64 \
+    SYNTH_FIGURES="$(SYNTH_FIGURES)" SYNTH_INCLUDE=$(SIZE_INCLUDE) SYNTH_BLACKBOXES=fakeregfile_64x64 \
     SYNTH_SOURCES="$(SLICE_SOURCES)" SYNTH_SDC=$(SLICE_SDC) SYNTH_SDC_DIR=/opt/signoff
 
 $(SLICE)/synth.stamp: $(SLICE_INPUTS) $(SLICE_SDC) tools/synth.tcl tools/tools.mk $(PLATFORM) FORCE
@@ -133,7 +143,7 @@ $(SLICE)/final.gds: $(SLICE)/final.def flow/common/merge_gds.py $(PLATFORM)
 CHECK_STAGE ?= place
 check-floorplan-slice: $(SLICE)/$(CHECK_STAGE).odb
 	$(call run,floorplan check of prs_slice,$(SLICE)/logs/check_floorplan.log,CHECK_DB=$< \
-	    CHECK_LIMITS=signoff/prs_slice.limits.toml $(PNR_RUN) flow/check_floorplan.tcl)
+	    CHECK_LIMITS=signoff/prs_slice$(SIZE_TAG).limits.toml $(PNR_RUN) flow/check_floorplan.tcl)
 
 # Equivalence of the last netlist of the flow (EQ_STAGE) with the RTL, scan_en held low and scan_out left out.
 # The check refuses paths through links, so it runs in the real folder with its inputs in in/.
@@ -177,7 +187,7 @@ $(SLICE_VIEW_FILES) &: $(SLICE)/abstract.stamp
 SIGNOFF_LOCK ?= build/signoff.lock
 SIGNOFF_ARGS ?=
 signoff-slice: $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/synth.v
-	flock $(SIGNOFF_LOCK) signoff run signoff/prs_slice.toml $(SIGNOFF_ARGS)
+	flock $(SIGNOFF_LOCK) signoff run signoff/prs_slice$(SIZE_TAG).toml $(SIGNOFF_ARGS)
 
 clean-slice:
 	rm -rf $(SLICE)
@@ -213,13 +223,13 @@ endif
 # hand-off views come first, since sign-off holds the committed pin order to the built one.
 .PHONY: signoff signoff-top signoff-slice-eco signoff-top-eco
 signoff-top: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/synth.v
-	flock $(SIGNOFF_LOCK) signoff run signoff/prs_top.toml $(SIGNOFF_ARGS)
+	flock $(SIGNOFF_LOCK) signoff run signoff/prs_top$(SIZE_TAG).toml $(SIGNOFF_ARGS)
 
 signoff-slice-eco: eco-rtl $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO)/synth.v
-	flock $(SIGNOFF_LOCK) signoff run signoff/prs_slice_eco.toml $(SIGNOFF_ARGS)
+	flock $(SIGNOFF_LOCK) signoff run signoff/prs_slice$(SIZE_TAG)_eco.toml $(SIGNOFF_ARGS)
 
 signoff-top-eco: eco-rtl $(TOP_ECO)/final.odb $(TOP_ECO)/final.gds $(TOP)/synth.v
-	flock $(SIGNOFF_LOCK) signoff run signoff/prs_top_eco.toml $(SIGNOFF_ARGS)
+	flock $(SIGNOFF_LOCK) signoff run signoff/prs_top$(SIZE_TAG)_eco.toml $(SIGNOFF_ARGS)
 
 # Both levels in both revisions, then the own checks of each revision and of the views
 signoff:

@@ -20,7 +20,7 @@
     "rtl/prs_top.v"
   ],
   "inc": [
-    "rtl"
+    "rtl/size128"
   ],
   "clocks": [
     {
@@ -53,7 +53,7 @@
       "tb/prs_tb.sv"
     ],
     "inc": [
-      "rtl",
+      "rtl/size128",
       "tb"
     ],
     "data": [],

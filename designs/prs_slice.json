@@ -12,7 +12,7 @@
     "rtl/prs_slice.v"
   ],
   "inc": [
-    "rtl"
+    "rtl/size128"
   ],
   "clocks": [
     {
@@ -41,7 +41,7 @@
       "tb/prs_tb.sv"
     ],
     "inc": [
-      "rtl",
+      "rtl/size128",
       "tb"
     ],
     "instance": "dut.u_slice_0",

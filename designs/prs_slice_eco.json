@@ -12,7 +12,7 @@
     "build/eco/rtl/prs_slice.v"
   ],
   "inc": [
-    "build/eco/rtl"
+    "build/eco/rtl/size128"
   ],
   "clocks": [
     {
@@ -41,7 +41,7 @@
       "build/eco/tb/prs_tb.sv"
     ],
     "inc": [
-      "build/eco/rtl",
+      "build/eco/rtl/size128",
       "build/eco/tb"
     ],
     "instance": "dut.u_slice_0",

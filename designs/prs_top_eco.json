@@ -20,7 +20,7 @@
     "build/eco/rtl/prs_top.v"
   ],
   "inc": [
-    "build/eco/rtl"
+    "build/eco/rtl/size128"
   ],
   "clocks": [
     {
@@ -53,7 +53,7 @@
       "build/eco/tb/prs_tb.sv"
     ],
     "inc": [
-      "build/eco/rtl",
+      "build/eco/rtl/size128",
       "build/eco/tb"
     ],
     "data": [],

@@ -11,7 +11,7 @@ ECO_TB_PATCHES := $(if $(ECO_PATCHES),$(shell grep -l '^+++ b/tb/' $(ECO_PATCHES
 eco_stray_patches := $(filter $(ECO_RTL_PATCHES),$(ECO_TB_PATCHES)) \
     $(filter-out $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES),$(ECO_PATCHES))
 
-eco_rtl_inputs := $(sort $(wildcard rtl/*))
+eco_rtl_inputs := $(sort $(wildcard rtl/*.v rtl/size*/*.vh))
 eco_tb_inputs := $(sort $(wildcard tb/*))
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(eco_rtl_inputs))
 ECO_TB_FILES := $(patsubst tb/%,$(ECO_TB_DIR)/%,$(eco_tb_inputs))

@@ -445,42 +445,42 @@ sources.VDD = [
     ["M9", 30.140, 321.000],
     ["M9", 30.140, 325.000],
     ["M9", 30.140, 329.000],
-    ["M9", 30.140, 331.029],
+    ["M9", 30.140, 333.000],
     ["M9", 19.340, 317.000],
     ["M9", 19.340, 321.000],
     ["M9", 19.340, 325.000],
     ["M9", 19.340, 329.000],
-    ["M9", 19.340, 331.029],
+    ["M9", 19.340, 333.000],
     ["M9", 73.340, 317.000],
     ["M9", 73.340, 321.000],
     ["M9", 73.340, 325.000],
     ["M9", 73.340, 329.000],
-    ["M9", 73.340, 331.029],
+    ["M9", 73.340, 333.000],
     ["M9", 84.140, 317.000],
     ["M9", 84.140, 321.000],
     ["M9", 84.140, 325.000],
     ["M9", 84.140, 329.000],
-    ["M9", 84.140, 331.029],
+    ["M9", 84.140, 333.000],
     ["M9", 127.340, 317.000],
     ["M9", 127.340, 321.000],
     ["M9", 127.340, 325.000],
     ["M9", 127.340, 329.000],
-    ["M9", 127.340, 331.029],
+    ["M9", 127.340, 333.000],
     ["M9", 116.540, 317.000],
     ["M9", 116.540, 321.000],
     ["M9", 116.540, 325.000],
     ["M9", 116.540, 329.000],
-    ["M9", 116.540, 331.029],
+    ["M9", 116.540, 333.000],
     ["M9", 170.540, 317.000],
     ["M9", 170.540, 321.000],
     ["M9", 170.540, 325.000],
     ["M9", 170.540, 329.000],
-    ["M9", 170.540, 331.029],
+    ["M9", 170.540, 333.000],
     ["M9", 181.340, 317.000],
     ["M9", 181.340, 321.000],
     ["M9", 181.340, 325.000],
     ["M9", 181.340, 329.000],
-    ["M9", 181.340, 331.029],
+    ["M9", 181.340, 333.000],
 ]
 sources.VSS = [
     ["M9", 27.540, 17.000],
@@ -847,42 +847,42 @@ sources.VSS = [
     ["M9", 27.540, 321.000],
     ["M9", 27.540, 325.000],
     ["M9", 27.540, 329.000],
-    ["M9", 27.540, 331.029],
+    ["M9", 27.540, 333.000],
     ["M9", 16.740, 317.000],
     ["M9", 16.740, 321.000],
     ["M9", 16.740, 325.000],
     ["M9", 16.740, 329.000],
-    ["M9", 16.740, 331.029],
+    ["M9", 16.740, 333.000],
     ["M9", 70.740, 317.000],
     ["M9", 70.740, 321.000],
     ["M9", 70.740, 325.000],
     ["M9", 70.740, 329.000],
-    ["M9", 70.740, 331.029],
+    ["M9", 70.740, 333.000],
     ["M9", 81.540, 317.000],
     ["M9", 81.540, 321.000],
     ["M9", 81.540, 325.000],
     ["M9", 81.540, 329.000],
-    ["M9", 81.540, 331.029],
+    ["M9", 81.540, 333.000],
     ["M9", 124.740, 317.000],
     ["M9", 124.740, 321.000],
     ["M9", 124.740, 325.000],
     ["M9", 124.740, 329.000],
-    ["M9", 124.740, 331.029],
+    ["M9", 124.740, 333.000],
     ["M9", 135.540, 317.000],
     ["M9", 135.540, 321.000],
     ["M9", 135.540, 325.000],
     ["M9", 135.540, 329.000],
-    ["M9", 135.540, 331.029],
+    ["M9", 135.540, 333.000],
     ["M9", 178.740, 317.000],
     ["M9", 178.740, 321.000],
     ["M9", 178.740, 325.000],
     ["M9", 178.740, 329.000],
-    ["M9", 178.740, 331.029],
+    ["M9", 178.740, 333.000],
     ["M9", 167.940, 317.000],
     ["M9", 167.940, 321.000],
     ["M9", 167.940, 325.000],
     ["M9", 167.940, 329.000],
-    ["M9", 167.940, 331.029],
+    ["M9", 167.940, 333.000],
 ]
 
 # Pin order for chip integration, committed with its generator (flow/handoff/pin_order.tcl)

@@ -23,7 +23,15 @@ runs=(
   "+test=random +seed=4"
 )
 period="+period_ns=1.176"
-build=build/bench
+
+# Size of the build: 128 or 96 registers a slice, each with its own header and build folder
+size=${SIZE:-128}
+case "$size" in
+  128) build=build/bench ;;
+  96) build=build/bench_96 ;;
+  *) echo "run_bench: SIZE is 128 or 96, not $size" >&2; exit 1 ;;
+esac
+header=rtl/size$size/prs_config.vh
 binary=$build/obj/prs_tb
 
 kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -35,7 +43,7 @@ fail() {
 }
 
 # Check the inputs
-for file in "${sources[@]}" "$kit_cells"; do
+for file in "${sources[@]}" "$header" "$kit_cells"; do
   [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$build"
@@ -43,7 +51,7 @@ mkdir -p "$build"
 # Write the file list shared by both simulators
 filelist=$build/files.f
 {
-  echo "+incdir+rtl"
+  echo "+incdir+rtl/size$size"
   printf '%s\n' "${sources[@]}"
   echo "-v $kit_cells"
 } > "$filelist"
@@ -81,7 +89,7 @@ fi
 # Build when a source is newer than the binary
 stale=0
 [ -x "$binary" ] || stale=1
-for file in "${sources[@]}" rtl/prs_config.vh; do
+for file in "${sources[@]}" "$header"; do
   [ "$file" -nt "$binary" ] && stale=1
 done
 if [ $stale -eq 1 ]; then

@@ -2,7 +2,8 @@
 
 # Revision
 # CHECKS_REV=eco reads the folders of the ECO revision, whose names end in _eco, and writes to
-# build/checks_eco/. CHECK_BUILD moves the whole tree that the checks read, sign-off's folders included.
+# build/checks_eco/. SIZE=96 reads and writes the derivative's folders, whose names carry _96 after the
+# level's. CHECK_BUILD moves the whole tree that the checks read, sign-off's folders included.
 CHECKS_REV ?= base
 ifeq ($(CHECKS_REV),base)
 check_revision :=
@@ -11,10 +12,10 @@ check_revision := _eco
 else
 $(error CHECKS_REV is base or eco, not $(CHECKS_REV))
 endif
-CHECKS ?= build/checks$(check_revision)
+CHECKS ?= build/checks$(SIZE_TAG)$(check_revision)
 CHECK_BUILD ?= build
-check_slice := prs_slice$(check_revision)
-check_top := prs_top$(check_revision)
+check_slice := prs_slice$(SIZE_TAG)$(check_revision)
+check_top := prs_top$(SIZE_TAG)$(check_revision)
 
 # The checks read sign-off's netlists and parasitics of both levels and the final databases. Before
 # sign-off has run, CHECKS_FROM=STAGE (place, cts, route, final) has them read that stage's databases,
@@ -43,6 +44,7 @@ else
 check_rtl_target :=
 check_rtl_dir := rtl
 endif
+check_rtl_include = $(check_rtl_dir)/size$(SIZE)
 
 KIT_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 RTL_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -128,8 +130,8 @@ scan-sim: check-inputs
 XCHECK := $(CHECKS)/xcheck
 xcheck: $(check_rtl_target)
 	@rm -rf $(XCHECK)/rtl && mkdir -p $(XCHECK)/rtl
-	@echo "== four-state reset check of the RTL in $(check_rtl_dir)"
-	@{ echo "+incdir+$(check_rtl_dir)"; \
+	@echo "== four-state reset check of the RTL in $(check_rtl_dir) at $(SIZE) registers a slice"
+	@{ echo "+incdir+$(check_rtl_include)"; \
 	   for model in $(filter %SEQ_RVT_TT_220101.v,$(KIT_MODELS)); do echo "-v $$model"; done; \
 	   echo macros/fakeregfile_64x64.v $(check_rtl_sources) tests/xcheck/prs_xcheck_tb.sv | tr ' ' '\n'; } > $(XCHECK)/rtl/files.f
 	@tools/sim_check.sh rtl $(XCHECK)/rtl/files.f prs_xcheck_tb > $(XCHECK)/rtl/sim.log 2>&1 \
@@ -155,7 +157,7 @@ check-targets:
 	@rm -rf $(TARGETS) && mkdir -p $(TARGETS)
 	@echo "== targets that sign-off does not measure, from the $(check_stage) databases"
 	@for level in prs_slice prs_top; do \
-	    database=$(CHECK_BUILD)/$${level}$(check_revision)/$(check_stage).odb; \
+	    database=$(CHECK_BUILD)/$${level}$(SIZE_TAG)$(check_revision)/$(check_stage).odb; \
 	    [ -f $$database ] || { echo "check_targets: FAIL, $$database is missing" >&2; exit 1; }; \
 	    TARGETS_DB=$$database TARGETS_LEVEL=$$level TARGETS_OUT=$(TARGETS)/$$level.figures \
 	        $(PNR_RUN) flow/check_targets.tcl > $(TARGETS)/$$level.log 2>&1 \

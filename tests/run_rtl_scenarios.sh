@@ -19,7 +19,15 @@ case "$revision" in
     *) fail "give the revision, base or eco" ;;
 esac
 shift
-build=build/eco_scenarios/$revision
+
+# Size of the build: 128 or 96 registers a slice, each with its own header and build folder
+size=${SIZE:-128}
+case "$size" in
+    128) build=build/eco_scenarios/$revision ;;
+    96) build=build/eco_scenarios_96/$revision ;;
+    *) fail "SIZE is 128 or 96, not $size" ;;
+esac
+header=$rtl/size$size/prs_config.vh
 binary=$build/obj/scenario_tb
 
 # Pick the cases of the revision
@@ -41,7 +49,7 @@ fi
 # Check the inputs
 kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 sources=(model/prs_model_pkg.sv macros/fakeregfile_64x64.v "$rtl"/*.v tests/scenario_tb.sv)
-for file in "${sources[@]}" "$rtl/prs_config.vh" "$kit_cells" "${cases[@]}"; do
+for file in "${sources[@]}" "$header" "$kit_cells" "${cases[@]}"; do
     [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$build"
@@ -50,7 +58,7 @@ mkdir -p "$build"
 # The cases are short, so the simulator's C++ is compiled without optimization to save build time.
 stale=0
 [ -x "$binary" ] || stale=1
-for file in "${sources[@]}" "$rtl/prs_config.vh"; do
+for file in "${sources[@]}" "$header"; do
     [ "$file" -nt "$binary" ] && stale=1
 done
 if [ $stale -eq 1 ]; then
@@ -58,7 +66,7 @@ if [ $stale -eq 1 ]; then
     start=$(date +%s)
     if ! verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal --top-module scenario_tb \
             -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-            "+incdir+$rtl" "${sources[@]}" -v "$kit_cells" \
+            "+incdir+$rtl/size$size" "${sources[@]}" -v "$kit_cells" \
             -Mdir "$build/obj" -o scenario_tb > "$build/build.log" 2>&1; then
         grep -m 20 '%Error' "$build/build.log" || tail -20 "$build/build.log"
         fail "build failed, see $build/build.log"

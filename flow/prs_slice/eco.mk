@@ -1,6 +1,6 @@
 # ECO revision of the slice, on the routed base slice
 
-SLICE_ECO := build/prs_slice_eco
+SLICE_ECO := build/prs_slice$(SIZE_TAG)_eco
 slice_eco_env = DESIGN=prs_slice BUILD_DIR=$(SLICE_ECO) THREADS=$(THREADS) \
     SDC_FUNC=$(SLICE_SDC) SDC_FLOW=$(SLICE_FLOW_SDC)
 
@@ -12,7 +12,7 @@ final-slice-eco: $(SLICE_ECO)/final.def $(SLICE_ECO)/final.odb $(SLICE_ECO)/fina
 eco-slice: final-slice-eco eco-report
 
 # Synthesis of the patched RTL with the base's script and settings
-slice_eco_synth_env = $(subst SYNTH_OUT=$(SLICE),SYNTH_OUT=$(SLICE_ECO),$(subst SYNTH_INCLUDE=rtl,SYNTH_INCLUDE=$(ECO_RTL_DIR),\
+slice_eco_synth_env = $(subst SYNTH_OUT=$(SLICE),SYNTH_OUT=$(SLICE_ECO),$(subst SYNTH_INCLUDE=$(SIZE_INCLUDE),SYNTH_INCLUDE=$(ECO_RTL_DIR)/size$(SIZE),\
     $(subst SYNTH_SOURCES="$(SLICE_SOURCES)",SYNTH_SOURCES="$(ECO_SLICE_SOURCES)",$(slice_synth_env))))
 
 $(SLICE_ECO)/synth.stamp: $(ECO_RTL_FILES) $(SLICE_SDC) tools/synth.tcl tools/tools.mk $(PLATFORM) FORCE
@@ -96,10 +96,10 @@ equiv-slice-eco: $(SLICE_ECO)/final.odb $(SLICE_ECO)/synth.v $(ECO_RTL_FILES)
 # in a folder of its own, and the test passes when the report counts that one flop on an existing
 # clock leaf and the chain trace finds every scan flop in a chain, the new one in the chain of the
 # flop whose leaf it took, one flop longer than in the base.
-ECO_FLOP := build/eco_flop_test
+ECO_FLOP := build/eco_flop_test$(SIZE_TAG)
 ECO_FLOP_PATCH := tests/eco/walk_flop.patch
 ECO_FLOP_SOURCES := $(patsubst rtl/%,$(ECO_FLOP)/rtl/%,$(SLICE_SOURCES))
-eco_flop_synth_env = $(subst SYNTH_OUT=$(SLICE),SYNTH_OUT=$(ECO_FLOP),$(subst SYNTH_INCLUDE=rtl,SYNTH_INCLUDE=$(ECO_FLOP)/rtl,\
+eco_flop_synth_env = $(subst SYNTH_OUT=$(SLICE),SYNTH_OUT=$(ECO_FLOP),$(subst SYNTH_INCLUDE=$(SIZE_INCLUDE),SYNTH_INCLUDE=$(ECO_FLOP)/rtl/size$(SIZE),\
     $(subst SYNTH_SOURCES="$(SLICE_SOURCES)",SYNTH_SOURCES="$(ECO_FLOP_SOURCES)",$(slice_synth_env))))
 eco_flop_env = DESIGN=prs_slice BUILD_DIR=$(ECO_FLOP) THREADS=$(THREADS) SDC_FUNC=$(SLICE_SDC) SDC_FLOW=$(SLICE_FLOW_SDC)
 
@@ -147,11 +147,11 @@ eco-flop-test: $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/s
 # and the routed test layout is proved equal to the test RTL, with the spare named as its register in the
 # checker's copy of the netlist (without the name the check finds no pairing and is inconclusive). The
 # chain check must then fail on a copy of the test's chains with that spare taken out.
-ECO_MFLOP := build/eco_metal_flop_test
+ECO_MFLOP := build/eco_metal_flop_test$(SIZE_TAG)
 ECO_MFLOP_PATCH := tests/eco/walk_spare_flop.patch
 ECO_MFLOP_KINDS := $(filter-out OA22x2_%,$(SPARE_KINDS))
 ECO_MFLOP_SOURCES := $(patsubst rtl/%,$(ECO_MFLOP)/rtl/%,$(SLICE_SOURCES))
-eco_mflop_synth_env = $(subst SYNTH_OUT=$(SLICE),SYNTH_OUT=$(ECO_MFLOP),$(subst SYNTH_INCLUDE=rtl,SYNTH_INCLUDE=$(ECO_MFLOP)/rtl,\
+eco_mflop_synth_env = $(subst SYNTH_OUT=$(SLICE),SYNTH_OUT=$(ECO_MFLOP),$(subst SYNTH_INCLUDE=$(SIZE_INCLUDE),SYNTH_INCLUDE=$(ECO_MFLOP)/rtl/size$(SIZE),\
     $(subst SYNTH_SOURCES="$(SLICE_SOURCES)",SYNTH_SOURCES="$(ECO_MFLOP_SOURCES)",$(slice_synth_env))))
 eco_mflop_env = DESIGN=prs_slice BUILD_DIR=$(ECO_MFLOP) THREADS=$(THREADS) SDC_FUNC=$(SLICE_SDC) SDC_FLOW=$(SLICE_FLOW_SDC)
 ECO_MFLOP_EQ := $(ECO_MFLOP)/equiv

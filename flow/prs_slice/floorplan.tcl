@@ -35,11 +35,35 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f um2 in %d ro
 set margin_x [expr {10 * $site_width}]
 set margin_y 0.0
 set die_width [expr {$core_width + 2 * $margin_x}]
+proc make_outline {rows} {
+    set core_height [expr {$rows * $::row_height}]
+    set die_height [expr {$core_height + 2 * $::margin_y}]
+    initialize_floorplan -site $::site \
+        -die_area [list 0 0 $::die_width $die_height] \
+        -core_area [list $::margin_x $::margin_y [expr {$::margin_x + $::core_width}] [expr {$::margin_y + $core_height}]]
+    source $::platform_dir/openRoad/make_tracks.tcl
+}
+make_outline $rows
+
+# Add rows until the north edge lies midway between two M4 tracks
+# The pins on that edge are then reached from the top's M4 tracks as in every other size. With the
+# edge 6 nm above a track, the top's only M4 track over the pins ran 12 nm from the slice's own wires.
+set m4_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+set row_units [expr {round($row_height * $units)}]
+set extra_rows 0
+while {($rows + $extra_rows) * $row_units % $m4_step != ($m4_origin + $m4_step / 2) % $m4_step} {
+    incr extra_rows
+    if {$extra_rows > $m4_step} { error "floorplan: no row count puts the north edge midway between M4 tracks" }
+}
+if {$extra_rows > 0} {
+    foreach grid [[ord::get_db_block] getTrackGrids] { odb::dbTrackGrid_destroy $grid }
+    incr rows $extra_rows
+    make_outline $rows
+    puts "floorplan: $extra_rows rows added to put the north edge midway between M4 tracks"
+}
+set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-source $platform_dir/openRoad/make_tracks.tcl
 puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, core [format %.3f $core_width] x [format %.3f $core_height] um"
 
 # Log macros in one column along the east edge, pins (west edge) facing the counts

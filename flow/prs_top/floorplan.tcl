@@ -174,21 +174,23 @@ set rp_high [expr {double($spine_top) / $units + 20}]
 set_io_pin_constraint -pin_names [get_ports rp_*] -region left:$rp_low-$rp_high
 place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
 
-# Hold the south and west pins to the committed pin order
+# Hold the south and west pins to the committed pin order, where the build gives one
 # The pin placer's choice among equal places follows the netlist, which changes with the slice's timing
 # views; with the spares it swapped 143 commit and flush pins on the south edge.
-set pin_order [open $::env(PIN_ORDER)]
-set held 0
-foreach line [split [read $pin_order] \n] {
-    if {$line eq "" || [string match #* $line] || [string match edge,* $line]} continue
-    lassign [split $line ,] edge index name direction layer x y
-    if {$edge ni {south west}} continue
-    set size [expr {$edge eq "south" ? {0.024 0.084} : {0.084 0.024}}]
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
-    incr held
+if {[info exists ::env(PIN_ORDER)] && $::env(PIN_ORDER) ne ""} {
+    set pin_order [open $::env(PIN_ORDER)]
+    set held 0
+    foreach line [split [read $pin_order] \n] {
+        if {$line eq "" || [string match #* $line] || [string match edge,* $line]} continue
+        lassign [split $line ,] edge index name direction layer x y
+        if {$edge ni {south west}} continue
+        set size [expr {$edge eq "south" ? {0.024 0.084} : {0.084 0.024}}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+        incr held
+    }
+    close $pin_order
+    puts "floorplan: $held south and west pins placed from the committed pin order"
 }
-close $pin_order
-puts "floorplan: $held south and west pins placed from the committed pin order"
 
 # Swap in scan flops
 # The first stage of each handshake synchronizer stays a plain flop, so that no chain passes through it.

@@ -1,8 +1,8 @@
 # prs_top flow, included by the Makefile
 
-TOP := build/prs_top
+TOP := build/prs_top$(SIZE_TAG)
 TOP_SOURCES := $(sort $(wildcard rtl/prs_top*.v)) rtl/prs_sync.v rtl/prs_reset_sync.v
-TOP_INPUTS := $(TOP_SOURCES) rtl/prs_config.vh
+TOP_INPUTS := $(TOP_SOURCES) $(SIZE_INCLUDE)/prs_config.vh
 TOP_SDC := constraints/prs_top_func.sdc
 TOP_FLOW_SDC := constraints/prs_top_flow.sdc
 
@@ -53,7 +53,7 @@ $(TOP_SLICE_LIBS): $(TOP_SLICE_VIEWS)/prs_slice_%.lib: $(TOP_SLICE_DB) $(TOP_SLI
 top_synth_env = SYNTH_TOP=prs_top SYNTH_OUT=$(TOP) SYNTH_THREADS=$(THREADS) \
     SYNTH_LIBS="$(SS_LIBS) $(TOP_SLICE_VIEWS)/prs_slice_SS.lib" \
     SYNTH_LEFS="$(LEFS) $(TOP_SLICE_LEF)" SYNTH_DONT_USE="$(DONT_USE)" \
-    SYNTH_FIGURES="$(SYNTH_FIGURES)" SYNTH_INCLUDE=rtl \
+    SYNTH_FIGURES="$(SYNTH_FIGURES)" SYNTH_INCLUDE=$(SIZE_INCLUDE) \
     SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff
 
 $(TOP)/synth.stamp: $(TOP_INPUTS) $(TOP_SDC) $(TOP_SLICE_VIEW_FILES) tools/synth.tcl $(PLATFORM) FORCE
@@ -63,7 +63,8 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 
 # Floorplan with scan flops, then the power grid
 # The pin order of release 1.0 holds: the floorplan puts the south and west pins where it lists them.
-TOP_PIN_ORDER := handoff/base/prs_top_pins.csv
+# The derivative has no released pin order, so the pin placer alone places its pins.
+TOP_PIN_ORDER := $(if $(SIZE_TAG),,handoff/base/prs_top_pins.csv)
 $(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP_SLICE_VIEW_FILES) flow/prs_top/floorplan.tcl $(TOP_PIN_ORDER) \
         flow/common/scan_swap.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
 	$(call stamp)

@@ -2,8 +2,8 @@
 
 # The changed slice enters through views written from its final database, as in the base top.
 # TOP_ECO_SLICE names that slice build, so another one can stand in for it.
-TOP_ECO ?= build/prs_top_eco
-TOP_ECO_SLICE ?= build/prs_slice_eco
+TOP_ECO ?= build/prs_top$(SIZE_TAG)_eco
+TOP_ECO_SLICE ?= build/prs_slice$(SIZE_TAG)_eco
 TOP_ECO_SLICE_DB := $(TOP_ECO_SLICE)/final.odb
 TOP_ECO_SLICE_SPEF := $(TOP_ECO_SLICE)/final.spef
 TOP_ECO_SLICE_GDS := $(TOP_ECO_SLICE)/final.gds
