@@ -357,3 +357,123 @@ edge of every case, so the three findings below were in the text, and the text i
        the rename sampled at ``E + 5`` accepted as tag 0). A copy of the RTL in which the compare
        overrides the reset of the head fails it at ``A + 3`` (``head is 0x1 on the RTL, expected
        0x0``), where the other reset cases pass
+
+Review of the 96-register derivative
+------------------------------------
+
+The rows below come from a review of the 96-register derivative by a reviewer who had no part in it and
+got only the requirements, the specification and the interface. Each fault was then checked against the
+RTL (``rtl/*.v`` with ``rtl/size96/prs_config.vh``), the reference model and the layout scripts
+before the text was fixed. They already behaved as the fixed text says in every case, so the fixes are
+to the documents alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - The specification said that 445 rows left the slice's pin edge 6 nm above an M4 track and that
+       one more row puts it midway between two tracks, as at 128 registers. Worked on tracks at
+       multiples of 48 nm, 446 rows put the edge 36 nm above a track and 12 nm below the next, 590 rows
+       the same, and a rule that sought midway would have added seven rows. The 11.88 um spine
+       (247.5 pitches) also seemed to keep the two rows of slices from being midway at once.
+     - minor
+     - The rule holds, and the text mixed two grids. The M4 tracks run at 12 + 48k nm in the slice and
+       in the top. At 445 rows the edge (120,150 nm) lay 42 nm above the slice's last M4 track and 6 nm
+       below the next, which put it 6 nm above a top M4 track in the bottom row. At 446 rows
+       (120,420 nm) and at 590 rows (159,300 nm) it lies 24 nm from both of the slice's tracks, which is
+       what the slice's floorplan script tests. Midway is measured on the slice's own grid, which the
+       mirror carries with the slice. In the top the bottom row's edges lie 36 nm above a top M4 track
+       and the top row's 12 nm above one, at both sizes (120,960 and 132,840 nm at 96). The
+       specification (Derived sizes, Derived sizes at 96 registers) now names the grid of each figure
+       and gives the top's phases. No change to the scripts.
+     - the top's route at 96 with no router marker (r17); sign-off's DRC of the top at 96
+       [r18: DRC result of ``prs_top`` at 96 registers]
+   * - R25
+     - Slice 3 has every register from 0 to 95 at a count of 1 or more. Read by the letter, index 96
+       has count 0 and no pending update, so it is the lowest eligible index, and an allocation returns
+       ID 771, against the interface's rule that no invalid ID is allocated. Nothing kept the picker
+       below ``REGS_PER_SLICE``.
+     - minor
+     - The RTL (``prs_slice_pick``) builds eligibility only for indices 0 to ``REGS_PER_SLICE - 1``, 12
+       sections of eight at 96, and the model's search stops at the same bound, so a full slice shows
+       no valid offer. The Picker section now says that only indices below ``REGS_PER_SLICE`` are
+       candidates, and the slice ports that ``rsp_offer_index`` is below ``REGS_PER_SLICE`` while the
+       offer is valid and 0 while it is not. No change to the RTL or model.
+     - ``+test=invalid`` (full slice, every allocation below 768)
+   * - R26
+     - One register is free in the whole unit (ID 5: slice 5, index 0). Slice 5 offers it at edge 0,
+       and the request sampled at edge 0 has no allocation lane. At edges 1 and 2 the register is the
+       current and then the previous offer, so no slice shows a valid offer, and requests with an
+       allocation lane sampled at edges 1 and 2 are held. The interface row for no register free did
+       not apply, and the row for more allocation lanes than valid offers gave ``al_valid`` low and a
+       tag.
+     - minor
+     - The RTL and the model leave an offered register out of the next two loads, so it is offered
+       again three edges later, and the top holds on offers (``offer_hold`` in ``prs_top``), not on
+       free registers. The interface row now reads "no slice shows a valid offer in that cycle", the
+       row for more lanes than offers needs at least one valid offer, and the Picker section gives
+       the one cycle in three. No change to the RTL or model.
+     - ``one_free_register.txt`` (to be written: requests with allocation lanes held at edges 1 and 2,
+       and register 5 allocated from edge 3)
+   * - R27
+     - The hold list includes "the top is in reset", and a held cycle's valid share lanes are answered
+       with ``gr_valid`` high. Reset gives every ``gr_valid`` low for a request sampled at ``A + 1``,
+       and the top's input registers stay in reset up to ``E + 3``. The interface row for a share lane
+       of a held request, invalid IDs included, did not say which applies.
+     - minor
+     - In the RTL the grant register loads its reset values (``gr_hold`` 1, the rest 0) from ``A + 2``
+       to ``E + 3`` and the input registers are cleared over the same edges, so requests sampled from
+       ``A + 1`` to ``E + 3`` are answered with ``gr_valid`` 0. The request sampled at ``E + 4`` is
+       held by slice 0's busy from its own reset and answered with ``gr_valid`` 1 on its valid lanes.
+       The model agrees. The interface (Rename and grant) now states these values once, and Holding
+       renames, Reset and the invalid-ID row refer to them. No change to the RTL or model.
+     - ``reset_gr_valid.txt`` (to be written). ``reset_assert_release.txt`` checks ``gr_valid`` at
+       ``A + 1``, ``E + 3`` and ``E + 4`` only, and ``test=resets`` compares ``gr_valid`` with the
+       model in every cycle of random traffic, which does not put a share lane at every edge
+   * - R28
+     - The offer hold runs from each slice's offer register through the top's NOR to the head, log and
+       increment registers of every slice in one cycle, with no top register between. The
+       specification said that skew between two slices costs nothing, because slices exchange data
+       only through the top's registers, and that every ``req_*`` input comes from a top register and
+       arrives 300 ps after the clock, which is false for ``req_group_valid`` (750 ps). The loop's
+       200 + 550 + 390 ps fill the whole 1,141 ps, and in r07 the slices' mean arrivals spread over
+       56 ps at SS.
+     - minor
+     - In the RTL every slice's ``req_group_valid`` is the registered lane flag, cleared when an
+       allocation lane is valid and all eight ``rsp_offer_valid`` are low, and the slice's constraints
+       give it 750 ps. Clock distribution now says that skew between slices enters only this loop,
+       Grant path budget and the slice ports except ``req_group_valid``, and Offer hold budget takes
+       the spread of the slices' mean arrivals out of the top's 550 ps (about 490 ps left at 128). No
+       change to the RTL or constraints.
+     - flat timing at 96 (``make SIZE=96 flat-timing``)
+       [r18: the loop's worst setup slack at SS and the spread of the slices' mean arrivals]
+   * - R29
+     - The spine row at 128 registers listed 144 broadcast, 58 steered, 32 offer, 15 merged and 12
+       other nets, 261 in all, against its own 279 to 292. The slice ports give 18 steered nets a
+       slice, 72 for the four slices west of the hub. The east cut, which at 96 carries 10 nets more
+       than the west while it serves three slices against four, had no derivation.
+     - minor
+     - Recounted from the slice ports and ``prs_top``, ``prs_top_grant`` and ``prs_top_regs``: 144
+       broadcast, 72 steered, 32 offer, 15 merged (the kept west grant merge and the kept east error
+       and probe merges), 7 of slice 0's walk state, the hold, the lane flag that ``GROUPS`` counts,
+       scan enable and the clock, 274 at the west cut. The east cut now has its own row, 251 to 281,
+       because the east slices' returns can cross unmerged and their chains end under the hub. The
+       measured figures stay with their runs (279 to 292 in r04, 274 and 284 in r17), all below 70%.
+     - the top's floorplan check at global placement (``spine_west``, ``spine_east``), 274 and 284
+       nets at 96 in r17
+
+The review recomputed these figures and found them to hold: the invalid IDs and their ``COUNT``
+addresses, the error edges, an invalid ID beside a valid one and during a walk, the log at the tag wrap
+and the undone range across it, the slice and top outlines, the spares, the spine at 70%, the pin edge of
+50.004 um with its 198 pins, the grant-path budget, the cell count and the throughput window. Of its open
+questions, the specification now gives the place of the top row and the strip above it (Physical plan),
+the slice's pin layer, pin pitch and strap keep-outs, the picker's structure, the east cut's derivation,
+and the first accepted request after a join in the base revision, which the interface also gives. Power
+and IR at 96 registers wait for sign-off of the derivative. The size of the rename map table, which
+decides whether it fits the shorter notch (201.2 x 132.8 um), is not given in these documents.

@@ -4,25 +4,87 @@ Integration notes
 Bagpipe-PRS is delivered as one hardened top (``prs_top``) that contains
 eight copies of one hardened slice (``prs_slice``). You place the top beside
 the rename map table, which fills the notch at the north-east corner of its
-L-shaped outline. This page lists what you need to place, connect, time and
-power it.
+L-shaped outline. The unit is built at one of two sizes, 128 registers a
+slice (the released unit, 1,024 registers) or 96 (its derivative, 768
+registers), and in two revisions. The figures on this page are those of the
+128 build, except in Derivative of 96 registers a slice.
+
+Size and revision
+-----------------
+
+Two make variables pick what you build and take. ``SIZE`` picks the sizing
+header (``rtl/size128/prs_config.vh`` or ``rtl/size96/prs_config.vh``), the
+build folders and the sign-off configurations, and it must be given on every
+make command of the derivative, since it defaults to 128. ``REV`` picks the
+revision whose views ``make handoff`` writes and ``make check-handoff``
+checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Values
+     - Default
+   * - ``SIZE``
+     - ``128``, ``96``
+     - ``128``
+   * - ``REV``
+     - ``base``, ``eco``, ``all`` (both)
+     - ``base``
+
+For example, ``make SIZE=96 handoff REV=all`` writes the views of both
+revisions of the derivative, and ``make SIZE=96 check-handoff REV=all``
+checks them. The two sizes build into folders of their own, so both can
+stand in one build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``SIZE=128``
+     - ``SIZE=96``
+   * - Build folders of the base revision
+     - ``build/prs_slice``, ``build/prs_top``
+     - ``build/prs_slice_96``, ``build/prs_top_96``
+   * - Build folders of the ECO revision
+     - ``build/prs_slice_eco``, ``build/prs_top_eco``
+     - ``build/prs_slice_96_eco``, ``build/prs_top_96_eco``
+   * - Sign-off configurations
+     - ``signoff/prs_slice.toml``, ``prs_top.toml``, ``prs_slice_eco.toml``,
+       ``prs_top_eco.toml``
+     - ``signoff/prs_slice_96.toml``, ``prs_top_96.toml``,
+       ``prs_slice_96_eco.toml``, ``prs_top_96_eco.toml``
+   * - View folders (``LEVEL``)
+     - ``build/handoff/REV/prs_slice/``, ``build/handoff/REV/prs_top/``
+     - ``build/handoff/REV/prs_slice_96/``, ``build/handoff/REV/prs_top_96/``
+   * - View check logs
+     - ``build/handoff/REV/check_MODE_CORNER.log``
+     - ``build/handoff/REV/check_96_MODE_CORNER.log``
+   * - Committed pin order
+     - ``handoff/REV/prs_slice_pins.csv``, ``prs_top_pins.csv``
+     - ``handoff/REV/prs_slice_96_pins.csv``, ``prs_top_96_pins.csv``
+
+The view files of the derivative carry the size in their names
+(``prs_slice_96.lef``, ``prs_top_96_SS.lib``), but the blocks, Liberty cells
+and netlist modules inside them keep the names ``prs_slice`` and
+``prs_top``. One chip netlist can therefore hold only one size unless you
+rename them.
 
 Views
 -----
 
-``make handoff`` writes the views of both levels from their final layouts
-into ``build/handoff/REV/LEVEL/``, where ``LEVEL`` is ``prs_slice`` or
-``prs_top``. ``REV=base`` (the default) takes the base revision's layouts,
-``REV=eco`` the ECO revision's, and ``REV=all`` both. The two revisions have
+``make handoff`` writes the views of both levels from their final layouts into
+``build/handoff/REV/LEVEL/`` (see Size and revision). The two revisions have
 the same file names, so you pick one by its folder. ``make check-handoff``
 reads the views back and times the top with them (see below).
 
-Release 1.1 (tag ``release-1.1``, commit ``bb3ab06``) is the one to take. Its base
-revision carries spare cells in both levels, and its ECO revision changes
-only the metal layers of the base layouts. The top's timing views of release 1.1
-carry the arcs of ``scan_en`` and ``scan_out[16]``. Those of release 1.0
-(tag ``release-1.0``, commit ``d44e880``) lack them, so a top built from
-1.0's views does not time the scan enable or the last chain's output.
+Release 1.1 (tag ``release-1.1``, commit ``bb3ab06``) is the one to take at
+128 registers a slice. The derivative has no release yet. Release 1.1's base
+revision carries spare cells in both levels, and its ECO revision changes only
+the metal layers of the base layouts. The top's timing views of release 1.1
+carry the arcs of ``scan_en`` and ``scan_out[16]``. Those of release 1.0 (tag
+``release-1.0``, commit ``d44e880``) lack them, so a top built from 1.0's
+views does not time the scan enable or the last chain's output.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +181,10 @@ rename map table and the core must meet them at their side.
 Hold is checked against a minimum delay of 0 on every port. The slice's
 budgets are the split of the grant path inside the top (Bagpipe-PRS
 specification, Grant path budget and Offer hold budget), and you need them
-only to time a slice on its own.
+only to time a slice on its own. A slice timed alone does not see the skew
+between slices on the offer hold loop, which runs from slice to slice through
+the top in one cycle. Only the top's timing with the slices' views, and flat
+timing, include it.
 
 The clock insertion delay from the ``core_clk`` port to the registers of
 both levels is 361 to 434 ps at SS (mean 400 ps) and 213 to 269 ps at FF
@@ -236,3 +301,87 @@ so a flush walk starts one edge later than in the base revision (see the
 specification's Flush and walk), and the flush ports need no more time than
 in the base revision. On the workload the ECO revision draws 23.56 mW a slice and 190.14 mW in
 all, as the base revision does within 0.1 mW (r13, r14).
+
+Derivative of 96 registers a slice
+----------------------------------
+
+The derivative has the ports, pin edges, layers, clocks, resets and
+revisions of the 128 build. It differs in its valid IDs, its outline and its
+figures. Its valid IDs are 0 to 767. The core must not send the IDs 768 to
+1023, and the unit never allocates them (Bagpipe-PRS interface, Invalid IDs).
+
+Its first layout run, r17, routed the base revision of both levels. Sign-off
+of the derivative has not run, its ECO revision has not been built, and no
+views or pin order have been written for it, so the figures that depend on
+them are still open.
+[r18: sign-off result of each level and revision of the derivative.]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (r17)
+   * - ``prs_slice``, 96 registers
+     - 51.084 x 120.420 um (6,151.5 um2)
+   * - ``prs_top``, 96 registers a slice
+     - an L of 80,189 um2 in a 402.432 x 265.680 um bounding box, less the
+       notch of 201.216 x 132.840 um north-east of the corner at
+       (201.216, 132.840) um, which is left for the rename map table
+
+The notch is as wide as at 128 registers but 38.88 um shorter, and the rename,
+grant and allocation pins stand on its wall that faces east, as at 128
+registers. The derivative has no released pin order, so the pin placer places
+its top's pins.
+[r18: pin order of both levels and revisions, committed in ``handoff/``.]
+
+Ports and clocks
+~~~~~~~~~~~~~~~~
+
+The port budgets are those of the 128 build (see Ports), from the same
+constraint files, and they count from the mean clock arrival at the top's
+registers in the same way.
+
+The clock insertion delay from the ``core_clk`` port to the registers of both
+levels is [r18: minimum to maximum and mean at SS] at SS and
+[r18: minimum to maximum and mean at FF] at FF, over all
+[r18: number of ``core_clk`` registers] registers (flat timing of ``make
+SIZE=96 checks``). The top's own port registers see a mean of
+[r18: mean at SS] at SS and [r18: mean at FF] at FF, and ``rp_clk`` reaches
+its registers after [r18: range at SS and at FF].
+
+Power and supplies
+~~~~~~~~~~~~~~~~~~
+
+On the testbench's sustained workload at the typical corner, sign-off gives
+[r18: power of a slice, mW] for a slice and [r18: power of the top, mW] for
+the top, of which [r18: power of the eight slices, mW] is in the eight slices.
+The ECO revision draws
+[r18: ECO revision's power of a slice and of the top, mW]. These figures rest
+on the log macro's typical-only view, so they are estimates.
+
+The supply pins and layers below come from the routed layouts of r17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal pins
+     - Signal layers
+     - Supply pins
+   * - ``prs_slice``, 96 registers
+     - 198 on the north edge, M5
+     - M2 to M6
+     - ``VDD``, ``VSS``: 23 straps each on M6, running east to west
+   * - ``prs_top``, 96 registers a slice
+     - 207 on the notch wall that faces east (M4), 132 on the south
+       edge (M5), 85 on the west edge (M4)
+     - M2 to M7
+     - ``VDD``, ``VSS``: 37 straps each on M9, running north to south
+
+The top's supply mesh is on M8 and M9, and it is fed at 32 bumps of each
+supply on its M9 straps, one VDD and one VSS bump in each 50 um square (40 of
+each at 128 registers). The static IR-drop budget is split as in the 128
+build.
+
+The view check (``make SIZE=96 check-handoff REV=all``) has not run.
+[r18: its setup and hold figures at SS and FF against sign-off's.]

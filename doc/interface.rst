@@ -7,6 +7,11 @@ of ``core_clk`` after a request is presented, so a request is sampled at edge
 0. The count rules, the pipeline and the walk are described in the Bagpipe-PRS
 specification; this page gives every rule that a testbench needs.
 
+The ports and registers are the same in both sizes of the unit, 128 registers
+a slice (the released build) and 96 (its derivative). Only the set of valid
+register IDs differs: every ID from 0 to 1023 is valid at 128, and only 0 to
+767 at 96 (see Invalid IDs).
+
 Top ports
 ---------
 
@@ -191,8 +196,23 @@ the request's group tag when it was a group. ``gr_hold`` is 1 when the
 request was held. A held request is not a group: every valid share lane is
 refused, no allocation lane receives a register, and no tag is used. You must
 present a held group again. A request with a valid allocation lane is also
-held when no register at all can be offered in its cycle, so you can repeat
-allocation lanes while every register is in use without using tags.
+held when no slice shows a valid offer in its cycle (``rsp_offer_valid`` low
+in all eight), so you can repeat allocation lanes while every register is in
+use without using tags. Note that this hold depends on offers, not on free
+registers. A register that is offered and not taken is left out of its
+slice's next two offers (see the specification, Picker), so when it is the
+only free register in the unit, requests with allocation lanes in those two
+cycles are held.
+
+Around a core reset the answers follow the top's reset. With ``core_rst_n``
+falling before edge ``A`` and rising before edge ``E`` (see the
+specification, Reset), requests sampled at ``A`` are answered normally.
+Every request sampled from ``A + 1`` to ``E + 3`` is answered with the reset
+values: ``gr_hold`` 1, and ``gr_valid``, ``gr_ok``, ``gr_group``,
+``al_valid`` and ``al_preg`` 0, whatever its lanes carry. A request sampled
+at ``E + 4`` is held by the slices' reset and answered like any held request,
+with ``gr_valid`` 1 on its valid share lanes. Requests sampled at ``E + 5``
+are the first that can be accepted.
 
 Every group that is not held uses a tag, even when none of its lanes
 succeeds, and you must count it toward the limit of 63 uncommitted groups
@@ -203,12 +223,18 @@ Commit lanes take effect at edge 2 after sampling. A flush sampled at edge
 groups to undo, every request until edge ``t + n + 2``. ``gr_hold`` shows
 which. In the ECO revision every flush also holds the request sampled at
 ``t + 1``, and a flush with groups to undo holds every request until edge
-``t + n + 3``. A flush sampled at ``s`` during a walk whose last decrement is
-at edge ``R`` (``t + n + 4`` for the flush that started it) either is
-dropped, and then requests sampled up to ``max(R, s + 2) - 1`` are held, or
-retargets the walk to ``k`` more groups and moves ``R`` to
-``max(R, s + 4) + k``, and then requests sampled up to ``R - 1`` are held.
-The first accepted request is sampled at the end of that window.
+``t + n + 3``. In the base revision, a flush sampled during a walk whose last
+decrement is at edge ``R`` (``t + n + 3`` for the flush that started it) is
+either dropped or kept, and a kept flush undoes ``k = d - m`` more groups
+(``d`` and ``m`` as in the specification) once the walk ends, so requests
+sampled up to ``R + k + 1`` are held and the first accepted one is sampled at
+``R + k + 2``. In the ECO revision, a flush sampled at ``s`` during a walk
+whose last decrement is at edge ``R`` (``t + n + 4`` for the flush that
+started it) either is dropped, and then requests sampled up to
+``max(R, s + 2) - 1`` are held, or retargets the walk to ``k`` more groups
+and moves ``R`` to ``max(R, s + 4) + k``, and then requests sampled up to
+``R - 1`` are held. The first accepted request is sampled at the end of that
+window.
 
 Outcomes where requests meet
 ----------------------------
@@ -240,11 +266,14 @@ Outcomes where requests meet
    * - Several commit lanes name one register
      - All are applied at one edge. Those beyond the count are dropped and
        set the error bit for a commit of a free register.
-   * - Commit of a free register, or of an invalid ID
-     - Dropped, and the matching error bit is set.
-   * - Share of an invalid ID
-     - Refused, and its error bit is set.
-   * - More allocation lanes than valid offers
+   * - Commit of a free register
+     - Dropped, and ``ERROR[2]`` is set.
+   * - Invalid ID beside a valid ID of the same slice, in share or commit
+       lanes of one cycle
+     - The valid lane is served as if the invalid one were absent (see
+       Invalid IDs).
+   * - More allocation lanes than valid offers, with at least one valid
+       offer
      - The lowest requesting lanes are served in slice order from the start
        slice; the rest get ``al_valid`` low.
    * - Flush and rename sampled in one cycle
@@ -258,12 +287,16 @@ Outcomes where requests meet
        new group has the tag, a flush to it undoes the new group. Only the
        rename sampled with it is held, and in the ECO revision also the one
        sampled one edge later.
-   * - Allocation lanes valid and no register free in any slice
-     - The request is held (``gr_hold`` high) and uses no tag.
+   * - Allocation lanes valid and no slice shows a valid offer in that cycle
+     - The request is held (``gr_hold`` high) and uses no tag. This also
+       happens while a register is free: when the only free register in the
+       unit is offered and not taken, it is offered again three cycles later,
+       and requests with allocation lanes in the two cycles between are held.
    * - Flush sampled while a walk runs (base revision)
      - Dropped if its target is already being undone, otherwise held in one
        entry (the older of two kept) and started when the walk applies its
-       last decrement. Renames stay held until both are restored.
+       last decrement. Renames stay held until both are restored, up to
+       ``R + k + 1`` as stated above.
    * - Flush sampled while a walk runs (ECO revision)
      - Dropped when its target is already being undone (``d = 0`` or
        ``d <= m``, as in the specification). Otherwise it retargets the walk
@@ -341,21 +374,143 @@ Unlisted addresses read 0 and ignore writes.
      - read
      - [2:0] the count of register ``ID`` (0 to 1023); 0 for an invalid ID
 
-A share error reaches ``ERROR`` at the third edge after the lane is sampled,
-and a commit error at the fourth. A held cycle raises no error. When a write
-to ``ERROR`` clears a bit in the same cycle as a new event sets it, the bit
-stays set. ``STATUS[8]`` is slice 0's ``rsp_walk_busy``, so in the ECO
-revision it is also set in the edge after a flush is registered.
-``STATUS[9]`` is the hold that the top applies in the current cycle.
-``GROUPS`` and ``FLUSHES`` count at the edge after sampling, and ``FLUSHES``
-counts every flush that the top registers outside reset, including those
-dropped or with nothing to undo.
+``STATUS[8]`` is slice 0's ``rsp_walk_busy``, so in the ECO revision it is
+also set in the edge after a flush is registered. ``STATUS[9]`` is the hold
+that the top applies in the current cycle. ``GROUPS`` and ``FLUSHES`` count at
+the edge after sampling, and ``FLUSHES`` counts every flush that the top
+registers outside reset, including those dropped or with nothing to undo.
+
+Error bits
+----------
+
+``ERROR`` holds four sticky bits. Each slice reports its error events on
+``rsp_error`` for one cycle, in the bit order of ``ERROR``. The top merges the
+eight slices' events by OR, registers them once beside the register map and
+sets the bits at the next edge. An event never changes a count, and several
+events of one kind in one cycle, in one slice or in several, set the one bit.
+Edges in the table count from the edge at which the top samples the lane
+(edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Event
+     - Raised by
+     - ``rsp_error`` high in the cycle after edge
+     - ``ERROR`` set at edge
+   * - 0
+     - share of a free register
+     - a valid share lane of a group whose register fails the free test
+       (``count + inc - commits_pending < 1``), whatever its rank
+     - 1
+     - 3
+   * - 1
+     - share of an invalid ID
+     - a valid share lane of a group whose ID is invalid
+     - 1
+     - 3
+   * - 2
+     - commit of a free register
+     - the commits of one register in one cycle that exceed its count at the
+       edge where they are applied, after that edge's walk decrement
+     - 2
+     - 4
+   * - 3
+     - commit of an invalid ID
+     - a valid commit lane whose ID is invalid
+     - 2
+     - 4
+
+Share events are raised only for a request that is a group. The share lanes
+of a held request (the flush cycle, a walk, reset or the offer hold) are not
+checked and raise no event. Commit events do not depend on the holds, so a
+commit error is raised during a flush, a walk or a held cycle as at any other
+time. Only commits sampled while the top is in reset are dropped without an
+event.
+
+You clear bits by writing 1 to them at ``0x0004`` (``rp_wdata[3:0]``). When a
+write clears a bit in the same cycle as a new event sets it, the bit stays
+set. A core reset clears every bit and the events in flight. The events
+reach you only through ``ERROR``.
+
+Invalid IDs
+-----------
+
+An ID is invalid when its index (ID bits 9 to 3) is ``REGS_PER_SLICE`` or
+more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Invalid indices
+     - Invalid IDs
+     - Their ``COUNT`` addresses
+   * - 128 registers a slice
+     - none
+     - none
+     - none
+   * - 96 registers a slice
+     - 96 to 127 of every slice
+     - 768 to 1023
+     - ``0x1C00`` to ``0x1FFC``
+
+The core must not send an invalid ID. When one arrives, the unit changes no
+count and no offer for it, and it never allocates an invalid ID (``al_preg``
+always carries a valid one).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane or access
+     - Outcome
+   * - Share lane of a request that is a group
+     - Refused: ``gr_valid[i]`` is 1 and ``gr_ok[i]`` is 0 in the answer that
+       you sample at edge 2. ``ERROR[1]`` is set at edge 3, and ``ERROR[0]``
+       is not. The request is still a group, even when this is its only valid
+       lane: it takes a tag (``gr_group``), counts toward the limit of 63
+       uncommitted groups and in ``GROUPS``, and its other lanes are served as
+       usual.
+   * - Share lane of a held request (the flush cycle, a walk, reset or the
+       offer hold)
+     - Answered like every share lane of a held request, with ``gr_ok`` 0
+       and ``gr_hold`` 1. No error bit is set and no tag is used.
+       ``gr_valid`` is 1, except for requests that the top's reset answers
+       with its reset values (see Rename and grant).
+   * - Commit lane
+     - Dropped: no count changes. ``ERROR[3]`` is set at edge 4, also when
+       the commit is sampled during a flush, a walk or a held cycle.
+   * - Count read (``COUNT``, ``0x1000`` + 4 x ID)
+     - Reads 0 and takes as long as any other access. No error bit is set.
+
+Where an invalid ID meets other requests:
+
+* Several lanes with invalid IDs in one cycle are each refused or dropped,
+  and set their bit once.
+* An invalid ID beside a valid ID of the same slice in one cycle does not
+  change how the valid lane is served. A share lane's rank counts only
+  earlier lanes with its own 10-bit ID, so an invalid lane takes none of the
+  three grants that a register can receive in a group. A valid commit is
+  applied at edge 2 while the invalid one beside it is dropped. The invalid
+  lane sets ``ERROR[1]`` or ``ERROR[3]``, and ``ERROR[0]`` or ``ERROR[2]`` is
+  set only by the valid lane's own rules.
+* During a flush walk, share lanes with invalid IDs are held as above, and
+  commit lanes with invalid IDs are dropped with ``ERROR[3]``. The walk's
+  decrements and the valid commits beside them are applied as usual. In the
+  ECO revision the request sampled one edge after each flush is held as
+  well, with the same outcome.
+* A count read of an invalid ID during a walk reads 0, as at any other time.
 
 Slice ports
 -----------
 
-These face the top. ``req_*`` come from top registers and ``rsp_*`` go to
-top logic. Lane ``i`` of an index bus occupies bits ``7i + 6`` to ``7i``.
+These face the top. Every ``req_*`` port except ``req_group_valid`` comes
+from a top register. ``req_group_valid`` is the top's registered lane flag
+cleared in the same cycle by the offer hold, which reads the
+``rsp_offer_valid`` of all eight slices, so it arrives later in the cycle
+(see the specification, Offer hold budget). ``rsp_*`` go to top logic. Lane
+``i`` of an index bus occupies bits ``7i + 6`` to ``7i``.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +575,8 @@ top logic. Lane ``i`` of an index bus occupies bits ``7i + 6`` to ``7i``.
    * - ``rsp_offer_valid``, ``rsp_offer_index``
      - out
      - 1, 7
-     - offer register
+     - offer register; the index is below ``REGS_PER_SLICE`` while the offer
+       is valid, and 0 while it is not
    * - ``rsp_walk_busy``
      - out
      - 1
@@ -438,3 +594,12 @@ top logic. Lane ``i`` of an index bus occupies bits ``7i + 6`` to ``7i``.
      - out
      - 4
      - error events, one cycle wide, in the bit order of ``ERROR``
+
+At a slice's ports, an index of ``REGS_PER_SLICE`` or more on a valid
+``req_share_valid`` lane gives 0 on that lane of ``rsp_grant_ok``. When
+``req_group_valid`` is high and the slice holds nothing itself
+(``req_flush_valid`` and ``rsp_walk_busy`` low), such a lane also raises
+``rsp_error[1]`` for one cycle from the next edge. Such an index on a valid
+``req_commit_valid`` lane raises ``rsp_error[3]`` for one cycle from the
+second edge, whatever the holds, and a probe of such an index returns
+``rsp_probe_count`` 0.

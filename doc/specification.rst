@@ -1,13 +1,14 @@
 Bagpipe-PRS specification
 =========================
 
-Bagpipe-PRS is the physical register sharing and reclamation unit of an
-8-wide out-of-order server core. It keeps a 3-bit share count for each of
-the 1,024 physical registers. Rename allocates free registers and shares live
-ones (eliminated moves, load-reuse hits, value-predicted destinations),
-commit releases old mappings, and a register is free again when its count
-returns to zero. A delta log of the last 64 rename groups lets a flush undo
-the counts of the groups it squashes.
+Bagpipe-PRS is the physical register sharing and reclamation unit of an 8-wide
+out-of-order server core. It keeps a 3-bit share count for each physical
+register, 1,024 of them in the released build and 768 in its derivative of 96
+registers a slice. Rename allocates free registers and shares live ones
+(eliminated moves, load-reuse hits, value-predicted destinations), commit
+releases old mappings, and a register is free again when its count returns to
+zero. A delta log of the last 64 rename groups lets a flush undo the counts of
+the groups it squashes.
 
 The unit is built in ASAP7 at 850 MHz (period 1.176 ns) at two levels:
 eight copies of one hardened slice (``prs_slice``, instances ``u_slice_0``
@@ -21,15 +22,25 @@ Register IDs
 
 A physical register ID is 10 bits, ``{index[6:0], slice[2:0]}``. Slice ``s``
 owns the registers whose low three bits equal ``s``. The number of registers
-in a slice is ``REGS_PER_SLICE``, set once in ``rtl/prs_config.vh`` and never
-overridden at an instance. The accepted range is 64 to 128 in steps of 32,
-so that the log (2 bits a register) fills whole 64-bit macros: 2, 3 or 4
-macros a slice. The value is chosen so that a slice synthesizes to about
-20,000 cells: the first synthesis gave 15,695 cells at 96 registers and a
-trial gave 20,358 at 128, so ``REGS_PER_SLICE`` is 128 and the unit holds
-1,024 registers in 32 log macros. An index at or above ``REGS_PER_SLICE`` is
-an invalid ID. At 128 every 7-bit index is valid, so the invalid-ID rules
-below apply only to a smaller build.
+in a slice is ``REGS_PER_SLICE``, set once per build in a sizing header and
+never overridden at an instance. Each size has its own header
+(``rtl/size128/prs_config.vh``, ``rtl/size96/prs_config.vh``), and the
+build's ``SIZE`` picks one (Bagpipe-PRS integration notes, Size and
+revision). The accepted range is 64 to 128 in steps of 32, so that the log
+(2 bits a register) fills whole 64-bit macros: 2, 3 or 4 macros a slice.
+
+The released value was chosen so that a slice synthesizes to about 20,000
+cells: the first synthesis gave 15,695 cells at 96 registers and a trial gave
+20,358 at 128, so the released build has 128 registers a slice and holds
+1,024 registers in 32 log macros. The derivative keeps the plan's 96
+registers a slice, 768 registers in 24 log macros, and is built from the same
+RTL and scripts (see Derivative of 96 registers a slice).
+
+An index at or above ``REGS_PER_SLICE`` is an invalid ID. At 128 every 7-bit
+index is valid, so the invalid-ID rules below cannot be reached in the
+released build. In the derivative, indices 96 to 127 of every slice are
+invalid, which are the IDs 768 to 1023, so its valid IDs are exactly 0 to
+767.
 
 Lanes and groups
 ----------------
@@ -41,26 +52,26 @@ cycle can carry eight shares and eight allocations. Commit has eight lanes
 updates a cycle.
 
 The rate of 24 is a peak that lasts for a bounded window. Each cycle at full
-rate raises the sum of all counts by 8, and that sum cannot pass 1,024 x 7,
-so without flushes the commits must in the long run balance the increments,
-and the sustained rate is at most 16. The throughput figure is therefore
-measured as count updates that are applied (granted shares, allocations and
-applied commits, never refused or dropped lanes) over a window of 256
-cycles at full rate, starting with three quarters of the registers mapped
-at count 1, and it leaves out the drain after the window. The same window
-gives the activity for power.
+rate raises the sum of all counts by 8, and that sum cannot pass 7 times the
+number of registers, so without flushes the commits must in the long run
+balance the increments, and the sustained rate is at most 16. The throughput
+figure is therefore measured as count updates that are applied (granted
+shares, allocations and applied commits, never refused or dropped lanes) over
+a window of 256 cycles at full rate, starting with three quarters of the
+registers mapped at count 1, and it leaves out the drain after the window. The
+same window gives the activity for power.
 
 A rename group is a cycle in which at least one share or allocation lane is
-valid and the unit is not holding renames. Every group takes one group tag
-(6 bits) and one log entry, even if nothing in it is granted, and counts
-toward the limit of 63 uncommitted groups (see Flush and walk) until it and
-every older group have committed. A cycle whose allocation lanes could get
-no register at all is held and takes no tag (see Holding renames), so a core
-that retries its allocation lanes while every register is in use spends no
-log entries on the retries. The group tag
-is the slices' log head before the group; the head then advances by one.
-Every slice sees every group, advances its own head and writes its whole log
-word, zeros included, so the eight heads are always equal.
+valid and the unit is not holding renames. Every group takes one group tag (6
+bits) and one log entry, even if nothing in it is granted, and counts toward
+the limit of 63 uncommitted groups (see Flush and walk) until it and every
+older group have committed. A cycle with a valid allocation lane in which no
+slice shows a valid offer is held and takes no tag (see Holding renames), so a
+core that retries its allocation lanes while every register is in use spends
+no log entries on the retries. The group tag is the slices' log head before
+the group, and the head then advances by one. Every slice sees every group,
+advances its own head and writes its whole log word, zeros included, so the
+eight heads are always equal.
 
 Count rules
 -----------
@@ -88,14 +99,15 @@ monotone in ``k``, so the lanes of one register that are granted are always
 its lowest ranks, and at most three shares of a register are granted in a
 group.
 
-A share of a free register (free test fails) and a share of an invalid ID
-are refused and each raises its own error event (an invalid ID raises only
-the invalid-ID event). A held cycle raises no error event. A commit of an invalid ID is
-dropped with an error event. A commit of a register whose count, at the edge
-where the commit is applied, is lower than the number of commits of it in
-that cycle is applied as far as the count allows and the rest is dropped
-with an error event. Error events set sticky bits in the ``ERROR`` register
-and never corrupt a count.
+A share of a free register (free test fails) and a share of an invalid ID are
+refused and each raises its own error event (an invalid ID raises only the
+invalid-ID event). The shares of a held cycle are not checked and raise no
+error event. Commits are not held, so a commit error is raised in a held cycle
+as in any other. A commit of an invalid ID is dropped with an error event. A
+commit of a register whose count, at the edge where the commit is applied, is
+lower than the number of commits of it in that cycle is applied as far as the
+count allows and the rest is dropped with an error event. Error events set
+sticky bits in the ``ERROR`` register and never corrupt a count.
 
 Visibility by cycle
 ~~~~~~~~~~~~~~~~~~~
@@ -156,14 +168,28 @@ Picker
 ------
 
 Each slice offers one free register a cycle on ``rsp_offer_valid`` and
-``rsp_offer_index`` from its offer register. A register is eligible when its
-count is 0, it has no granted increment pending, and it is neither the
-register offered now (its take decision is being made) nor the register
-offered one cycle earlier (its take may still be reaching the count). The
-offer register loads the lowest eligible index at every edge; with none
-eligible the offer is invalid. An offer that is not taken is therefore
-replaced by the next eligible register, and the same register returns after
-two cycles at the earliest.
+``rsp_offer_index`` from its offer register. Only indices below
+``REGS_PER_SLICE`` are candidates, so an offer never names an invalid ID. A
+register is eligible when its count is 0, it has no granted increment
+pending, and it is neither the register offered now (its take decision is
+being made) nor the register offered one cycle earlier (its take may still be
+reaching the count). The offer register loads the lowest eligible index at
+every edge. With none eligible the offer is invalid and its index is 0.
+
+An offer that is not taken is replaced by the next eligible register. The
+register itself is left out of the next two loads, so it is offered again
+three edges later at the earliest. A slice whose only free register is not
+taken therefore shows a valid offer in one cycle of three, and when it is the
+only free register in the unit, a request with a valid allocation lane is
+held in the other two (see Holding renames).
+
+The search takes one cycle, from the slice's level registers to its offer
+register. A register's level is its count plus its pending increments, kept in
+flip-flops for the grant check, so eligibility is a zero test of the level and
+two compares against the current and the previous offer. The indices are
+split into sections of eight (12 sections at 96 registers, 16 at 128). Each
+section finds its lowest eligible register with a priority encoder, and the
+lowest section that has one gives the index as ``{section, position}``.
 
 Allocation
 ----------
@@ -219,21 +245,23 @@ top checks a sampled group:
   group (the slices see that flush only in this cycle);
 * slice 0 reports ``rsp_walk_busy`` (a walk is running, or the slice is in
   reset);
-* the top is in reset;
+* the top is in reset (its answer registers then hold their reset values);
 * some allocation lane of the group is valid and no slice shows a valid
   offer in this cycle (``rsp_offer_valid`` is low in all eight).
 
 A held cycle is not a group. Its valid share lanes are answered with
-``gr_valid`` high and ``gr_ok`` low, its allocation lanes get no register,
-and ``gr_hold`` is high in its answer. The core replays a held group. Each
-slice applies the flush, walk and reset holds on its own, from the top's
-flush register, its own walk state and its own reset. The offer hold needs
-all eight offers, so the top applies it to ``req_group_valid`` in the same
-cycle: it sends the slices the registered lane flag cleared when the offer
-hold applies. A slice applies granted increments, raises share error events
-and logs a group only when ``req_group_valid`` is high and it holds nothing
-itself. ``rsp_grant_ok`` itself does not wait for ``req_group_valid``, and
-the top clears the grants of a held cycle.
+``gr_valid`` high and ``gr_ok`` low, its allocation lanes get no register, and
+``gr_hold`` is high in its answer. A request that meets the top's own reset is
+answered with the top's reset values instead, so its share lanes show
+``gr_valid`` low (see Reset). The core replays a held group. Each slice
+applies the flush, walk and reset holds on its own, from the top's flush
+register, its own walk state and its own reset. The offer hold needs all eight
+offers, so the top applies it to ``req_group_valid`` in the same cycle: it
+sends the slices the registered lane flag cleared when the offer hold applies.
+A slice applies granted increments, raises share error events and logs a group
+only when ``req_group_valid`` is high and it holds nothing itself.
+``rsp_grant_ok`` itself does not wait for ``req_group_valid``, and the top
+clears the grants of a held cycle.
 
 Flush and walk
 --------------
@@ -292,8 +320,12 @@ kept in the entry, and of two kept flushes the older one (larger ``d``)
 stays. The held flush starts at the edge at which the running walk applies
 its last decrement, exactly as a new flush registered at that edge would,
 with ``walk_from`` unchanged. ``rsp_walk_busy`` stays high across the join,
-so renames stay held until the held flush's groups are restored as well. A
-flush arriving in the last cycle of a walk is merged before that start.
+so renames stay held until the held flush's groups are restored as well. Let
+``R`` be the edge of the running walk's last decrement (``t + n + 3`` for the
+flush that started it). The held flush undoes ``k = d - m`` more groups, its
+last one is restored at ``R + k + 2``, and the first request that can be
+accepted is the one sampled at ``R + k + 2``. A flush arriving in the last
+cycle of a walk is merged before that start.
 
 Flush in the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,15 +426,18 @@ cycle after the top.
 
 If ``core_rst_n`` falls before edge ``A``, the top's registers take their
 reset values at ``A + 2`` and the slices' at ``A + 3``. Requests sampled at
-``A`` are answered normally; the answer to those sampled at ``A + 1`` is
-replaced by the reset values (``gr_hold`` high, every ``gr_valid`` and
-``al_valid`` low). The slices may still act on a request sampled at
-``A + 1`` at edge ``A + 2`` (a head advance, a count update), which their own
-reset clears at ``A + 3``. In the ECO revision a flush sampled at ``A + 1`` is
-registered at ``A + 2`` but never taken, because the reset at ``A + 3`` clears
-it before its compare acts. The register-port handshake sees ``rp_rst_n`` the same
-way, two ``rp_clk`` edges later on the ``rp_clk`` side and two ``core_clk``
-edges later on the core side.
+``A`` are answered normally. The answer to those sampled at ``A + 1`` is
+replaced by the reset values, and requests sampled from ``A + 2`` up to
+``E + 3`` (below) are cleared in the top's input registers, so every request
+sampled from ``A + 1`` to ``E + 3`` is answered with the reset values. The
+interface gives those values (Bagpipe-PRS interface, Rename and grant). The
+slices may still act on a request sampled at ``A + 1`` at edge ``A + 2`` (a
+head advance, a count update), which their own reset clears at ``A + 3``. In
+the ECO revision a flush sampled at ``A + 1`` is registered at ``A + 2`` but
+never taken, because the reset at ``A + 3`` clears it before its compare acts.
+The register-port handshake sees ``rp_rst_n`` the same way, two ``rp_clk``
+edges later on the ``rp_clk`` side and two ``core_clk`` edges later on the
+core side.
 
 Core reset alone (``core_rst_n``):
 
@@ -421,8 +456,10 @@ If ``core_rst_n`` rises before edge ``E``, the top's reset synchronizer
 releases at ``E + 1`` and its output stages at ``E + 3``, the top's registers
 first leave their reset values at ``E + 4`` and the slices' at ``E + 5``. So
 commits and flushes sampled at ``E + 4`` are the first that are taken, and
-renames sampled at ``E + 5`` are the first that can be accepted (those
-sampled at ``E + 4`` are answered as held).
+renames sampled at ``E + 5`` are the first that can be accepted. Those
+sampled at ``E + 4`` reach the top's registers but are held by the slices'
+reset, which ``rsp_walk_busy`` of slice 0 shows, and are answered as any held
+request is.
 
 Register-port reset alone (``rp_rst_n``) abandons the access in progress:
 ``rp_ack`` falls, and both sides of the level handshake return to idle. A
@@ -481,13 +518,15 @@ Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
 The top's tree drives the ``core_clk`` pin of each slice and its own
-registers, and each slice's tree then reaches its registers and the clock
-pins of its log macros. The plan allows 450 ps of insertion delay at SS
-from the ``core_clk`` port to any register of either level, 20 ps of skew
-inside a slice, and 60 ps among the top's port registers (sign-off's port
-skew limit). Skew between two slices costs nothing, because slices exchange
-data only through the top's registers. Flat timing over both levels gave the
-following in r07 (``make checks``, ``func`` mode).
+registers, and each slice's tree then reaches its registers and the clock pins
+of its log macros. The plan allows 450 ps of insertion delay at SS from the
+``core_clk`` port to any register of either level, 20 ps of skew inside a
+slice, and 60 ps among the top's port registers (sign-off's port skew limit).
+Skew between slices enters only the offer hold loop, the one path that runs
+from the registers of one slice to those of another without a top register
+between them (see Offer hold budget). Every other path between slices passes
+through the top's registers. Flat timing over both levels of the 128 build
+gave the following in r07 (``make checks``, ``func`` mode).
 
 .. list-table::
    :header-rows: 1
@@ -514,21 +553,23 @@ to 426 ps at SS.
 Memories
 --------
 
-Each slice holds ``REGS_PER_SLICE / 32`` (four) ``fakeregfile_64x64`` macros (64 words of 64 bits,
-one read and one write port, 8.36 x 28 um, every pin on one edge in M4)
-behind ``prs_log_ram``, 32 in the unit. The word address is the group tag, and macro ``m``
-holds the 2-bit increments of registers ``32m`` to ``32m + 31`` (bits ``2j +
-1`` and ``2j`` for register ``32m + j``). Write masks are tied high, and both
-macro clocks take ``core_clk``. The kit's behavioural model of this macro has
-the wrong ports, so the project keeps its own model
+Each slice holds ``REGS_PER_SLICE / 32`` ``fakeregfile_64x64`` macros (64
+words of 64 bits, one read and one write port, 8.36 x 28 um, every pin on one
+edge in M4) behind ``prs_log_ram``: four a slice and 32 in the unit at 128
+registers, three and 24 at 96. The word address is the group tag, and macro
+``m`` holds the 2-bit increments of registers ``32m`` to ``32m + 31`` (bits
+``2j + 1`` and ``2j`` for register ``32m + j``). Write masks are tied high,
+and both macro clocks take ``core_clk``. The kit's behavioural model of this
+macro has the wrong ports, so the project keeps its own model
 (``macros/fakeregfile_64x64.v``). The macro has only a typical timing view,
-which is derated by 10%. Its clock-to-output of up to 227 ps in the kit's view is why read data is
-registered beside the macro. For IR analysis the requirements take each macro
-at 0.6 mW. Sign-off adds that figure to the power that the macro's own Liberty
-view gives on the workload (4.70 mW a macro in r07), so its power and IR
-figures count about 5.3 mW a macro (21.2 mW of the slice's 23.5 mW). Those
-figures rest on that power and on the macro's typical-only view, so they are
-estimates, and pessimistic against the requirements' 0.6 mW.
+which is derated by 10%. Its clock-to-output of up to 227 ps in the kit's view
+is why read data is registered beside the macro. For IR analysis the
+requirements take each macro at 0.6 mW. Sign-off adds that figure to the power
+that the macro's own Liberty view gives on the workload (4.70 mW a macro in
+r07), so its power and IR figures count about 5.3 mW a macro (21.2 mW of the
+slice's 23.5 mW). Those figures rest on that power and on the macro's
+typical-only view, so they are estimates, and pessimistic against the
+requirements' 0.6 mW.
 
 Physical plan
 -------------
@@ -551,30 +592,51 @@ L, holds the top's registers and logic. Rename, grant and allocation pins
 sit on the notch edges beside the hub; commit, flush and the core clock on
 the south edge under it; the register port on the west edge, with its logic
 at the west end of the spine. Top-row slices are mirrored about the x axis
-(MX) so that every slice's pin edge faces the spine.
+(MX) so that every slice's pin edge faces the spine. The bottom row stands two
+rows (0.54 um) above the south edge and the top row abuts the spine, so
+facing pin edges are one spine width apart. The die is twice as tall as the
+notch corner is high, which makes the notch exactly a quarter of the bounding
+box and leaves a strip as tall as the spine and the margin together
+(12.42 um) between the top row and the north edge. That strip holds no rows.
 
 Inside a slice, request and response pins are on the spine edge, the decoder
-and grant logic beside them, and the count array in the middle. The four
-log macros stand in one column along a long side, unrotated, with their pin
-edges facing the counts across a channel of at least 10 um. The walk logic
-was planned between the macros and the counts, with room for the ECO.
-Placement puts its registers north of the macro column instead, beside the
-log's read pipeline. The ECO of release 1.0 placed its new cells next to
-them (r08), because a band beside the macros cost 713 ps of setup there, and
-the base now holds spare cells there for the ECO to take (see Spare cells).
+and grant logic beside them, and the count array in the middle. The 198 signal
+pins stand on M5, at least two M5 tracks (0.096 um) apart. The slice's M5
+supply straps run in pairs (two 0.12 um straps 0.072 um apart) every 5.4 um
+from 0.3 um into the core, and no pin is placed on a pair or within 0.1 um of
+it, because a pin under a strap's end could leave only on M4 between the strap
+and the edge. The log macros (four at 128 registers a slice) stand in one
+column along a long side, unrotated, with their pin edges facing the counts
+across a channel of at least 10 um. The walk logic was planned between the
+macros and the counts, with room for the ECO. Placement puts its registers
+north of the macro column instead, beside the log's read pipeline. The ECO of
+release 1.0 placed its new cells next to them (r08), because a band beside the
+macros cost 713 ps of setup there, and the base now holds spare cells there
+for the ECO to take (see Spare cells).
 
 Derived sizes
 ~~~~~~~~~~~~~
 
-The slice's height follows from its cell area. The floorplan script takes
-the standard-cell area after the scan swap, adds 12% for port buffers,
-repair, the clock tree and hold buffers (the growth measured from the scan
-netlist to routing in r06), adds the four macros at 234 um2 each, and
-divides by 0.46 and by the 50 um width of the pin edge. The top's outline
-follows from the slice: two rows of slices either side of the spine, six
-slots in the bottom row (five slices and the hub) and three in the top row,
-with 12 um channels. The figures are those of the floorplan and sign-off of
-r07.
+The slice's height follows from its cell area. The floorplan script takes the
+standard-cell area after the scan swap, adds 12% for port buffers, repair, the
+clock tree and hold buffers (the growth measured from the scan netlist to
+routing in r06), adds the log macros at 234 um2 each, and divides by 0.46 and
+by the 50 um width of the pin edge. It then adds rows, where needed, until the
+pin edge lies midway between two of the slice's own M4 tracks, so that the
+top's M4 wires reach the slice pins without spacing faults. The slice's M4
+tracks run at 12 + 48k nm from its origin, so the edge must lie 36 nm above a
+multiple of 48 nm, as it does with 590 rows (159,300 nm) at 128 registers. The
+top's M4 tracks also run at 12 + 48k nm. With the bottom row at y = 0.54 um
+and the top row, mirrored, on the spine's upper edge, every slice track lies
+12 nm off a top track, and every pin edge lies at the same phase of the top's
+grid at both sizes: 36 nm above a top M4 track in the bottom row and 12 nm
+above one in the top row (at 128 registers the edges are at 159,840 and
+171,720 nm). In both rows the top's nearest M4 track in the spine therefore
+runs 12 nm outside the pin edge. The top's outline follows from the slice: two
+rows of slices either side of the spine, six slots in the bottom row (five
+slices and the hub) and three in the top row, with 12 um channels. The table
+gives the 128-register build, from the floorplan and sign-off of r07. The
+derivative's figures are given in Derivative of 96 registers a slice.
 
 .. list-table::
    :header-rows: 1
@@ -598,12 +660,34 @@ r07.
      - one channel, at most 12 um
      - 11.9 um, 433 tracks on M4 and M6
    * - Spine use at the west cut
-     - 144 broadcast, 58 steered, 32 offer, about 15 merged and 12 other
-       nets, against 70% of 433
-     - 279 to 292 nets, at most 67.4%
+     - nets of the four slices west of the hub (S0, S1, S5, S6): 144
+       broadcast (56 share and 56 commit indices, 16 ranks, 7 flush,
+       ``req_group_valid``, 7 probe index, reset), 72 steered (8 share and 8 commit
+       valids, offer taken and probe valid a slice), 32 offer (8 a slice), 15
+       merged (8 grants of the west slices, 4 error and 3 probe bits of the
+       east slices on their way to the register map), 7 of slice 0's walk
+       state (busy, head), the hold and the lane flag that ``GROUPS`` counts,
+       scan enable and the clock: 274, against 70% of 433 (303)
+     - 279 to 292 nets from one placement to the next (r04), at most 67.4%
+   * - Spine use at the east cut
+     - nets of the three slices east of the hub (S2, S3, S4): the same 144
+       broadcast, 54 steered and 24 offer nets, 15 to 45 grant, error and
+       probe bits (below), 12 nets of their six scan chains, which begin and
+       end under the hub, scan enable and the clock: 251 to 281
+     - no figure recorded at 128 registers
    * - Channel between slices
      - at most 12 um
      - 12.0 um
+
+The east cut carries more nets than the west, although it serves three
+slices against four. The east slices' grant merge is not kept as a net, so
+synthesis may regroup it, and the kept error and probe merges take in slice 7,
+which stands between the cuts, so placement may put them on the hub's side of
+the cut. Each grant, error and probe bit of the three slices then crosses on
+its own, 45 nets against 15 when merged beyond the cut. Their scan chains also
+begin and end under the hub, while those of the west slices end in the west
+column. Placement and repair add buffers that can split a net where it
+crosses, so the floorplan check counts a few nets more than the derivation.
 
 The plan estimated about 20,000 cells a slice at 96 registers, 10,000 in the
 top and 170,000 placed cells in all, with 24 log macros. The built size is
@@ -648,7 +732,9 @@ control registers and the register port, and because the slices' rows on
 either side of the spine keep every broadcast wire within about 200 um of
 the hub, so 1,956 buffers and 889 inverters serve the broadcast, the clock
 tree and repair, against the repeater chains that the estimate allowed.
-Nothing is padded and no function is cut to reach either figure.
+Nothing is padded and no function is cut to reach either figure. The
+derivative builds the plan's 96 registers a slice all the same, with its own
+limits on the outline (see Derivative of 96 registers a slice).
 
 Grant path budget
 ~~~~~~~~~~~~~~~~~
@@ -670,10 +756,11 @@ register is one cycle and crosses the slice boundary both ways. The period of
    * - slice pin to top grant register (spine wire, OR across slices, setup)
      - 300 ps
 
-The slice's constraints turn this into its port budgets: every ``req_*``
-input arrives 300 ps after the mean clock arrival, and ``rsp_grant_ok`` must
-leave 360 ps before the next edge (1,176 - 35 - 300 - 480). Flat timing
-across both levels is the final judge.
+The slice's constraints turn this into its port budgets: every ``req_*`` input
+except ``req_group_valid`` (see Offer hold budget) arrives 300 ps after the
+mean clock arrival, and ``rsp_grant_ok`` must leave 360 ps before the next
+edge (1,176 - 35 - 300 - 480). Flat timing across both levels is the final
+judge.
 
 Offer hold budget
 ~~~~~~~~~~~~~~~~~
@@ -688,6 +775,22 @@ output budget of 940 ps (it must leave about 200 ps after the clock) and
 550 ps for the two spine crossings and the gate, and the slice 390 ps behind
 the pin. The grant path does not pass through this loop, because
 ``rsp_grant_ok`` does not wait for ``req_group_valid``.
+
+The loop has no top register in it. It starts at one slice's offer register
+and ends at the head, log and increment registers of every slice, its own
+included. Each slice's budgets count from that slice's mean clock arrival, so
+the 200 + 550 + 390 ps fill the whole 1,141 ps only when the launching and
+the capturing slice are clocked alike. When the launching slice's clock
+arrives later, the difference comes out of the top's share, which must
+therefore close in 550 ps less the spread of the slices' mean arrivals. That
+spread was 56 ps at SS in the 128 build (r07, see Clock distribution), which
+leaves the top about 490 ps. The top's own timing sees the spread, because
+the slices' timing views carry each slice's clock tree in their arcs, and flat
+timing includes the loop among its paths between registers, although it
+reports only the grant path by name. At 96 registers a slice only the top's
+own layout timing of r17 has covered the loop so far.
+[r18: the loop's worst setup slack at SS and the spread of the slices' mean
+arrivals, from flat timing of ``make SIZE=96 flat-timing``.]
 
 Spare cells
 ~~~~~~~~~~~
@@ -713,7 +816,8 @@ buffers. The reworked patch, which compares the registered flush, maps onto
 registers, for the walk ECO and one more change of like size. The two-input
 gates and the AO/OA kinds cover the tag compares and the head and address
 muxes, ``MAJx2`` the carry of the wrap-around compares, and ``BUFx2`` the
-repair and hold buffers.
+repair and hold buffers. The table counts the spares of a slice of 128
+registers, with its four log macros.
 
 .. list-table::
    :header-rows: 1
@@ -832,7 +936,7 @@ spine, so the spine groups hold buffers of two strengths: a change in metal
 swaps a driver by rewiring its net to the stronger spare.
 
 The spares are counted apart from the function's cells in every size figure.
-From the layouts of r13:
+From the layouts of r13, at 128 registers a slice:
 
 .. list-table::
    :header-rows: 1
@@ -855,3 +959,273 @@ From the layouts of r13:
      - 18.2 um2
      - 2.4% (of 749 um2)
      - 0.01%
+
+Derivative of 96 registers a slice
+----------------------------------
+
+The derivative holds the 96 registers a slice that the plan set out, 768
+registers in all, with three log macros a slice. It is built from the same
+RTL, constraints and layout scripts as the released build, and only its
+sizing header differs. Ports, pipeline, port budgets, clocks, modes and both
+revisions of the walk are those of the released build. Its locked limits
+differ only in the outline ceilings, 6,500 um2 for the slice and 112,400 um2
+for the top's bounding box, which leave about 5% over the outline that 46%
+utilization gives.
+
+The first layout run of the derivative, r17, took the base revision of both
+levels through routing with no router marker. The layout flow's own timing of
+the routed layouts gave +25.6 ps of setup at SS and +8.9 ps of hold at FF in
+the slice, and +37.3 ps and +14.3 ps in the top. Sign-off of the derivative,
+its ECO revision, its hand-off views and the project's own checks at 96
+registers have not run yet, so no sign-off, power or IR figure is given here.
+The top's supply entry at 96 registers, bumps on its M9 straps, is given in
+the integration notes (Bagpipe-PRS integration notes, Derivative of 96
+registers a slice).
+[r18: power of a slice and of the top on the workload, and the static IR drop
+of each level against its 1% and 2%, from sign-off at 96 registers.]
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 128 registers a slice (released)
+     - 96 registers a slice (derivative)
+   * - Registers in the unit
+     - 1,024
+     - 768
+   * - Valid IDs
+     - 0 to 1023
+     - 0 to 767 (indices 0 to 95 of every slice)
+   * - Log macros, a slice and in the unit
+     - 4 and 32
+     - 3 and 24
+   * - Log word (write and read data of a slice's log)
+     - 256 bits
+     - 192 bits
+   * - Slice cells, planned
+     - 20,000
+     - 20,000
+   * - Slice cells at synthesis
+     - 20,358, of them 1,469 registers (r01); 20,660 in r07
+     - 15,511, of them 1,117 registers (r17)
+   * - Slice cells routed, function and spares
+     - 23,655 and 479 (r13)
+     - 17,187 and 468 (r17)
+   * - Top cells, planned
+     - 10,000
+     - 10,000
+   * - Top cells at synthesis
+     - 3,324 (r07)
+     - 3,340, of them 609 registers (r17)
+   * - Top cells routed, function and spares
+     - 5,610 and 164 (r13)
+     - 5,709 and 164 (r17)
+   * - Cells in the unit, function
+     - 194,550 placed (r07)
+     - 143,205 routed (8 x 17,187 + 5,709, r17)
+   * - SLVT share of cells, slice and top
+     - 19.0% and 2.6% (r16)
+     - 16.0% and 2.6% (r17, layout flow's count)
+
+The derivative comes about a sixth short of the plan's 170,000 cells. A
+routed slice holds 17,187 cells against the estimate of 20,000, and the top
+5,709 against 10,000. The top is smaller than its estimate for the reasons
+given in Derived sizes, which do not depend on the size.
+
+Derived sizes at 96 registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice is sized by the same script as at 128 registers. The cell area gives
+445 rows, whose north edge (120,150 nm) lay 42 nm above the last of the
+slice's own M4 tracks and 6 nm below the next one, and in the top's bottom row
+6 nm above a top M4 track. In the first top route of r17 the router left 16
+spacing faults at the slice pins, all where a top M4 wire ran 12 nm from the
+slice's own wires. The floorplan therefore adds one row, which puts the edge
+(120,420 nm) midway between two of the slice's M4 tracks as at 128 registers
+and lowers utilization by 0.1 point. In the top the pin edges then lie at
+120,960 nm in the bottom row and 132,840 nm in the top row, at the same phases
+of the top's M4 grid as at 128 registers (see Derived sizes). The top's
+outline follows from the slice as at 128 registers. Its width does not depend
+on the slice height, and its height is twice the sum of the 0.54 um margin,
+the slice height and the 11.88 um spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value (r17)
+   * - Slice core
+     - (1,836.2 um2 of cells after the scan swap x 1.12 + 3 x 234.1 um2 of
+       macros) / 0.46 = 5,997 um2, 50.004 um wide: 445 rows of 0.27 um,
+       and one row more for the pin edge
+     - 446 rows, 50.004 x 120.420 um core in a 51.084 x 120.420 um die
+       (6,151.5 um2 against 6,500); 45.70% placed, 45.89% routed with the
+       spares (45.08% without them)
+   * - Log macro column
+     - 3 x 28.08 um on the east edge at x 42.174 um, R0, pins facing west
+     - 84.2 x 8.4 um, with a 10 um pin channel
+   * - Top bounding box
+     - width as at 128 registers; height 2 x (0.54 + 120.42 + 11.88) um
+     - 402.432 x 265.680 um (106,918 um2 against 112,400); the L is three
+       quarters of it (80,189 um2)
+   * - Notch
+     - the north-east quarter, from the corner at (201.216, 132.840) um
+     - 201.216 x 132.840 um (26,730 um2)
+   * - Spine
+     - one channel, 12 um rounded down to whole rows
+     - 11.880 um, from y = 120.960 to 132.840 um
+   * - Spine use at the cuts beside the hub
+     - the same nets as at 128 registers (see Derived sizes), against 70% of
+       the M4 and M6 tracks
+     - west cut 274 of 434 tracks (63.1%), east cut 284 (65.4%), at global
+       placement
+   * - Channels and hub
+     - channels of at most 12 um, the hub one slot wide between S1 and S2
+     - 11.988 um between slices, west of the hub and in the east column,
+       12.000 um east of the hub and in the west column, and a hub 63.072 um
+       wide, from x = 138.144 to 201.216 um
+
+The utilization and macro figures come from the floorplan check at
+placement (``make SIZE=96 check-floorplan-slice``), and the spine use from
+the top's floorplan check at global placement (``make SIZE=96
+check-floorplan-top CHECK_STAGE=gpl``). Both checks pass every item. The
+434 tracks include the spine's two outer M4 tracks, which run 12 nm outside
+the pin edges. Without them the cuts are at 63.4% and 65.7%.
+
+Spare cells at 96 registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare plan of the released build carries over with one change. The
+groups around the walk registers and the twelve groups of the thin spread
+are the same in number and kind, and the thin spread is placed at the same
+fractions of the core height, so it covers the shorter slice. One group of
+nine gates and a flop stands at each log macro, so the derivative has three
+of them. The top's spares do not depend on the size. The counts below are
+those of the placement reports of r17, and the top's are the same as at 128
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Around the walk registers
+     - At the log macros' pins
+     - Thin spread
+     - Slice total at 96 (at 128)
+     - Top
+   * - ``AND2x2``
+     - 40
+     -
+     -
+     - 40 (40)
+     -
+   * - ``AO21x1``
+     - 56
+     - 3
+     - 12
+     - 71 (72)
+     - 16
+   * - ``AO22x1``
+     - 32
+     - 3
+     - 12
+     - 47 (48)
+     - 8
+   * - ``INVx1``
+     - 24
+     - 3
+     - 12
+     - 39 (40)
+     - 16
+   * - ``MAJx2``
+     - 16
+     -
+     -
+     - 16 (16)
+     -
+   * - ``NAND2x1``
+     - 10
+     - 3
+     - 12
+     - 25 (26)
+     - 16
+   * - ``NOR2x1``
+     - 10
+     - 3
+     - 12
+     - 25 (26)
+     - 16
+   * - ``OA21x2``
+     - 16
+     - 3
+     - 12
+     - 31 (32)
+     - 8
+   * - ``OA22x2``
+     - 8
+     -
+     -
+     - 8 (8)
+     -
+   * - ``OR2x2``
+     - 24
+     -
+     -
+     - 24 (24)
+     -
+   * - ``XNOR2x1``
+     - 2
+     -
+     -
+     - 2 (2)
+     - 4
+   * - ``BUFx2``
+     - 40
+     - 6
+     - 12
+     - 58 (60)
+     - 24
+   * - ``BUFx4``
+     -
+     - 3
+     -
+     - 3 (4)
+     - 24
+   * - ``SDFHx1`` flop
+     - 16
+     - 3
+     - 12
+     - 31 (32)
+     - 16
+   * - ``TIELOx1``
+     - 33
+     - 3
+     - 12
+     - 48 (49)
+     - 16
+   * - All
+     - 327
+     - 33
+     - 108
+     - 468 (479)
+     - 164
+
+The slice's 468 spares (389 gates, 31 flops, 48 ties) take 48.8 um2, 2.4%
+of its cell area, 2.7% of its 17,655 cells and 0.81 of its 45.89 points of
+routed utilization.
+
+Invalid IDs in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IDs 768 to 1023 reach the slices as indices 96 to 127, which match no
+register. At the top's ports a share lane with such an ID is refused
+(``gr_ok`` low) and sets ``ERROR[1]``, and its request is still a group. A
+commit lane with one is dropped and sets ``ERROR[3]``, also while renames
+are held. No count changes, no allocation returns an invalid ID, and a
+``COUNT`` read of one returns 0 (addresses ``0x1C00`` to ``0x1FFC``). The
+edges, and the cases where an invalid ID meets other requests, are given in
+the interface description (Bagpipe-PRS interface, Invalid IDs).
