@@ -248,10 +248,10 @@ signoff:
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) openroad -no_init -no_splash -exit flow/common/picture.tcl
 .PHONY: pictures
 pictures: $(SLICE)/final.def $(TOP)/final.def $(SLICE_ECO)/final.def
-	PICTURE_DEF=$(SLICE)/final.def PICTURE_EXTRA_LEFS= PICTURE_WIDTH=800 PICTURE_PNG=runs/slice_route.png $(PICTURE_RUN)
-	PICTURE_DEF=$(TOP)/final.def PICTURE_EXTRA_LEFS=$(TOP)/slice/prs_slice.lef PICTURE_WIDTH=1400 PICTURE_PNG=runs/top_route.png $(PICTURE_RUN)
-	$(SPARE_PICTURE) --def $(SLICE_ECO)/final.def --eco --width 800 --title "prs_slice, spares and those the ECO uses" --out runs/slice_spares.png
-	$(SPARE_PICTURE) --def $(TOP)/final.def --lef $(TOP)/slice/prs_slice.lef --width 1000 --title "prs_top, spares" --out runs/top_spares.png
+	PICTURE_DEF=$(SLICE)/final.def PICTURE_EXTRA_LEFS= PICTURE_WIDTH=800 PICTURE_PNG=runs/slice$(SIZE_TAG)_route.png $(PICTURE_RUN)
+	PICTURE_DEF=$(TOP)/final.def PICTURE_EXTRA_LEFS=$(TOP)/slice/prs_slice.lef PICTURE_WIDTH=1400 PICTURE_PNG=runs/top$(SIZE_TAG)_route.png $(PICTURE_RUN)
+	$(SPARE_PICTURE) --def $(SLICE_ECO)/final.def --eco --width 800 --title "prs_slice$(SIZE_TAG), spares and those the ECO uses" --out runs/slice$(SIZE_TAG)_spares.png
+	$(SPARE_PICTURE) --def $(TOP)/final.def --lef $(TOP)/slice/prs_slice.lef --width 1000 --title "prs_top$(SIZE_TAG), spares" --out runs/top$(SIZE_TAG)_spares.png
 
 # Spare cells by group, drawn by KLayout's Python module
 PICTURE_LEFS = $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \

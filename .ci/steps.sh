@@ -79,6 +79,22 @@ step top-gpl make gpl-top
 step top-floorplan own_check floorplan-top make check-floorplan-top CHECK_STAGE=gpl
 step top-early signoff run signoff/prs_top.toml --early build/prs_top/gpl.def
 
+# Derivative of 96 registers a slice: model, scenario cases and testbench of both revisions on its RTL
+step model-scenarios-96 env SIZE=96 bash tests/run_model_tests.sh
+step scenarios-96 make SIZE=96 scenarios eco-scenarios
+step signoff-function-top-96 signoff run signoff/prs_top_96.toml --only lock,design,bench,coverage,mutants
+step signoff-function-slice-96 signoff run signoff/prs_slice_96.toml --only lock,design
+step signoff-function-top-96-eco bash -c "make eco-rtl && signoff run signoff/prs_top_96_eco.toml --only lock,design,bench --out build/signoff/eco_fn_top_96_ci"
+
+# Derivative's slice through detailed placement and its top through global placement, as above
+step slice-place-96 make SIZE=96 place-slice
+step slice-floorplan-96 own_check floorplan-slice-96 make SIZE=96 check-floorplan-slice CHECK_STAGE=place
+step slice-equivalence-96 make SIZE=96 equiv-slice EQ_STAGE=gpl
+step slice-early-96 signoff run signoff/prs_slice_96.toml --early build/prs_slice_96/gpl.def
+step top-gpl-96 make SIZE=96 gpl-top
+step top-floorplan-96 own_check floorplan-top-96 make SIZE=96 check-floorplan-top CHECK_STAGE=gpl
+step top-early-96 signoff run signoff/prs_top_96.toml --early build/prs_top_96/gpl.def
+
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "ci: failed steps: ${failures[*]}"

@@ -54,7 +54,7 @@ $(ECO_TB_FILES) &: $(ECO_DIR)/tb.stamp
 # Scenario cases on each revision's RTL, built under build/eco_scenarios
 .PHONY: scenarios eco-scenarios
 scenarios:
-	bash tests/run_rtl_scenarios.sh base
+	SIZE=$(SIZE) bash tests/run_rtl_scenarios.sh base
 
 eco-scenarios: eco-rtl
-	bash tests/run_rtl_scenarios.sh eco
+	SIZE=$(SIZE) bash tests/run_rtl_scenarios.sh eco
