@@ -70,17 +70,36 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 read_parasitics
 
 # Stop when the parasitics do not fit the netlists
-# Tie cells and outputs without loads have no wires, but a file written for another netlist leaves most
-# drivers bare and would time without wires.
-with_output_to_variable annotation { report_parasitic_annotation }
+# Outputs without loads, such as those of spare gates, have no wires, but a file written for another
+# netlist leaves most drivers of loaded nets bare and would time without wires.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
     puts "flat_timing: FAIL, no annotation count"
     exit 1
 }
+set loaded 0
+set listed 0
+set section none
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ unannotated drivers} $name]} { set section bare; continue }
+    if {[string match "Found *" $name]} { set section other; continue }
+    if {$section ne "bare" || $name eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    if {$pin eq ""} continue
+    incr listed
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} { incr loaded }
+}
+if {$listed != $bare} {
+    puts "flat_timing: FAIL, $listed of the $bare unannotated drivers were found by name"
+    exit 1
+}
 set instances [llength [get_cells -hierarchical *]]
-puts "flat_timing: $bare of the drivers of $instances instances have no parasitics"
-if {$bare > 0.02 * $instances} {
-    puts "flat_timing: FAIL, too many drivers have no parasitics"
+puts "flat_timing: $bare of the drivers of $instances instances have no parasitics, $loaded of them with loads"
+if {$loaded > 0.02 * $instances} {
+    puts "flat_timing: FAIL, too many drivers of loaded nets have no parasitics"
     exit 1
 }
 
@@ -134,14 +153,19 @@ foreach side {max min} name {setup hold} {
     dict set figures ${name}_port_wns [expr {[llength $ports] ? [format %.1f [tcl::mathfunc::min {*}$ports]] : "none"}]
 }
 
-# Report the worst paths and the grant path, which crosses a slice boundary both ways
+# Report the worst paths, the grant path, which crosses a slice boundary both ways, and the offer
+# hold loop, which runs from one slice's offer register through the top to every slice
 set report $report_dir/${mode}_$corner.rpt
 set grant_pins [get_pins -hierarchical u_slice_*/rsp_grant_ok*]
+set offer_pins [get_pins -hierarchical u_slice_*/rsp_offer_valid]
+set group_pins [get_pins -hierarchical u_slice_*/req_group_valid]
 set searches [list \
     "worst setup" [list -path_delay max -path_group [lindex [dict get $worst_group max] 0]] \
     "worst hold" [list -path_delay min -path_group [lindex [dict get $worst_group min] 0]] \
     "grant setup" [list -path_delay max -through $grant_pins] \
-    "grant hold" [list -path_delay min -through $grant_pins]]
+    "grant hold" [list -path_delay min -through $grant_pins] \
+    "offer setup" [list -path_delay max -through $offer_pins -through $group_pins] \
+    "offer hold" [list -path_delay min -through $offer_pins -through $group_pins]]
 report_checks -path_delay min_max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $report
 foreach {name options} $searches {
     report_checks {*}$options -group_path_count 5 -sort_by_slack -fields {fanout cap slew} -digits 1 >> $report
