@@ -53,6 +53,7 @@
       "+test=limits",
       "+test=walks",
       "+test=sweep",
+      "+test=invalid",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

@@ -10,6 +10,7 @@ module prs_tb;
   localparam int LANES = 8;
   localparam int SLICES = 8;
   localparam int IDS = 1024;
+  localparam int VALID_IDS = REGS_PER_SLICE * SLICES;
   localparam int TAGS = 64;
   localparam int RP_TIMEOUT = 64;
   localparam int SETTLE_LIMIT = 400;
@@ -718,6 +719,13 @@ module prs_tb;
       return sum;
     endfunction
 
+    function int mapped_registers();
+      int mapped = 0;
+      for (int r = 0; r < IDS; r++)
+        mapped += int'(conf[r] != 0);
+      return mapped;
+    endfunction
+
     function int total_retired();
       int sum = 0;
       for (int r = 0; r < IDS; r++)
@@ -1297,8 +1305,8 @@ module prs_tb;
       for (int r = 0; r < IDS; r++)
         if (conf[r] != int'((r >> 3) < REGS_PER_SLICE * 3 / 4))
           fail($sformatf("register %0d holds %0d mappings in the preload", r, conf[r]));
-      if (total_conf() != IDS * 3 / 4)
-        fail($sformatf("bench: %0d registers mapped in the preload, expected %0d", total_conf(), IDS * 3 / 4));
+      if (total_conf() != VALID_IDS * 3 / 4)
+        fail($sformatf("bench: %0d registers mapped in the preload, expected %0d", total_conf(), VALID_IDS * 3 / 4));
 
       // The window opens with the first cycle of traffic after the preload.
       note($sformatf("full traffic, measured over %0d cycles", window_cycles));
@@ -2376,13 +2384,13 @@ module prs_tb;
     // Allocate in every lane until the bench holds every register
     task allocate_until_full();
       int cycles = 0;
-      while (total_conf() < REGS_PER_SLICE * SLICES) begin
+      while (mapped_registers() < VALID_IDS) begin
         alloc_all();
         next_cycle();
         cycles++;
         if (cycles > REGS_PER_SLICE + 8) begin
           fail($sformatf("only %0d registers allocated after %0d cycles, register %0d is still free",
-                         total_conf(), cycles, free_register(-1)));
+                         mapped_registers(), cycles, free_register(-1)));
           break;
         end
       end
@@ -2470,14 +2478,14 @@ module prs_tb;
     // in the count reads that follow.
     task walk_every_register();
       int walks = 0;
-      for (int first = 0; first < IDS; first += 112) begin
+      for (int first = 0; first < VALID_IDS; first += 112) begin
         int start_head;
         settle();
         start_head = head;
-        for (int pair = first; pair < first + 112 && pair < IDS; pair += 2) begin
+        for (int pair = first; pair < first + 112 && pair < VALID_IDS; pair += 2) begin
           for (int lane = 0; lane < 3; lane++) begin
             share(lane, pair);
-            if (pair + 1 < IDS)
+            if (pair + 1 < VALID_IDS)
               share(lane + 3, pair + 1);
           end
           next_cycle();
@@ -2488,10 +2496,10 @@ module prs_tb;
         walks++;
 
         // repeat the shares while the walk holds them
-        for (int pair = first; pair < first + 112 && pair < IDS; pair += 2) begin
+        for (int pair = first; pair < first + 112 && pair < VALID_IDS; pair += 2) begin
           for (int lane = 0; lane < 3; lane++) begin
             share(lane, pair);
-            if (pair + 1 < IDS)
+            if (pair + 1 < VALID_IDS)
               share(lane + 3, pair + 1);
           end
           next_cycle();
@@ -2538,7 +2546,7 @@ module prs_tb;
         rp_post(0, ADDR_COUNT + 16'(r << 2), '0);
         while (rp_queue.size() != 0 || rp_busy) begin
           retire_groups(2);
-          for (int k = 0; k < 2 && r + k < IDS; k++) begin
+          for (int k = 0; k < 2 && r + k < VALID_IDS; k++) begin
             int steady = r + k;
             int commits = 0;
             share(6 + k, steady);
@@ -2606,7 +2614,7 @@ module prs_tb;
 
       // release both mappings in one cycle
       lane = 0;
-      for (int r = 0; r < IDS; r++) begin
+      for (int r = 0; r < VALID_IDS; r++) begin
         if (conf[r] != 2) begin
           fail($sformatf("bench: register %0d holds %0d mappings, expected 2", r, conf[r]));
           return;
@@ -2630,7 +2638,7 @@ module prs_tb;
     // dropped, and a count that wrapped instead would keep the register from
     // being offered when all are allocated again.
     task overdraw_every_register();
-      for (int r = 0; r < IDS; r++) begin
+      for (int r = 0; r < VALID_IDS; r++) begin
         commit(r % LANES, r);
         if (r % LANES == LANES - 1)
           next_cycle();
@@ -2656,7 +2664,7 @@ module prs_tb;
       int tag;
       settle();
       retire_groups(0);
-      if (total_conf() != IDS) begin
+      if (total_conf() != VALID_IDS) begin
         fail($sformatf("bench: %0d registers mapped before the allocation retries", total_conf()));
         return;
       end
@@ -2798,8 +2806,8 @@ module prs_tb;
     endtask
 
     function int free_register(int after);
-      for (int i = 1; i <= IDS; i++) begin
-        int r = (after + i) % IDS;
+      for (int i = 1; i <= VALID_IDS; i++) begin
+        int r = (after + i) % VALID_IDS;
         if (conf[r] == 0 && pend_share[r] == 0 && claim_share[r] == 0 && claim_commit[r] == 0)
           return r;
       end
@@ -2873,6 +2881,440 @@ module prs_tb;
       note("error events against a read");
       error_timing(16);
       settle_and_check(8);
+    endtask
+
+    // Invalid IDs
+    // The steps use indices 95, 96 and 127. With 128 registers a slice all
+    // three are valid, so every expected answer and ERROR value is worked out
+    // from valid_id() and the bench's account rather than typed in.
+    int invalid_slices[$];
+    int invalid_steps = 0;
+    int invalid_events = 0;
+    int walk_probes = 0;
+
+    function int step_lane(int position, int turn);
+      return (position + turn) % LANES;
+    endfunction
+
+    // One cycle of share and commit lanes on a settled unit, between a clear
+    // and a read of ERROR. An entry of -1 leaves the lane idle. A register
+    // that is shared and committed in one cycle must not take more commits
+    // than its count, which the bench's account can't follow.
+    task lanes_step(string what, int share_ids[LANES], int commit_ids[LANES]);
+      logic [7:0] expected_valid = '0;
+      logic [7:0] expected_ok = '0;
+      logic [3:0] expected_error = '0;
+      int granted[int];
+      int committed[int];
+      settle();
+      retire_groups(0);
+      rp_write_reg(ADDR_ERROR, 32'hF);
+
+      // work out the answer and the error events
+      for (int lane = 0; lane < LANES; lane++) begin
+        int r = share_ids[lane];
+        int rank = 0;
+        if (r < 0)
+          continue;
+        for (int earlier = 0; earlier < lane; earlier++)
+          if (share_ids[earlier] == r)
+            rank++;
+        expected_valid[lane] = 1'b1;
+        if (!valid_id(r)) begin
+          expected_error |= ERR_SHARE_INVALID;
+        end else if (conf[r] == 0) begin
+          expected_error |= ERR_SHARE_FREE;
+        end else if (rank < 3 && conf[r] + rank <= 6) begin
+          expected_ok[lane] = 1'b1;
+          granted[r] = granted.exists(r) ? granted[r] + 1 : 1;
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        int r = commit_ids[lane];
+        if (r < 0)
+          continue;
+        if (!valid_id(r))
+          expected_error |= ERR_COMMIT_INVALID;
+        else
+          committed[r] = committed.exists(r) ? committed[r] + 1 : 1;
+      end
+      foreach (committed[r]) begin
+        int applied = conf[r] + (granted.exists(r) ? granted[r] : 0);
+        if (committed[r] > applied)
+          expected_error |= ERR_COMMIT_FREE;
+        if (granted.exists(r) && committed[r] > conf[r])
+          fail($sformatf("bench: step '%s' commits register %0d past its count", what, r));
+      end
+
+      // drive the lanes and check the answer
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (share_ids[lane] >= 0)
+          share(lane, share_ids[lane]);
+        if (commit_ids[lane] >= 0)
+          commit(lane, commit_ids[lane]);
+      end
+      next_cycle();
+      next_cycle();
+      if (expected_valid != 0 && (gr_hold !== 1'b0 || gr_valid !== expected_valid || gr_ok !== expected_ok))
+        fail($sformatf("%s: hold %b valid %b ok %b, expected 0 %b %b",
+                       what, gr_hold, gr_valid, gr_ok, expected_valid, expected_ok));
+      idle_cycles(4);
+      settle();
+      rp_expect(ADDR_ERROR, 32'(expected_error));
+      invalid_steps++;
+      if (expected_error & (ERR_SHARE_INVALID | ERR_COMMIT_INVALID))
+        invalid_events++;
+    endtask
+
+    // Shares and commits of indices 95, 96 and 127 in one slice, alone and
+    // beside valid registers of the same slice
+    task invalid_lanes(int slice);
+      int low = preg_id(slice, 95);
+      int first = preg_id(slice, 96);
+      int last = preg_id(slice, 127);
+      int other = preg_id(slice, 40 + slice);
+      int none[LANES] = '{default: -1};
+      int shares[LANES];
+      int commits[LANES];
+      int turn = slice;
+
+      // each ID alone on a share lane and on a commit lane
+      shares = none;
+      shares[step_lane(0, turn)] = first;
+      lanes_step($sformatf("share of %0d alone", first), shares, none);
+      shares[step_lane(0, turn)] = last;
+      lanes_step($sformatf("share of %0d alone", last), shares, none);
+      shares[step_lane(0, turn)] = low;
+      lanes_step($sformatf("share of %0d alone", low), shares, none);
+      commits = none;
+      commits[step_lane(3, turn)] = first;
+      lanes_step($sformatf("commit of %0d alone", first), none, commits);
+      commits[step_lane(3, turn)] = last;
+      lanes_step($sformatf("commit of %0d alone", last), none, commits);
+
+      // beside shares of valid registers of the slice, with repeated IDs
+      shares = none;
+      shares[step_lane(0, turn)] = first;
+      shares[step_lane(1, turn)] = low;
+      shares[step_lane(2, turn)] = last;
+      shares[step_lane(3, turn)] = first;
+      shares[step_lane(4, turn)] = other;
+      shares[step_lane(5, turn)] = first;
+      shares[step_lane(6, turn)] = first;
+      shares[step_lane(7, turn)] = low;
+      lanes_step($sformatf("shares of %0d and %0d beside %0d and %0d", first, last, low, other), shares, none);
+
+      // beside commits of valid registers of the slice
+      commits = none;
+      commits[step_lane(0, turn)] = last;
+      commits[step_lane(1, turn)] = low;
+      commits[step_lane(2, turn)] = first;
+      commits[step_lane(5, turn)] = other;
+      lanes_step($sformatf("commits of %0d and %0d beside %0d and %0d", last, first, low, other), none, commits);
+
+      // an invalid share with a valid commit, and the reverse
+      shares = none;
+      commits = none;
+      shares[step_lane(2, turn)] = first;
+      commits[step_lane(6, turn)] = low;
+      lanes_step($sformatf("share of %0d and commit of %0d", first, low), shares, commits);
+      shares = none;
+      commits = none;
+      shares[step_lane(4, turn)] = other;
+      commits[step_lane(1, turn)] = last;
+      lanes_step($sformatf("commit of %0d and share of %0d", last, other), shares, commits);
+
+      // release every mapping of index 95 beside invalid commits
+      commits = none;
+      commits[step_lane(0, turn)] = first;
+      for (int i = 0; i < conf[low] && i < 4; i++)
+        commits[step_lane(2 + i, turn)] = low;
+      commits[step_lane(7, turn)] = last;
+      lanes_step($sformatf("commits of %0d and %0d beside every mapping of %0d", first, last, low), none, commits);
+
+      // beside a share and a commit of a free register, so every event fires
+      shares = none;
+      commits = none;
+      shares[step_lane(0, turn)] = last;
+      shares[step_lane(7, turn)] = low;
+      commits[step_lane(0, turn)] = first;
+      commits[step_lane(7, turn)] = low;
+      if (conf[low] == 0)
+        lanes_step($sformatf("share of %0d and commit of %0d beside %0d while free", last, first, low), shares, commits);
+      else
+        fail($sformatf("bench: register %0d is still mapped", low));
+    endtask
+
+    // Read the counts of the invalid indices and of the valid indices that
+    // an index bit dropped from 96 or 127 would reach
+    task read_alias_counts(int slice);
+      int indices[10] = '{0, 31, 32, 63, 64, 95, 96, 100, 127, REGS_PER_SLICE - 1};
+      rp_fast = 1;
+      foreach (indices[i])
+        rp_post(0, ADDR_COUNT + 16'(preg_id(slice, indices[i]) << 2), '0);
+      rp_wait();
+      rp_fast = 0;
+    endtask
+
+    // With one slice full and the other slices free, allocations come only
+    // from the other slices. Once they are full too, allocation lanes are
+    // held.
+    task fill_one_slice(int full_slice);
+      int lane = 0;
+      int allocated_before;
+      int tag;
+      settle();
+      allocate_every_register();
+
+      // release every register of the other slices
+      for (int r = 0; r < VALID_IDS; r++) begin
+        if (slice_of(r) == full_slice)
+          continue;
+        while (conf[r] - claim_commit[r] > 0 && can_commit(r)) begin
+          if (lane == LANES) begin
+            next_cycle();
+            lane = 0;
+          end
+          commit(lane, r);
+          lane++;
+        end
+      end
+      next_cycle();
+      idle_cycles(4);
+      settle();
+      for (int index = 0; index < REGS_PER_SLICE; index++)
+        if (conf[preg_id(full_slice, index)] == 0)
+          fail($sformatf("bench: register %0d of the full slice is free", preg_id(full_slice, index)));
+
+      // allocate the other slices again
+      allocated_before = slice_allocs[full_slice];
+      allocate_until_full();
+      retire_groups(0);
+      if (slice_allocs[full_slice] != allocated_before)
+        fail($sformatf("slice %0d allocated %0d registers while every valid one was mapped",
+                       full_slice, slice_allocs[full_slice] - allocated_before));
+
+      // retry with every register mapped, beside shares that the offer hold refuses
+      settle();
+      rp_write_reg(ADDR_ERROR, 32'hF);
+      tag = head;
+      for (int c = 0; c <= 6; c++) begin
+        if (c < 6) begin
+          alloc_all();
+          share(0, preg_id(full_slice, 127));
+          share(1, preg_id(full_slice, 96));
+        end
+        next_cycle();
+        if (c > 0)
+          expect_held(tag, 8'h03);
+      end
+      settle();
+      rp_expect(ADDR_ERROR, 32'h0);
+    endtask
+
+    // Groups of valid shares, some beside invalid ones, are undone by a walk.
+    // While the walk holds renames, each cycle carries shares of invalid IDs
+    // beside valid ones, which must raise no event. With commits on, each
+    // cycle of the walk also commits an invalid ID beside a valid register of
+    // its slice, which is applied while the invalid one is dropped.
+    task invalid_during_walk(int groups, bit mixed, bit commits, bit probes);
+      int target;
+      int flush_edge;
+      int hold_last;
+      logic [3:0] expected = '0;
+      settle();
+      retire_groups(0);
+      rp_write_reg(ADDR_ERROR, 32'hF);
+
+      // groups that the walk undoes
+      // With 128 registers a slice the shares of indices 96 to 127 are left
+      // out of the groups and the commits, where they would change counts.
+      for (int g = 0; g < groups; g++) begin
+        void'(share_lanes(3, -1));
+        if (mixed && g % 2 == 0 && REGS_PER_SLICE < 128) begin
+          int slice = below(SLICES);
+          share(4, preg_id(slice, REGS_PER_SLICE + below(128 - REGS_PER_SLICE)));
+          void'(share_lanes(1, slice));
+          expected |= ERR_SHARE_INVALID;
+        end
+        next_cycle();
+      end
+      idle_cycles(4);
+
+      // flush, with held shares of invalid IDs from its own cycle on
+      target = (head - groups) & (TAGS - 1);
+      flush(target);
+      flush_edge = edge_count + 1;
+      hold_last = flush_edge + groups + (ref_model.revision == PRS_ECO ? 3 : 2);
+      while (edge_count + 1 <= hold_last) begin
+        int slice = below(SLICES);
+        share(0, preg_id(slice, 96));
+        share(1, preg_id(slice, 95));
+        share(2, preg_id(slice, 127));
+        share(3, preg_id((slice + 1) % SLICES, 96 + below(32)));
+        if (commits) begin
+          int r = pick_commit(slice, 1);
+          if (REGS_PER_SLICE < 128) begin
+            commit(0, preg_id(slice, REGS_PER_SLICE + below(128 - REGS_PER_SLICE)));
+            expected |= ERR_COMMIT_INVALID;
+          end
+          if (r >= 0)
+            commit(1, r);
+        end
+
+        // probe an ID of index 127 while the walk runs
+        if (probes && rp_queue.size() == 0 && !rp_busy) begin
+          logic [15:0] address = ADDR_COUNT + 16'(preg_id(slice, 127) << 2);
+          if (valid_id(preg_id(slice, 127)))
+            rp_post(0, address, '0);
+          else
+            rp_post_expect(address, 32'h0);
+          walk_probes++;
+        end
+        next_cycle();
+        check_hold(flush_edge, hold_last);
+      end
+      next_cycle();
+      check_hold(flush_edge, hold_last);
+      rp_wait();
+      settle();
+      compare_counts();
+      rp_expect(ADDR_ERROR, 32'(expected));
+      rp_write_reg(ADDR_ERROR, 32'hF);
+    endtask
+
+    // A flush to the head holds its own renames and undoes nothing
+    task invalid_with_flush_at_head();
+      settle();
+      rp_write_reg(ADDR_ERROR, 32'hF);
+      flush(head);
+      share(0, preg_id(0, 96));
+      share(1, preg_id(7, 127));
+      share(2, preg_id(7, 95));
+      next_cycle();
+      idle_cycles(4);
+      settle();
+      compare_counts();
+      rp_expect(ADDR_ERROR, 32'h0);
+    endtask
+
+    // A core reset clears ERROR and the events still in flight. The shares
+    // and commits are sampled from four edges before the first edge that
+    // sees the reset up to that edge.
+    task invalid_across_reset();
+      for (int offset = 0; offset < 5; offset++) begin
+        settle();
+        for (int c = offset; c >= 0; c--) begin
+          share(0, preg_id(2, 127));
+          commit(1, preg_id(5, 96));
+          commit(2, preg_id(6, 95));
+          if (c == 0)
+            core_rst_value = 1'b0;
+          next_cycle();
+        end
+        idle_cycles(2);
+        core_rst_value = 1'b1;
+        settle();
+        rp_expect(ADDR_ERROR, 32'h0);
+      end
+    endtask
+
+    // ERROR keeps the invalid-ID bits until a write of 1 clears them, and a
+    // new event sets a bit again after its clear.
+    task invalid_error_rules();
+      logic [3:0] both = ERR_SHARE_INVALID | ERR_COMMIT_INVALID;
+      if (REGS_PER_SLICE >= 128)
+        return;
+      settle();
+      rp_write_reg(ADDR_ERROR, 32'hF);
+      share(5, preg_id(3, 100));
+      commit(2, preg_id(4, 127));
+      next_cycle();
+      idle_cycles(4);
+      settle();
+      rp_expect(ADDR_ERROR, 32'(both));
+
+      // sticky through traffic without events
+      for (int c = 0; c < 20; c++) begin
+        void'(share_lanes(4, -1));
+        next_cycle();
+      end
+      idle_cycles(4);
+      settle();
+      rp_expect(ADDR_ERROR, 32'(both));
+
+      // clear one bit, then write zero
+      rp_write_reg(ADDR_ERROR, 32'(ERR_SHARE_INVALID));
+      rp_expect(ADDR_ERROR, 32'(ERR_COMMIT_INVALID));
+      rp_write_reg(ADDR_ERROR, 32'h0);
+      rp_expect(ADDR_ERROR, 32'(ERR_COMMIT_INVALID));
+      rp_write_reg(ADDR_ERROR, 32'(ERR_SHARE_FREE | ERR_COMMIT_FREE));
+      rp_expect(ADDR_ERROR, 32'(ERR_COMMIT_INVALID));
+
+      // set the cleared bit again
+      share(0, preg_id(6, 96));
+      next_cycle();
+      idle_cycles(4);
+      settle();
+      rp_expect(ADDR_ERROR, 32'(both));
+      rp_write_reg(ADDR_ERROR, 32'(both));
+      rp_expect(ADDR_ERROR, 32'h0);
+    endtask
+
+    task test_invalid();
+      int full_slices[$];
+      if (REGS_PER_SLICE < 128) begin
+        note($sformatf("%0d registers a slice: indices %0d to 127 (IDs %0d to 1023) are invalid",
+                       REGS_PER_SLICE, REGS_PER_SLICE, VALID_IDS));
+        for (int slice = 0; slice < SLICES; slice++) begin
+          invalid_slices.push_back(slice);
+          full_slices.push_back(slice);
+        end
+      end else begin
+        note("128 registers a slice: every index is valid, so no invalid ID is driven");
+        note("skipped: invalid shares and commits, error bits 1 and 3, ERROR rules for them, probes of invalid IDs");
+        note("indices 95, 96 and 127 of slices 0 and 7 (IDs 767, 768 and 1023 among them) take the same steps as valid registers");
+        invalid_slices = '{0, 7};
+        full_slices = '{0, 7};
+      end
+
+      note("every valid register allocated, then allocation retries");
+      allocate_every_register();
+      fill_one_slice(full_slices[0]);
+
+      note("indices 95, 96 and 127 alone and beside other registers of their slice");
+      foreach (invalid_slices[i]) begin
+        invalid_lanes(invalid_slices[i]);
+        read_alias_counts(invalid_slices[i]);
+      end
+      invalid_error_rules();
+
+      note("shares of indices 96 and 127 held by a flush and its walk");
+      invalid_with_flush_at_head();
+      invalid_during_walk(6, 0, 0, 0);
+      invalid_during_walk(12, 1, 1, 0);
+      invalid_during_walk(48, 1, 1, 1);
+
+      note("each slice full while the others allocate");
+      foreach (full_slices[i])
+        fill_one_slice(full_slices[i]);
+
+      // release and allocate everything again, in the model's order
+      note("releasing every register and allocating again");
+      release_all();
+      settle();
+      allocate_every_register();
+      foreach (invalid_slices[i])
+        read_alias_counts(invalid_slices[i]);
+      settle_and_check(8);
+
+      note("core resets with error events in flight");
+      invalid_across_reset();
+      settle_and_check(8);
+      note($sformatf("%0d lane steps, %0d of them with invalid IDs, %0d probes during walks",
+                     invalid_steps, invalid_events, walk_probes));
+      if (REGS_PER_SLICE < 128 && invalid_events == 0)
+        fail("bench: no step drove an invalid ID");
     endtask
 
     // Random mixes
@@ -2967,6 +3409,7 @@ module prs_tb;
         "walks": test_walks();
         "sweep": test_sweep();
         "random": test_random();
+        "invalid": test_invalid();
         default: finish_fail($sformatf("unknown test %s", test_name));
       endcase
       rp_wait();

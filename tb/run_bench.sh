@@ -17,6 +17,7 @@ runs=(
   "+test=limits"
   "+test=walks"
   "+test=sweep"
+  "+test=invalid"
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3"

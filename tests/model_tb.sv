@@ -10,6 +10,7 @@ module model_tb;
   int           checks;
   int           mismatches;
   int           line_number;
+  bit           size_match;
   string        case_name;
 
   function automatic prs_core_in_t idle_input();
@@ -149,6 +150,13 @@ module model_tb;
     command = tokens[0];
     arguments = tokens.size() - 1;
     case (command)
+      "size":
+        if (arguments == 1 && tokens[1] == "any")
+          size_match = 1'b1;
+        else if (arguments == 1 && (tokens[1] == "64" || tokens[1] == "96" || tokens[1] == "128"))
+          size_match = number(tokens, 1) == REGS_PER_SLICE;
+        else
+          fail_line("size takes 64, 96, 128 or any");
       "revision":
         if (arguments == 1 && tokens[1] == "eco")
           model.revision = PRS_ECO;
@@ -244,6 +252,7 @@ module model_tb;
     line_number = 0;
     model = new();
     reset_level = 1'b1;
+    size_match = 1'b1;
     next_in = idle_input();
 
     fd = $fopen(path, "r");
@@ -255,7 +264,8 @@ module model_tb;
     while ($fgets(line, fd) != 0) begin
       line_number++;
       split(line, tokens);
-      if (tokens.size() != 0)
+      // Skip the lines of a size block for another build
+      if (tokens.size() != 0 && (size_match || tokens[0] == "size"))
         execute(tokens);
     end
     $fclose(fd);
@@ -286,6 +296,8 @@ module model_tb;
       $display("0 passed, 1 failed");
       $fatal(1);
     end
+
+    $display("model cases at %0d registers a slice", REGS_PER_SLICE);
 
     // run each comma-separated case
     start = 0;

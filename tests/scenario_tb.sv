@@ -79,6 +79,7 @@ module scenario_tb;
   int           mismatches = 0;
   int           line_number = 0;
   int           compare_from = 1 << 30;
+  bit           size_match = 1'b1;
   string        case_name;
   event         cycle_done;
 
@@ -368,6 +369,13 @@ module scenario_tb;
     int arguments = tokens.size() - 1;
     int lane;
     case (command)
+      "size":
+        if (arguments == 1 && tokens[1] == "any")
+          size_match = 1'b1;
+        else if (arguments == 1 && (tokens[1] == "64" || tokens[1] == "96" || tokens[1] == "128"))
+          size_match = number(tokens, 1) == REGS_PER_SLICE;
+        else
+          report("size takes 64, 96, 128 or any");
       "revision":
         if (arguments == 1 && tokens[1] == "eco")
           model.revision = PRS_ECO;
@@ -471,13 +479,14 @@ module scenario_tb;
       model.revision = PRS_ECO;
     next_in = idle_input();
     port_in = idle_input();
-    $display("case %s", case_name);
+    $display("case %s at %0d registers a slice", case_name, REGS_PER_SLICE);
 
     // Run the commands, and a few idle edges after the last to catch late differences
     while ($fgets(line, fd) != 0) begin
       line_number++;
       split(line, tokens);
-      if (tokens.size() != 0)
+      // Skip the lines of a size block for another build
+      if (tokens.size() != 0 && (size_match || tokens[0] == "size"))
         execute(tokens);
     end
     $fclose(fd);
