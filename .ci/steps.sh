@@ -84,6 +84,8 @@ step model-scenarios-96 env SIZE=96 bash tests/run_model_tests.sh
 step scenarios-96 make SIZE=96 scenarios eco-scenarios
 step signoff-function-top-96 signoff run signoff/prs_top_96.toml --only lock,design,bench,coverage,mutants
 step signoff-function-slice-96 signoff run signoff/prs_slice_96.toml --only lock,design
+# A run outside sign-off's bench, which alone catches a dropped lane in one register's share-error OR
+step bench-share-errors-96 env SIZE=96 bash tb/run_bench.sh "+test=share_errors"
 step signoff-function-top-96-eco bash -c "make eco-rtl && signoff run signoff/prs_top_96_eco.toml --only lock,design,bench --out build/signoff/eco_fn_top_96_ci"
 
 # Derivative's slice through detailed placement and its top through global placement, as above

@@ -419,8 +419,10 @@ to the documents alone.
        free registers. The interface row now reads "no slice shows a valid offer in that cycle", the
        row for more lanes than offers needs at least one valid offer, and the Picker section gives
        the one cycle in three. No change to the RTL or model.
-     - ``one_free_register.txt`` (to be written: requests with allocation lanes held at edges 1 and 2,
-       and register 5 allocated from edge 3)
+     - ``one_free_register.txt`` (ID 5 offered at edges 0, 3 and 6, requests with allocation lanes held
+       at edges 1, 2, 4 and 5 with no tag, and ID 5 allocated at edge 6). A copy of the RTL whose
+       picker leaves out an offer that is not taken from one load only fails it at edge 2, whose
+       request takes ID 5 (``register 0x0000 is 0x1 on the RTL, expected 0x201`` at 128 registers)
    * - R27
      - The hold list includes "the top is in reset", and a held cycle's valid share lanes are answered
        with ``gr_valid`` high. Reset gives every ``gr_valid`` low for a request sampled at ``A + 1``,
@@ -433,9 +435,11 @@ to the documents alone.
        held by slice 0's busy from its own reset and answered with ``gr_valid`` 1 on its valid lanes.
        The model agrees. The interface (Rename and grant) now states these values once, and Holding
        renames, Reset and the invalid-ID row refer to them. No change to the RTL or model.
-     - ``reset_gr_valid.txt`` (to be written). ``reset_assert_release.txt`` checks ``gr_valid`` at
-       ``A + 1``, ``E + 3`` and ``E + 4`` only, and ``test=resets`` compares ``gr_valid`` with the
-       model in every cycle of random traffic, which does not put a share lane at every edge
+     - ``reset_gr_valid.txt`` (share lanes in every request from ``A - 3`` to ``E + 7``, and every
+       answer checked). A copy of the RTL whose input and grant registers load the share lanes in
+       reset fails it for every request sampled from ``A + 1`` to ``E + 3`` (``gr_valid is 0x5 on the
+       RTL, expected 0x0`` first), and one that answers ``gr_valid`` 0 while slice 0 is busy fails it
+       for the request of ``E + 4`` (``gr_valid is 0x0 on the RTL, expected 0x11``)
    * - R28
      - The offer hold runs from each slice's offer register through the top's NOR to the head, log and
        increment registers of every slice in one cycle, with no top register between. The

@@ -2061,6 +2061,51 @@ module prs_tb;
       settle_and_check(8);
     endtask
 
+    // Every lane sets the same ERROR bit for a share of a free register, so
+    // each pair of lane and register gets a window of its own, from the
+    // clear of the pair before to its own read.
+    task test_share_errors();
+      int pairs = 0;
+      settle();
+      rp_write_reg(ADDR_ERROR, 32'hF);
+      rp_expect(ADDR_ERROR, 32'h0);
+      rp_fast = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int r = 0; r < IDS; r++) begin
+          int read;
+          int clear;
+          if (!valid_id(r))
+            continue;
+
+          // share the free register on this lane alone
+          share(lane, r);
+          next_cycle();
+
+          // read ERROR once the event has reached it, then clear it, back to back
+          idle_cycles(3);
+          rp_post(0, ADDR_ERROR, '0);
+          read = rp_posted;
+          rp_post(1, ADDR_ERROR, 32'(ERR_SHARE_FREE));
+          clear = rp_posted;
+          while (rp_completed < read)
+            next_cycle();
+          if (rp_last_data !== 32'(ERR_SHARE_FREE))
+            fail($sformatf("ERROR %h after a share of free register %0d on lane %0d alone, expected %h",
+                           rp_last_data, r, lane, ERR_SHARE_FREE));
+
+          // wait for the clear before the next share
+          while (rp_completed < clear)
+            next_cycle();
+          pairs++;
+        end
+        note($sformatf("lane %0d: each of %0d free registers set ERROR[0] alone", lane, VALID_IDS));
+      end
+      rp_fast = 0;
+      rp_expect(ADDR_ERROR, 32'h0);
+      note($sformatf("%0d pairs of lane and register, each in a window of its own", pairs));
+      settle_and_check(8);
+    endtask
+
     // Flush and walk
     task make_groups(int count);
       for (int g = 0; g < count; g++) begin
@@ -3377,6 +3422,9 @@ module prs_tb;
       void'($value$plusargs("window=%d", window_cycles));
       void'($value$plusargs("cycles=%d", random_cycles));
       void'($value$plusargs("watchdog_us=%f", watchdog_us));
+      // Allow the share error windows 0.1 us a pair, about 1.4 times what they take
+      if (test_name == "share_errors" && !$test$plusargs("watchdog_us"))
+        watchdog_us = 0.1 * LANES * VALID_IDS;
       verbose = $test$plusargs("verbose");
       rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
       for (int i = 0; i < test_name.len(); i++)
@@ -3410,6 +3458,7 @@ module prs_tb;
         "sweep": test_sweep();
         "random": test_random();
         "invalid": test_invalid();
+        "share_errors": test_share_errors();
         default: finish_fail($sformatf("unknown test %s", test_name));
       endcase
       rp_wait();

@@ -22,6 +22,8 @@ runs=(
   "+test=random +seed=2"
   "+test=random +seed=3"
   "+test=random +seed=4"
+  # Left out of sign-off's runs, which would run past their time limit with it
+  "+test=share_errors"
 )
 period="+period_ns=1.176"
 
