@@ -240,12 +240,43 @@ area without the macros. A record of each run is linked from its name.
      - 0
      - 23,655 and 479 a slice, 5,610 and 164 at the top
      - 2,760, 2,760, 749, 749
+   * - `r17 <r17_derivative_size.rst>`_
+     - top, 96 registers a slice, slice at 445 rows
+     - routing
+     - 
+     - 
+     - 
+     - 0
+     - 16 router markers, 21 after repair
+     - 5,857
+     - 728
+   * - `r17 <r17_derivative_size.rst>`_
+     - slice, top, 96 registers a slice, slice at 446 rows
+     - routing (the flow's timing)
+     - +25.6, +37.3
+     - 0
+     - +8.9, +14.3
+     - 0
+     - 0, 0
+     - 17,187 and 468, 5,709 and 164
+     - 1,980, 688
+   * - `r18 <r18_derivative_signoff.rst>`_
+     - slice, top, 96 registers a slice
+     - sign-off with ``--record``, own checks, view check
+     - +26.7, +38.3
+     - 0
+     - +8.3, +13.1
+     - 0
+     - 0, 0
+     - 17,655, 5,873 (spares included)
+     - 2,028, 706
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement, release
 1.0), ``slice_route.png`` and ``top_route.png`` (routed, r13), each written
 from the stage's DEF by ``flow/common/picture.tcl``, and
 ``slice_spares.png`` and ``top_spares.png`` (the spares by group, those that
 the ECO takes over marked), written by ``flow/common/spare_picture.py``.
-``make pictures`` writes the last four. ``signoff.csv`` holds the figures
+``make pictures`` writes the last four, and ``make SIZE=96 pictures`` the
+derivative's four, named with ``_96`` (r17). ``signoff.csv`` holds the figures
 of the last recorded sign-off runs, as the sign-off command's ``--record``
 writes them.

@@ -15,6 +15,22 @@ prs_slice,setup_slack_ns,0.018887
 prs_slice,synth_cells,20660
 prs_slice,timed_endpoints,6624
 prs_slice,wire_length_um,250274
+prs_slice_96,bench_cycles,2039
+prs_slice_96,bench_updates_per_cycle,24
+prs_slice_96,bench_window_end_ns,412.2
+prs_slice_96,bench_window_start_ns,110
+prs_slice_96,cell_area_um2,2028.47
+prs_slice_96,core_area_um2,6021.48
+prs_slice_96,die_area_um2,6151.54
+prs_slice_96,excepted_endpoints,0
+prs_slice_96,exceptions,2
+prs_slice_96,hold_slack_ns,0.008278
+prs_slice_96,period_ns,1.176
+prs_slice_96,power_mw,17.6273
+prs_slice_96,setup_slack_ns,0.026721
+prs_slice_96,synth_cells,15508
+prs_slice_96,timed_endpoints,5062
+prs_slice_96,wire_length_um,161709
 prs_slice_eco,bench_cycles,2082
 prs_slice_eco,bench_updates_per_cycle,24
 prs_slice_eco,bench_window_end_ns,440.4
@@ -48,6 +64,23 @@ prs_top,setup_slack_ns,0.047698
 prs_top,synth_cells,3326
 prs_top,timed_endpoints,5401
 prs_top,wire_length_um,160440
+prs_top_96,bench_cycles,2039
+prs_top_96,bench_updates_per_cycle,24
+prs_top_96,bench_window_end_ns,412.2
+prs_top_96,bench_window_start_ns,110
+prs_top_96,cell_area_um2,706.459
+prs_top_96,core_area_um2,101424
+prs_top_96,die_area_um2,106918
+prs_top_96,excepted_endpoints,604
+prs_top_96,exceptions,22
+prs_top_96,hold_slack_ns,0.013106
+prs_top_96,max_delays_ns,1.176
+prs_top_96,period_ns,1.176
+prs_top_96,power_mw,142.688
+prs_top_96,setup_slack_ns,0.038322
+prs_top_96,synth_cells,3332
+prs_top_96,timed_endpoints,5401
+prs_top_96,wire_length_um,157391
 prs_top_eco,bench_cycles,2082
 prs_top_eco,bench_updates_per_cycle,24
 prs_top_eco,bench_window_end_ns,440.4
