@@ -392,8 +392,8 @@ to the documents alone.
        and the top row's 12 nm above one, at both sizes (120,960 and 132,840 nm at 96). The
        specification (Derived sizes, Derived sizes at 96 registers) now names the grid of each figure
        and gives the top's phases. No change to the scripts.
-     - the top's route at 96 with no router marker (r17); sign-off's DRC of the top at 96
-       [r18: DRC result of ``prs_top`` at 96 registers]
+     - the top's route at 96 with no router marker (r17); sign-off's routing and DRC of the top at 96
+       (r18: 0 router markers, 0 DRC markers judged in 222 of 1,107 windows)
    * - R25
      - Slice 3 has every register from 0 to 95 at a count of 1 or more. Read by the letter, index 96
        has count 0 and no pending update, so it is the lowest eligible index, and an allocation returns
@@ -455,8 +455,8 @@ to the documents alone.
        Grant path budget and the slice ports except ``req_group_valid``, and Offer hold budget takes
        the spread of the slices' mean arrivals out of the top's 550 ps (about 490 ps left at 128). No
        change to the RTL or constraints.
-     - flat timing at 96 (``make SIZE=96 flat-timing``)
-       [r18: the loop's worst setup slack at SS and the spread of the slices' mean arrivals]
+     - flat timing at 96 (``make SIZE=96 flat-timing``), which now names the loop: +139.6 ps of setup
+       at SS, with the slices' mean arrivals spread from 299.8 to 383.1 ps (r18)
    * - R29
      - The spine row at 128 registers listed 144 broadcast, 58 steered, 32 offer, 15 merged and 12
        other nets, 261 in all, against its own 279 to 292. The slice ports give 18 steered nets a

@@ -310,11 +310,10 @@ revisions of the 128 build. It differs in its valid IDs, its outline and its
 figures. Its valid IDs are 0 to 767. The core must not send the IDs 768 to
 1023, and the unit never allocates them (Bagpipe-PRS interface, Invalid IDs).
 
-Its first layout run, r17, routed the base revision of both levels. Sign-off
-of the derivative has not run, its ECO revision has not been built, and no
-views or pin order have been written for it, so the figures that depend on
-them are still open.
-[r18: sign-off result of each level and revision of the derivative.]
+Its layouts are those of r17 (base revision) and r19 (ECO revision). Each
+of its four configurations gave SIGNOFF PASS in a run of its own (r18 for
+the base revision, r19 for the ECO revision); the release run of both sizes
+from a fresh clone has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -330,9 +329,10 @@ them are still open.
 
 The notch is as wide as at 128 registers but 38.88 um shorter, and the rename,
 grant and allocation pins stand on its wall that faces east, as at 128
-registers. The derivative has no released pin order, so the pin placer places
-its top's pins.
-[r18: pin order of both levels and revisions, committed in ``handoff/``.]
+registers. The pin placer places the derivative's top pins, and the pin order
+of both levels and revisions is committed in ``handoff/`` as
+``prs_slice_96_pins.csv`` and ``prs_top_96_pins.csv``, which sign-off holds
+each build to.
 
 Ports and clocks
 ~~~~~~~~~~~~~~~~
@@ -342,21 +342,22 @@ constraint files, and they count from the mean clock arrival at the top's
 registers in the same way.
 
 The clock insertion delay from the ``core_clk`` port to the registers of both
-levels is [r18: minimum to maximum and mean at SS] at SS and
-[r18: minimum to maximum and mean at FF] at FF, over all
-[r18: number of ``core_clk`` registers] registers (flat timing of ``make
-SIZE=96 checks``). The top's own port registers see a mean of
-[r18: mean at SS] at SS and [r18: mean at FF] at FF, and ``rp_clk`` reaches
-its registers after [r18: range at SS and at FF].
+levels is 295 to 398 ps, with a mean of 335 ps, at SS and 180 to 242 ps,
+with a mean of 207 ps, at FF, over all 9,766 ``core_clk`` registers (flat
+timing of ``make SIZE=96 checks``, r18). The top's own registers see a mean
+of 383 ps at SS and 225 ps at FF, so you should allow 383 ps (SS) and
+225 ps (FF) at the ``core_clk`` port when you place the port budgets, as
+sign-off does. ``rp_clk`` reaches its registers after 59 to 62 ps at SS and
+34 to 36 ps at FF. Counted from the mean over every register instead, the
+commit and flush inputs keep only -1.3 ps (SS) and -4.8 ps (FF) of hold.
 
 Power and supplies
 ~~~~~~~~~~~~~~~~~~
 
 On the testbench's sustained workload at the typical corner, sign-off gives
-[r18: power of a slice, mW] for a slice and [r18: power of the top, mW] for
-the top, of which [r18: power of the eight slices, mW] is in the eight slices.
-The ECO revision draws
-[r18: ECO revision's power of a slice and of the top, mW]. These figures rest
+17.63 mW for a slice and 142.69 mW for the top, of which 141.02 mW is in
+the eight slices (r18). The ECO revision draws
+[r19: ECO revision's power of a slice and of the top, mW]. These figures rest
 on the log macro's typical-only view, so they are estimates.
 
 The supply pins and layers below come from the routed layouts of r17.
@@ -383,5 +384,7 @@ supply on its M9 straps, one VDD and one VSS bump in each 50 um square (40 of
 each at 128 registers). The static IR-drop budget is split as in the 128
 build.
 
-The view check (``make SIZE=96 check-handoff REV=all``) has not run.
-[r18: its setup and hold figures at SS and FF against sign-off's.]
+The view check (``make SIZE=96 check-handoff REV=all``) passes in both
+modes at SS and FF for both revisions. On the base views it gives +40.0 ps
+of setup at SS and +14.3 ps of hold at FF, against sign-off's +38.3 and
++13.1 ps, and +39.4 ps of setup at SS on the ECO views.

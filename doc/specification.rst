@@ -786,11 +786,9 @@ therefore close in 550 ps less the spread of the slices' mean arrivals. That
 spread was 56 ps at SS in the 128 build (r07, see Clock distribution), which
 leaves the top about 490 ps. The top's own timing sees the spread, because
 the slices' timing views carry each slice's clock tree in their arcs, and flat
-timing includes the loop among its paths between registers, although it
-reports only the grant path by name. At 96 registers a slice only the top's
-own layout timing of r17 has covered the loop so far.
-[r18: the loop's worst setup slack at SS and the spread of the slices' mean
-arrivals, from flat timing of ``make SIZE=96 flat-timing``.]
+timing reports the loop by name beside the grant path. At 96 registers a
+slice the slices' mean arrivals spread from 299.8 to 383.1 ps at SS, 83 ps,
+and the loop keeps +139.6 ps of setup at SS over both levels (r18).
 
 Spare cells
 ~~~~~~~~~~~
@@ -975,14 +973,16 @@ utilization gives.
 The first layout run of the derivative, r17, took the base revision of both
 levels through routing with no router marker. The layout flow's own timing of
 the routed layouts gave +25.6 ps of setup at SS and +8.9 ps of hold at FF in
-the slice, and +37.3 ps and +14.3 ps in the top. Sign-off of the derivative,
-its ECO revision, its hand-off views and the project's own checks at 96
-registers have not run yet, so no sign-off, power or IR figure is given here.
-The top's supply entry at 96 registers, bumps on its M9 straps, is given in
-the integration notes (Bagpipe-PRS integration notes, Derivative of 96
-registers a slice).
-[r18: power of a slice and of the top on the workload, and the static IR drop
-of each level against its 1% and 2%, from sign-off at 96 registers.]
+the slice, and +37.3 ps and +14.3 ps in the top. Sign-off of the base
+revision (r18) gave +26.7 ps of setup at SS and +8.3 ps of hold at FF in the
+slice, and +38.3 ps and +13.1 ps in the top. On the workload at the typical
+corner a slice draws 17.63 mW, 15.91 mW of it in its three macros, and the
+whole unit 142.69 mW. The static IR drop is 0.83% in the slice against its
+1% and 1.28% in the top against its 2%; both rest on the macro's
+typical-only view and sign-off's accounting of its power, so they are
+estimates. The top's supply entry at 96 registers, bumps on its M9 straps,
+is given in the integration notes (Bagpipe-PRS integration notes, Derivative
+of 96 registers a slice).
 
 Sizes
 ~~~~~
