@@ -356,8 +356,8 @@ Power and supplies
 
 On the testbench's sustained workload at the typical corner, sign-off gives
 17.63 mW for a slice and 142.69 mW for the top, of which 141.02 mW is in
-the eight slices (r18). The ECO revision draws
-[r19: ECO revision's power of a slice and of the top, mW]. These figures rest
+the eight slices (r18). The ECO revision draws 17.63 mW a slice and 142.74 mW in all (r19).
+These figures rest
 on the log macro's typical-only view, so they are estimates.
 
 The supply pins and layers below come from the routed layouts of r17.

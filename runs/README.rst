@@ -270,6 +270,16 @@ area without the macros. A record of each run is linked from its name.
      - 0, 0
      - 17,655, 5,873 (spares included)
      - 2,028, 706
+   * - `r19 <r19_derivative_eco.rst>`_
+     - ECO slice, ECO top, 96 registers a slice, metal only
+     - sign-off with ``--record``, own checks, view check
+     - +13.2, +38.0
+     - 0
+     - +5.1, +13.1
+     - 0
+     - 0, 0
+     - 17,655, 5,873 (spares included)
+     - 2,028, 706
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement, release
 1.0), ``slice_route.png`` and ``top_route.png`` (routed, r13), each written

@@ -1,5 +1,5 @@
 r17: size and floorplan of the 96-register derivative
-====================================================
+=====================================================
 
 The derivative is the same RTL with the 96-register header
 (``rtl/size96/prs_config.vh``), built by ``make SIZE=96`` into

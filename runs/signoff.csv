@@ -31,6 +31,22 @@ prs_slice_96,setup_slack_ns,0.026721
 prs_slice_96,synth_cells,15508
 prs_slice_96,timed_endpoints,5062
 prs_slice_96,wire_length_um,161709
+prs_slice_96_eco,bench_cycles,2039
+prs_slice_96_eco,bench_updates_per_cycle,24
+prs_slice_96_eco,bench_window_end_ns,412.2
+prs_slice_96_eco,bench_window_start_ns,110
+prs_slice_96_eco,cell_area_um2,2028.47
+prs_slice_96_eco,core_area_um2,6021.48
+prs_slice_96_eco,die_area_um2,6151.54
+prs_slice_96_eco,excepted_endpoints,0
+prs_slice_96_eco,exceptions,2
+prs_slice_96_eco,hold_slack_ns,0.00508
+prs_slice_96_eco,period_ns,1.176
+prs_slice_96_eco,power_mw,17.6342
+prs_slice_96_eco,setup_slack_ns,0.013231
+prs_slice_96_eco,synth_cells,15617
+prs_slice_96_eco,timed_endpoints,5062
+prs_slice_96_eco,wire_length_um,163300
 prs_slice_eco,bench_cycles,2082
 prs_slice_eco,bench_updates_per_cycle,24
 prs_slice_eco,bench_window_end_ns,440.4
@@ -81,6 +97,23 @@ prs_top_96,setup_slack_ns,0.038322
 prs_top_96,synth_cells,3332
 prs_top_96,timed_endpoints,5401
 prs_top_96,wire_length_um,157391
+prs_top_96_eco,bench_cycles,2039
+prs_top_96_eco,bench_updates_per_cycle,24
+prs_top_96_eco,bench_window_end_ns,412.2
+prs_top_96_eco,bench_window_start_ns,110
+prs_top_96_eco,cell_area_um2,706.459
+prs_top_96_eco,core_area_um2,101424
+prs_top_96_eco,die_area_um2,106918
+prs_top_96_eco,excepted_endpoints,604
+prs_top_96_eco,exceptions,22
+prs_top_96_eco,hold_slack_ns,0.013105
+prs_top_96_eco,max_delays_ns,1.176
+prs_top_96_eco,period_ns,1.176
+prs_top_96_eco,power_mw,142.742
+prs_top_96_eco,setup_slack_ns,0.038012
+prs_top_96_eco,synth_cells,3332
+prs_top_96_eco,timed_endpoints,5401
+prs_top_96_eco,wire_length_um,157391
 prs_top_eco,bench_cycles,2082
 prs_top_eco,bench_updates_per_cycle,24
 prs_top_eco,bench_window_end_ns,440.4

@@ -1,23 +1,50 @@
 # Bagpipe-PRS
 
 Bagpipe-PRS is the physical register sharing and reclamation unit of an
-8-wide out-of-order server core. It keeps a 3-bit share count for each of
-1,024 physical registers, so that eliminated moves, load-reuse hits and
+8-wide out-of-order server core. It keeps a 3-bit share count for each
+physical register, so that eliminated moves, load-reuse hits and
 value-predicted destinations can share a register, and frees a register only
 when its count returns to zero. A delta log of the last 64 rename groups, in
-32 two-port macros, lets a flush undo the counts of the groups it squashes.
-The unit is built in ASAP7 at 850 MHz as eight hardened slices and a top
-around them, in an L-shaped outline beside the rename map table.
+two-port macros, lets a flush undo the counts of the groups it squashes. The
+unit is built in ASAP7 at 850 MHz as eight hardened slices and a top around
+them, in an L-shaped outline beside the rename map table.
 
-Two revisions ship. The base revision holds a flush that arrives during a
-walk until the walk ends. The ECO revision, a functional ECO that awaits the
-core team's approval, lets an older flush retarget the walk at once and
-drops a younger one. Both levels of the base revision carry spare cells, and
-the ECO revision takes some of them over in the metal layers alone, so it
-can go in after the base masks are made. `doc/integration.rst` says how to
-pick one.
+It is built at two sizes from the same RTL, constraints and layout scripts.
+One header per size sets the registers of a slice, and `make SIZE=96` picks
+the derivative's (`doc/integration.rst`, Size and revision):
+
+| Size | Registers | Log macros | Levels | State |
+|---|---|---|---|---|
+| 128 registers a slice | 1,024 | 32 | `prs_slice`, `prs_top` | released as 1.1 (tag `release-1.1`), signed off in r16 |
+| 96 registers a slice (the requirements' plan) | 768 | 24 | `prs_slice_96`, `prs_top_96` | every level of both revisions signed off one by one (r18, r19); its release run has not run |
+
+Two revisions ship at each size. The base revision holds a flush that
+arrives during a walk until the walk ends. The ECO revision, a functional ECO
+that awaits the core team's approval, lets an older flush retarget the walk
+at once and drops a younger one. Both levels of the base revision carry
+spare cells, and the ECO revision takes some of them over in the metal layers
+alone, so it can go in after the base masks are made. `doc/integration.rst`
+says how to pick a size and a revision.
 
 ![Routed top: eight slices in an L around the rename map table's notch](runs/top_route.png)
+
+## Release 1.2
+
+Release 1.2 adds the 96-register derivative to the released 128-register
+build, in both revisions. The derivative's layouts, ECO and hand-off views
+are built (r17, r19), and each of its four configurations gave SIGNOFF PASS
+in a run of its own, with its figures recorded:
+
+    SIGNOFF PASS prs_slice_96: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS prs_top_96: 30 passed; not applicable: frozen, antenna, faults, record
+    SIGNOFF PASS prs_slice_96_eco: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS prs_top_96_eco: 31 passed; not applicable: antenna, faults, record
+
+The 128-register build's four layouts rebuild byte for byte those of r13
+and r14 (SHA-256 `027888f4...`, `088260dd...`, `c69cd19b...`,
+`ea49fa3e...`), checked on this machine against a fresh build of `bb3ab06`.
+The release run of both sizes from a fresh clone with the release bars has
+not run yet, so release 1.2 is not tagged.
 
 ## Release 1.1
 
@@ -62,11 +89,49 @@ What changed since release 1.0:
 * The top's south and west pins follow release 1.0's committed pin order,
   and the routed top is repaired to 40 ps of setup margin.
 
-Release 1.0 stays buildable at its tag: `git checkout release-1.0` (commit
-`d44e880`), then `make signoff SIGNOFF_ARGS="--seed 2112 --release"` in an
-empty build folder. Its README gives its own figures.
+Releases 1.0 and 1.1 stay buildable at their tags: `git checkout
+release-1.0` (commit `d44e880`) or `git checkout release-1.1` (commit
+`bb3ab06`), then `make signoff SIGNOFF_ARGS="--seed 2112 --release"` in an
+empty build folder. Each tag's README gives its own figures, and neither
+knows the `SIZE` setting.
 
-## Targets and results
+## Targets and results, 96 registers a slice
+
+The derivative's figures come from its per-level sign-off runs with
+`--record` in the work tree (`runs/README.rst`): r18 for the base revision,
+on the RTL and design files of `a19d8ef` while the testbench's share-error
+run, which is not one of sign-off's bench runs, was being added, and r19 for
+the ECO revision at `f07db27`. The flat-timing rows come from `make SIZE=96
+checks` of each revision on those outputs. Its layouts are those of r17
+(base) and r19 (ECO).
+
+| Target | Specification | Slice, base | Slice, ECO | Top, base | Top, ECO | Run |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +26.7 ps | +13.2 ps | +38.3 ps | +38.0 ps | r18, r19 |
+| Hold at FF (8 ps uncertainty) | no negative slack | +8.3 ps | +5.1 ps | +13.1 ps | +13.1 ps | r18, r19 |
+| Flat timing over both levels, `func`, setup SS / hold FF | no negative slack | | | +37.4 / +8.3 ps | +37.2 / +9.0 ps | r18, r19 (`make SIZE=96 checks`) |
+| Offer hold loop through the top, setup SS / hold FF | met | | | +139.6 / +209.9 ps | +134.2 / +211.2 ps | flat timing |
+| Rename inputs (470 ps), setup / hold at SS, FF | met | | | +94.2 / +1.7, +356.6 / +1.7 ps | +94.3 / +1.6, +356.4 / +1.5 ps | flat timing |
+| Grant and allocation outputs (470 ps) | met | | | +238.8 / +142.1, +471.9 / +57.5 ps | +238.8 / +142.1, +471.6 / +57.4 ps | flat timing |
+| Commit and flush inputs (640 ps) | met | | | +179.7 / -1.3, +319.2 / -4.8 ps (see Open; sign-off's port check passes) | +179.7 / -1.4, +319.0 / -5.0 ps | flat timing |
+| Register port in / out (2.5 ns) | met | | | in +2,013.8 / +43.6, +2,242.8 / +17.3; out +2,123.3 / +178.1, +2,300.9 / +80.7 ps | | flat timing |
+| Register-port clock, every `rp_clk` path | 5.0 ns | | | +327.1 / +43.6, +768.1 / +17.3 ps | | flat timing |
+| Updates a cycle on the workload | at least 24 | 24.00 | 24.00 | 24.00 | 24.00 | bench |
+| Slice utilization | 46% within one point | 45.89% routed (45.08% without spares) | 45.89% | | | r18 |
+| Die area (the derivative's ceilings) | slice at most 6,500 um2, top at most 112,400 um2 | 6,151.5 um2 | 6,151.5 um2 | 106,918 um2 | 106,918 um2 | r18, r19 |
+| Channels between slices | at most 12 um | | | 11.988 um, spine 11.880 um | same | r18 (own check) |
+| SLVT share of cells (spares included) | at most 28% | 16.0% | 16.0% | 2.6% | | r18 (own check) |
+| Static IR drop (estimate, see Open) | 3% (1% slice, 2% top) | 0.83% | 0.83% | 1.28% | 1.28% | r18, r19 |
+| Power on the workload (estimate) | | 17.63 mW | 17.63 mW | 142.69 mW | 142.74 mW | r18, r19 |
+| Cells placed, function and spares | about 20,000 a slice, 10,000 top | 17,187 and 468 | 17,187 and 468 | 5,709 and 164 | 5,709 and 164 | r18 |
+| ECO: spare gates, spare flops taken | at most 150, a few | | 130, 0 | | 0, 0 | r19 (ECO report) |
+| ECO: cells added, removed, moved, resized | none (metal only) | | 0, 0, 0, 0 (110 gates retired in place) | | 0, 0, 0, 0 | r19 (ECO report) |
+| Coverage | 90% of lines and branches | 100% | 100% | 100% | 100% | r18, r19 |
+| Mutants (seed 2112) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | r18, r19 |
+| Invalid IDs (indices 96 to 127) on share and commit lanes and at the count probe | refused or dropped, error bit set, no count change | | | `+test=invalid` and `invalid_ids.txt` pass | pass | bench, scenario cases |
+| Sign-off | SIGNOFF PASS at every level | PASS | PASS | PASS | PASS | r18, r19 |
+
+## Targets and results, 128 registers a slice
 
 Each figure names its run (`runs/README.rst`). All come from the release
 run r16 at `bb3ab06`, which rebuilt the layouts of r13 (base revision) and
@@ -102,37 +167,65 @@ each revision.
 
 ## Status
 
-Release 1.1 (commit `bb3ab06`, tag `release-1.1`) is signed off: both
-revisions of both levels gave SIGNOFF PASS with the release bars in one
-`make signoff` from a fresh clone (r16), with the spares of the base
-revision and the ECO in the metal layers alone. Release 1.0 (commit
-`d44e880`, tag `release-1.0`) was signed off the same way (r12).
+Release 1.1 (commit `bb3ab06`, tag `release-1.1`) is signed off at 128
+registers a slice: both revisions of both levels gave SIGNOFF PASS with the
+release bars in one `make signoff` from a fresh clone (r16). Release 1.0
+(commit `d44e880`, tag `release-1.0`) was signed off the same way (r12). At
+96 registers a slice, each of the four configurations gave SIGNOFF PASS in a
+run of its own in the work tree (r18, r19); the release run of both sizes
+from a fresh clone has not run, so release 1.2 is open.
 
-Closed: specification with the spare plan, interface, design review (R1 to
-R23; R21 to R23 from the review of the registered flush), reference model
-and its scenarios in both revisions, RTL of both levels at 128 registers a
-slice (the size that comes nearest 20,000 cells a slice at synthesis; 32 log
-macros rather than the 24 of the planned 96 registers, see the
-specification's derived sizes), testbench with the workload in both
-revisions, scan chains with lockup latches, spare cells in both levels,
-clock trees, routing, power grids to the bump sites, the outline goals, the
-functional ECO in the metal layers alone on the routed slice (123 spare
-gates, no cell added, removed, moved or resized, proved equal to the
-patched RTL) and the top around it (3 nets at 5 router markers rerouted,
-no cell changed), the hand-off views of both levels in both revisions, and
-the project's own checks (flat timing with the clock across both levels and
-each port group's slack, scan shift through every chain, four-state reset,
-targets, supply landings, ECO report, view check, the register block's unit
-test).
+Closed: specification with the spare plan and the derivative's section,
+interface with the error bits and the invalid-ID rules, design review (R1 to
+R29; R24 to R29 from the review of the derivative), reference model and its
+scenarios in both revisions at both sizes, RTL of both levels with one
+sizing header a size (128 registers a slice for the shipping build, the size
+that comes nearest 20,000 cells a slice at synthesis, and the planned 96 for
+the derivative), testbench with the workload and the invalid-ID run in both
+revisions at both sizes, scan chains with lockup latches, spare cells in
+both levels, clock trees, routing, power grids to the bump sites, the
+outline goals of both sizes, the functional ECO in the metal layers alone on
+the routed slice of both sizes (123 spare gates at 128, 130 at 96; no cell
+added, removed, moved or resized; proved equal to the patched RTL) and the
+top around it, the hand-off views of both levels in both revisions at both
+sizes, and the project's own checks (flat timing with the clock across both
+levels, the offer hold loop and each port group's slack, scan shift through
+every chain, four-state reset, targets, supply landings, ECO report, view
+check, the register block's unit test).
 
-The read pipeline's last stage, redundant in the walk's busy test of
-release 1.0's ECO revision, is not redundant in the reworked patch: the
-bench fails 9 of its 10 runs on a copy without it (`tb/README.rst`).
+The invalid-ID logic, unreachable at 128 registers, was tested at 96 for the
+first time. No RTL fault was found: an invalid ID on a share lane is refused
+and sets `ERROR[1]`, on a commit lane it is dropped and sets `ERROR[3]`, a
+`COUNT` read of it returns 0, no count changes, and no slice offers an index
+of 96 or more, also with every register of a slice taken
+(`tb/README.rst`, `+test=invalid`).
 
 Open:
 
-* The ECO slice keeps +15.5 ps of setup at SS against +18.9 ps in the
-  base. The patch's cone still adds loads to base nets, and its rerouted
+* Release 1.2 has not had its fresh-clone run of both sizes with the release
+  bars, so it is not tagged.
+* At 96 registers, flat timing's port table gives the commit and flush inputs
+  -1.3 ps of hold at SS and -4.8 ps at FF. The table counts the budgets from
+  the mean clock arrival over every register of both levels (335 ps at SS),
+  while the top's registers that take these ports see a mean of 383 ps;
+  sign-off, which counts from the top's own registers, passes these ports at
+  both corners. At 128 registers the same table gives +42.5 and +35.5 ps.
+  Integration that places the input budget at the top's own clock arrival
+  (`doc/integration.rst`) meets it; one that places it at the mean of all
+  registers needs about 5 ps more input hold delay.
+* The top's survivor 29 at 96 registers (lane 6 dropped from the
+  share-error OR of one register) is caught only by `+test=share_errors`,
+  which takes 41.5 s at 128 registers and so runs outside sign-off's bench
+  (in `tb/run_bench.sh` and in CI at 96 registers); sign-off's mutant check
+  still counts it.
+* At 96 registers the ECO slice keeps +13.2 ps of setup at SS against
+  +26.7 ps in the base (r19). The patch rewrites the walk head's input, and
+  the path from `req_group_valid` now runs through eight spare gates, the
+  first of them one of the thin spread rather than one beside the walk
+  registers; routing the patch's nets cost 16 ps of the flow's margin. No
+  further change was tried.
+* At 128 registers the ECO slice keeps +15.5 ps of setup at SS against
+  +18.9 ps in the base. The patch's cone still adds loads to base nets, and its rerouted
   nets run beside base wires, so some base paths slow by a few ps.
 * The ECO top's whole run in r14 left two mutants (seed 2112) that the
   bench missed: survivor 5, which writes the log word of one register that
@@ -163,8 +256,6 @@ Open:
   in `prs_top_regs` held enabled while an access is staged), is caught only
   by the register block's unit test (`make unit-tests`), since sign-off's
   mutant check runs only the testbench.
-* With 128 registers a slice every 7-bit index is valid, so the invalid-ID
-  rules and their error bits cannot be exercised.
 * The testbench cannot tell the exact core edge at which a register-port
   write takes effect. An `ERROR` clear that meets a new event in the same
   cycle is checked only by the register block's unit test, at the block's
@@ -179,7 +270,9 @@ Open:
   to 7% more capacitance than sign-off's; the kit has one set of extraction
   rules, so the SS and FF files are the same.
 * The west spine cut carries 280 nets against a limit of 303 (70% of 433
-  tracks) in r13, and 279 to 292 in earlier placements.
+  tracks) in r13, and 279 to 292 in earlier placements; at 96 registers it
+  carries 274 of 434 tracks and the east cut 284 (r17).
+
 
 ## Building and testing
 
@@ -197,11 +290,15 @@ command's function checks on the top (RTL, bench, coverage and mutants), the
 ECO revision's scenario cases and testbench on its patched RTL, the slice
 through detailed placement with its floorplan check, equivalence and early
 sign-off, and the top through global placement with its floorplan check and
-early sign-off.
+early sign-off, first at 128 registers a slice and then the same at 96, with
+the bench's share-error run at 96.
 
 `make` rebuilds every result from the committed files into `build/` (on the
 work machine a link to a cache folder, made by hand). A stage reruns when the content of its
-inputs changes. Other targets:
+inputs changes. Every target builds the 128-register unit, or the 96-register
+derivative with `SIZE=96` (for example `make SIZE=96 signoff`), into folders,
+views and sign-off configurations of its own named with `_96`; the test
+scripts take `SIZE=96` from the environment. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -216,15 +313,15 @@ inputs changes. Other targets:
 | `make checks`, `make checks CHECKS_REV=eco` | the project's own checks: flat timing with clock and port tables, scan shift, four-state reset, targets, supply landings |
 | `make unit-tests` | the register block's unit test: a register-port write against error events and counted traffic around its edge |
 | `make pictures` | the routed pictures of both levels and the pictures of the spares in `runs/` |
-| `tb/run_bench.sh` | the testbench in Verilator, or one run in the simulator |
+| `tb/run_bench.sh` | the testbench in Verilator, or one run in the simulator (`SIZE=96` for the derivative) |
 | `tests/run_model_tests.sh` | the reference model's scenarios |
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/`, `macros/` | RTL, one module per file, and the log macro's model |
+| `rtl/`, `macros/` | RTL, one module per file, the sizing header of each size (`rtl/size128/`, `rtl/size96/`), and the log macro's model |
 | `eco/` | the ECO revision's RTL and testbench patches and their make include |
-| `designs/` | design files of the slice and of the ECO revision's configurations |
+| `designs/` | design files of the slice, of the derivative and of the ECO revision's configurations |
 | `handoff/` | committed pin order of each level and revision |
 | `model/`, `tests/cases/` | cycle-accurate reference model and its scenarios |
 | `tb/` | self-checking top-level testbench |
