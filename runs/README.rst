@@ -280,6 +280,16 @@ area without the macros. A record of each run is linked from its name.
      - 0, 0
      - 17,655, 5,873 (spares included)
      - 2,028, 706
+   * - `r20 <r20_release_1_2_size96.rst>`_
+     - slice, ECO slice, top, ECO top, 96 registers a slice, from a fresh clone of ``498b57d``
+     - sign-off with release bars, own checks, view check
+     - +26.7, +13.2, +38.3, +38.0
+     - 0
+     - +8.3, +5.1, +13.1, +13.1
+     - 0
+     - 0
+     - 17,655 a slice, 5,873 at the top (spares included)
+     - 2,028, 2,028, 706, 706
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement, release
 1.0), ``slice_route.png`` and ``top_route.png`` (routed, r13), each written

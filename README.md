@@ -16,7 +16,7 @@ the derivative's (`doc/integration.rst`, Size and revision):
 | Size | Registers | Log macros | Levels | State |
 |---|---|---|---|---|
 | 128 registers a slice | 1,024 | 32 | `prs_slice`, `prs_top` | released as 1.1 (tag `release-1.1`), signed off in r16 |
-| 96 registers a slice (the requirements' plan) | 768 | 24 | `prs_slice_96`, `prs_top_96` | every level of both revisions signed off one by one (r18, r19); its release run has not run |
+| 96 registers a slice (the requirements' plan) | 768 | 24 | `prs_slice_96`, `prs_top_96` | signed off with the release bars from a fresh clone of `498b57d` (r20); release 1.2 awaits the 128 build's run of the same commit |
 
 Two revisions ship at each size. The base revision holds a flush that
 arrives during a walk until the walk ends. The ECO revision, a functional ECO
@@ -31,20 +31,28 @@ says how to pick a size and a revision.
 ## Release 1.2
 
 Release 1.2 adds the 96-register derivative to the released 128-register
-build, in both revisions. The derivative's layouts, ECO and hand-off views
-are built (r17, r19), and each of its four configurations gave SIGNOFF PASS
-in a run of its own, with its figures recorded:
+build, in both revisions. Its candidate is commit `498b57d`. The release run
+of the derivative, r20 (`make SIZE=96 signoff SIGNOFF_ARGS="--seed 2112
+--release -j 14"` from a fresh clone of that commit with an empty build
+folder, 1 h 31 min), built both revisions of both levels with their hand-off
+views, rebuilt the layouts of r17 and r19 byte for byte, held every figure
+to the record of r18 and r19, and gave:
 
-    SIGNOFF PASS prs_slice_96: 29 passed; not applicable: frozen, antenna, levels, faults, record
-    SIGNOFF PASS prs_top_96: 30 passed; not applicable: frozen, antenna, faults, record
-    SIGNOFF PASS prs_slice_96_eco: 30 passed; not applicable: antenna, levels, faults, record
-    SIGNOFF PASS prs_top_96_eco: 31 passed; not applicable: antenna, faults, record
+    SIGNOFF PASS prs_slice_96: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS prs_slice_96_eco: 30 passed; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS prs_top_96: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS prs_top_96_eco: 31 passed; not applicable: lock, antenna, faults
+
+The same run passed the own checks of both revisions (`make SIZE=96
+checks`, `make SIZE=96 checks CHECKS_REV=eco`) and the view check (`make
+SIZE=96 check-handoff REV=all`). `lock` is not applicable in a clone; in the
+work tree `signoff lock` passes at the same commit.
 
 The 128-register build's four layouts rebuild byte for byte those of r13
 and r14 (SHA-256 `027888f4...`, `088260dd...`, `c69cd19b...`,
 `ea49fa3e...`), checked on this machine against a fresh build of `bb3ab06`.
-The release run of both sizes from a fresh clone with the release bars has
-not run yet, so release 1.2 is not tagged.
+Its release run from a fresh clone of `498b57d` has not run yet, so release
+1.2 is not tagged.
 
 ## Release 1.1
 
@@ -68,8 +76,9 @@ passed the slice and the top but timed out in the ECO slice's gate-level
 simulation on a loaded machine; `bb3ab06` gives that level a patience of
 5 and adds the walks run's log-word check, and changes no layout.
 The commits on main after `bb3ab06` add the run records, a probe of the
-ECO patch and a test of the metal-only ECO's steps for a new register
-(`make eco-metal-flop-test`); they change no input of the four layouts.
+ECO patch, a test of the metal-only ECO's steps for a new register (`make
+eco-metal-flop-test`) and the 96-register derivative; the four layouts of
+the 128 build rebuild byte for byte at `498b57d`.
 
 What changed since release 1.0:
 
@@ -97,13 +106,11 @@ knows the `SIZE` setting.
 
 ## Targets and results, 96 registers a slice
 
-The derivative's figures come from its per-level sign-off runs with
-`--record` in the work tree (`runs/README.rst`): r18 for the base revision,
-on the RTL and design files of `a19d8ef` while the testbench's share-error
-run, which is not one of sign-off's bench runs, was being added, and r19 for
-the ECO revision at `f07db27`. The flat-timing rows come from `make SIZE=96
-checks` of each revision on those outputs. Its layouts are those of r17
-(base) and r19 (ECO).
+Every figure comes from the release run r20, a fresh clone of `498b57d`
+(`runs/README.rst`), and equals the record that the per-level runs r18
+(base revision) and r19 (ECO revision) wrote in the work tree. The
+flat-timing rows come from r20's `make SIZE=96 checks` of each revision.
+The layouts are those of r17 (base) and r19 (ECO), rebuilt byte for byte.
 
 | Target | Specification | Slice, base | Slice, ECO | Top, base | Top, ECO | Run |
 |---|---|---|---|---|---|---|
@@ -171,9 +178,10 @@ Release 1.1 (commit `bb3ab06`, tag `release-1.1`) is signed off at 128
 registers a slice: both revisions of both levels gave SIGNOFF PASS with the
 release bars in one `make signoff` from a fresh clone (r16). Release 1.0
 (commit `d44e880`, tag `release-1.0`) was signed off the same way (r12). At
-96 registers a slice, each of the four configurations gave SIGNOFF PASS in a
-run of its own in the work tree (r18, r19); the release run of both sizes
-from a fresh clone has not run, so release 1.2 is open.
+96 registers a slice, both revisions of both levels gave SIGNOFF PASS with
+the release bars from a fresh clone of the release 1.2 candidate `498b57d`
+(r20). The 128 build's run of that commit is still to come, so release 1.2
+is open.
 
 Closed: specification with the spare plan and the derivative's section,
 interface with the error bits and the invalid-ID rules, design review (R1 to
@@ -202,8 +210,8 @@ of 96 or more, also with every register of a slice taken
 
 Open:
 
-* Release 1.2 has not had its fresh-clone run of both sizes with the release
-  bars, so it is not tagged.
+* Release 1.2's candidate `498b57d` has had its fresh-clone run at 96
+  registers (r20) but not yet at 128, so it is not tagged.
 * At 96 registers, flat timing's port table gives the commit and flush inputs
   -1.3 ps of hold at SS and -4.8 ps at FF. The table counts the budgets from
   the mean clock arrival over every register of both levels (335 ps at SS),
