@@ -78,12 +78,14 @@ Views
 the same file names, so you pick one by its folder. ``make check-handoff``
 reads the views back and times the top with them (see below).
 
-Release 1.1 (tag ``release-1.1``, commit ``bb3ab06``) is the one to take at
-128 registers a slice. The derivative has no release yet. Release 1.1's base
-revision carries spare cells in both levels, and its ECO revision changes only
-the metal layers of the base layouts. The top's timing views of release 1.1
-carry the arcs of ``scan_en`` and ``scan_out[16]``. Those of release 1.0 (tag
-``release-1.0``, commit ``d44e880``) lack them, so a top built from 1.0's
+Release 1.2 (tag ``release-1.2``, commit ``498b57d``) is the one to take at
+either size. Its 128-register layouts are those of release 1.1 (tag
+``release-1.1``, commit ``bb3ab06``), and it adds the 96-register derivative.
+In both releases the base revision carries spare cells in both levels, and the
+ECO revision changes only the metal layers of the base layouts. The top's
+timing views of releases 1.1 and 1.2 carry the arcs of ``scan_en`` and
+``scan_out[16]``. Those of release 1.0 (tag ``release-1.0``, commit
+``d44e880``) lack them, so a top built from 1.0's
 views does not time the scan enable or the last chain's output.
 
 .. list-table::

@@ -290,6 +290,16 @@ area without the macros. A record of each run is linked from its name.
      - 0
      - 17,655 a slice, 5,873 at the top (spares included)
      - 2,028, 2,028, 706, 706
+   * - `r21 <r21_release_1_2_size128.rst>`_
+     - slice, ECO slice, top, ECO top, 128 registers a slice, from a fresh clone of ``498b57d`` (release 1.2)
+     - sign-off with release bars, own checks, view check
+     - +18.9, +15.5, +47.7, +47.2
+     - 0
+     - +7.5, +7.6, +16.0, +16.0
+     - 0
+     - 0
+     - 23,655 and 479 a slice, 5,610 and 164 at the top
+     - 2,760, 2,760, 749, 749
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement, release
 1.0), ``slice_route.png`` and ``top_route.png`` (routed, r13), each written

@@ -84,3 +84,6 @@ its record in ``runs/signoff.csv``.
 This is the release run of one size. The 128-register build has not yet
 been run from a fresh clone of ``498b57d``; until it has, release 1.2 is not
 tagged.
+
+r21 is that run of the 128-register build; with it, ``498b57d`` is tagged
+``release-1.2``.

@@ -15,8 +15,8 @@ the derivative's (`doc/integration.rst`, Size and revision):
 
 | Size | Registers | Log macros | Levels | State |
 |---|---|---|---|---|
-| 128 registers a slice | 1,024 | 32 | `prs_slice`, `prs_top` | released as 1.1 (tag `release-1.1`), signed off in r16 |
-| 96 registers a slice (the requirements' plan) | 768 | 24 | `prs_slice_96`, `prs_top_96` | signed off with the release bars from a fresh clone of `498b57d` (r20); release 1.2 awaits the 128 build's run of the same commit |
+| 128 registers a slice | 1,024 | 32 | `prs_slice`, `prs_top` | released in 1.1 and 1.2 (tag `release-1.2`), signed off with the release bars from a fresh clone of `498b57d` (r21) |
+| 96 registers a slice (the requirements' plan) | 768 | 24 | `prs_slice_96`, `prs_top_96` | released in 1.2 (tag `release-1.2`), signed off with the release bars from a fresh clone of `498b57d` (r20) |
 
 Two revisions ship at each size. The base revision holds a flush that
 arrives during a walk until the walk ends. The ECO revision, a functional ECO
@@ -30,29 +30,37 @@ says how to pick a size and a revision.
 
 ## Release 1.2
 
-Release 1.2 adds the 96-register derivative to the released 128-register
-build, in both revisions. Its candidate is commit `498b57d`. The release run
-of the derivative, r20 (`make SIZE=96 signoff SIGNOFF_ARGS="--seed 2112
---release -j 14"` from a fresh clone of that commit with an empty build
-folder, 1 h 31 min), built both revisions of both levels with their hand-off
-views, rebuilt the layouts of r17 and r19 byte for byte, held every figure
-to the record of r18 and r19, and gave:
+Release 1.2 is commit `498b57d`, tag `release-1.2`. It adds the 96-register
+derivative to the 128-register build, both in both revisions. Its release
+run is two runs from fresh clones of that commit with an empty build
+folder, one for each size. Each built both revisions of both levels with
+their hand-off views, rebuilt the layouts of its size byte for byte, held
+every figure to its record in `runs/signoff.csv`, and passed the own checks
+of both revisions (`make checks`, `make checks CHECKS_REV=eco`) and the view
+check (`make check-handoff REV=all`).
+
+r20, `make SIZE=96 signoff SIGNOFF_ARGS="--seed 2112 --release -j 14"`
+(1 h 31 min), rebuilt the layouts of r17 and r19 and gave:
 
     SIGNOFF PASS prs_slice_96: 29 passed; not applicable: lock, frozen, antenna, levels, faults
     SIGNOFF PASS prs_slice_96_eco: 30 passed; not applicable: lock, antenna, levels, faults
     SIGNOFF PASS prs_top_96: 30 passed; not applicable: lock, frozen, antenna, faults
     SIGNOFF PASS prs_top_96_eco: 31 passed; not applicable: lock, antenna, faults
 
-The same run passed the own checks of both revisions (`make SIZE=96
-checks`, `make SIZE=96 checks CHECKS_REV=eco`) and the view check (`make
-SIZE=96 check-handoff REV=all`). `lock` is not applicable in a clone; in the
-work tree `signoff lock` passes at the same commit.
+r21, `make signoff SIGNOFF_ARGS="--seed 2112 --release -j 14"` (1 h 33
+min), rebuilt the layouts of r13 and r14 (SHA-256 `027888f4...`,
+`088260dd...`, `c69cd19b...`, `ea49fa3e...`), so the 128-register layouts
+of release 1.2 are those of release 1.1, and gave:
 
-The 128-register build's four layouts rebuild byte for byte those of r13
-and r14 (SHA-256 `027888f4...`, `088260dd...`, `c69cd19b...`,
-`ea49fa3e...`), checked on this machine against a fresh build of `bb3ab06`.
-Its release run from a fresh clone of `498b57d` has not run yet, so release
-1.2 is not tagged.
+    SIGNOFF PASS prs_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS prs_slice_eco: 30 passed; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS prs_top: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS prs_top_eco: 31 passed; not applicable: lock, antenna, faults
+
+`lock` is not applicable in a clone, which has no specification lock beside
+it; in the work tree `signoff lock` passes at the same commit (4 locked
+files). The commits on main after `498b57d` add only the records of r20 and
+r21 and this README.
 
 ## Release 1.1
 
@@ -102,7 +110,8 @@ Releases 1.0 and 1.1 stay buildable at their tags: `git checkout
 release-1.0` (commit `d44e880`) or `git checkout release-1.1` (commit
 `bb3ab06`), then `make signoff SIGNOFF_ARGS="--seed 2112 --release"` in an
 empty build folder. Each tag's README gives its own figures, and neither
-knows the `SIZE` setting.
+knows the `SIZE` setting. Release 1.2 builds the same way from `git
+checkout release-1.2`, with `make SIZE=96 signoff ...` for the derivative.
 
 ## Targets and results, 96 registers a slice
 
@@ -141,16 +150,19 @@ The layouts are those of r17 (base) and r19 (ECO), rebuilt byte for byte.
 ## Targets and results, 128 registers a slice
 
 Each figure names its run (`runs/README.rst`). All come from the release
-run r16 at `bb3ab06`, which rebuilt the layouts of r13 (base revision) and
-r14 (ECO revision) byte for byte and held each figure to their records in
-`runs/signoff.csv`; the flat-timing rows come from its `make checks` of
-each revision.
+run r21, a fresh clone of `498b57d` (release 1.2), which rebuilt the
+layouts of r13 (base revision) and r14 (ECO revision) byte for byte and
+held each figure to their records in `runs/signoff.csv`; the flat-timing
+rows come from its `make checks` of each revision. Every figure equals that
+of release 1.1's run r16 at `bb3ab06`; the offer hold loop was first
+reported after r16.
 
 | Target | Specification | Slice, base | Slice, ECO | Top, base | Top, ECO | Run |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +18.9 ps | +15.5 ps | +47.7 ps | +47.2 ps | r16 |
-| Hold at FF (8 ps uncertainty) | no negative slack | +7.5 ps | +7.6 ps | +16.0 ps | +16.0 ps | r16 |
-| Flat timing over both levels, `func`, setup SS / hold FF | no negative slack | | | +46.9 / +7.5 ps | +46.4 / +7.6 ps | r16 (`make checks`, each revision) |
+| Core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +18.9 ps | +15.5 ps | +47.7 ps | +47.2 ps | r21 |
+| Hold at FF (8 ps uncertainty) | no negative slack | +7.5 ps | +7.6 ps | +16.0 ps | +16.0 ps | r21 |
+| Flat timing over both levels, `func`, setup SS / hold FF | no negative slack | | | +46.9 / +7.5 ps | +46.4 / +7.6 ps | r21 (`make checks`, each revision) |
+| Offer hold loop through the top, setup SS / hold FF | met | | | +186.5 / +197.9 ps | +184.2 / +201.1 ps | flat timing |
 | Rename inputs (470 ps), setup / hold at SS, FF | met | | | +49.8 / +27.8, +317.4 / +33.3 ps | +50.4 / +28.6, +317.3 / +33.4 ps | flat timing |
 | Grant and allocation outputs (470 ps) | met | | | +343.0 / +102.4, +527.9 / +25.8 ps | +343.8 / +103.2, +527.5 / +25.8 ps | flat timing |
 | Commit and flush inputs (640 ps) | met | | | +170.2 / +42.5, +303.9 / +35.5 ps | +171.0 / +43.3, +303.9 / +35.5 ps | flat timing |
@@ -159,29 +171,28 @@ each revision.
 | Updates a cycle on the workload | at least 24 | 24.00 | 24.00 | 24.00 | 24.00 | bench |
 | Grant latency | at most 3 cycles | | | 2 cycles | 2 cycles | bench |
 | Flush of n groups restored | within n + 5 cycles | | | n + 3 cycles | n + 4; a retarget within d + 5 (d from `walk_from`) | bench |
-| Slice utilization | 46% within one point | 46.95% routed (46.32% without spares) | 46.95% | | | r16 |
-| Die area (outline at RTL freeze) | slice at most 8,200 um2, top at most 139,300 um2 | 8,137.7 um2 | 8,137.7 um2 | 138,211 um2 | 138,211 um2 | r16 |
-| Channels between slices | at most 12 um | | | 11.988 um, spine 11.880 um | same | r16 |
-| SLVT share of cells (spares included) | at most 28% | 19.0% | 19.0% | 2.6% | | r16 (own check) |
-| Static IR drop (estimate, see Open) | 3% (1% slice, 2% top) | 0.83% | 0.83% | 1.35% | 1.35% | r16 |
-| Cells placed, function and spares | about 20,000 a slice, 10,000 top | 23,655 and 479 | 23,655 and 479 | 5,610 and 164 | 5,610 and 164 | r16 |
-| ECO: spare gates, spare flops taken | at most 150, a few | | 123, 0 | | 0, 0 | r14 (ECO report), layout rebuilt in r16 |
-| ECO: cells added, removed, moved, resized | none (metal only) | | 0, 0, 0, 0 (109 gates retired in place) | | 0, 0, 0, 0 | r14 (ECO report), layout rebuilt in r16 |
-| ECO: macros, clock tree, base layers | unchanged | | unchanged | | unchanged | r14 (ECO report), layout rebuilt in r16 |
-| Coverage | 90% of lines and branches | 100% | 100% | 100% | 100% | r16 |
-| Mutants (seed 2112) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | r16 |
-| Sign-off | SIGNOFF PASS at every level | PASS | PASS | PASS | PASS | r16, with the release bars |
+| Slice utilization | 46% within one point | 46.95% routed (46.32% without spares) | 46.95% | | | r21 |
+| Die area (outline at RTL freeze) | slice at most 8,200 um2, top at most 139,300 um2 | 8,137.7 um2 | 8,137.7 um2 | 138,211 um2 | 138,211 um2 | r21 |
+| Channels between slices | at most 12 um | | | 11.988 um, spine 11.880 um | same | r21 |
+| SLVT share of cells (spares included) | at most 28% | 19.0% | 19.0% | 2.6% | | r21 (own check) |
+| Static IR drop (estimate, see Open) | 3% (1% slice, 2% top) | 0.83% | 0.83% | 1.35% | 1.35% | r21 |
+| Cells placed, function and spares | about 20,000 a slice, 10,000 top | 23,655 and 479 | 23,655 and 479 | 5,610 and 164 | 5,610 and 164 | r21 |
+| ECO: spare gates, spare flops taken | at most 150, a few | | 123, 0 | | 0, 0 | r14 (ECO report), layout rebuilt in r21 |
+| ECO: cells added, removed, moved, resized | none (metal only) | | 0, 0, 0, 0 (109 gates retired in place) | | 0, 0, 0, 0 | r14 (ECO report), layout rebuilt in r21 |
+| ECO: macros, clock tree, base layers | unchanged | | unchanged | | unchanged | r14 (ECO report), layout rebuilt in r21 |
+| Coverage | 90% of lines and branches | 100% | 100% | 100% | 100% | r21 |
+| Mutants (seed 2112) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | r21 |
+| Sign-off | SIGNOFF PASS at every level | PASS | PASS | PASS | PASS | r21, with the release bars |
 
 ## Status
 
-Release 1.1 (commit `bb3ab06`, tag `release-1.1`) is signed off at 128
-registers a slice: both revisions of both levels gave SIGNOFF PASS with the
-release bars in one `make signoff` from a fresh clone (r16). Release 1.0
-(commit `d44e880`, tag `release-1.0`) was signed off the same way (r12). At
-96 registers a slice, both revisions of both levels gave SIGNOFF PASS with
-the release bars from a fresh clone of the release 1.2 candidate `498b57d`
-(r20). The 128 build's run of that commit is still to come, so release 1.2
-is open.
+Release 1.2 (commit `498b57d`, tag `release-1.2`) is signed off at both
+sizes: both revisions of both levels gave SIGNOFF PASS with the release bars
+from fresh clones of that commit, at 96 registers a slice (r20) and at 128
+(r21). Release 1.1 (commit `bb3ab06`, tag `release-1.1`) was signed off the
+same way at 128 registers (r16), and release 1.0 (commit `d44e880`, tag
+`release-1.0`) before it (r12). The 128-register layouts are the same in
+releases 1.1 and 1.2.
 
 Closed: specification with the spare plan and the derivative's section,
 interface with the error bits and the invalid-ID rules, design review (R1 to
@@ -210,8 +221,6 @@ of 96 or more, also with every register of a slice taken
 
 Open:
 
-* Release 1.2's candidate `498b57d` has had its fresh-clone run at 96
-  registers (r20) but not yet at 128, so it is not tagged.
 * At 96 registers, flat timing's port table gives the commit and flush inputs
   -1.3 ps of hold at SS and -4.8 ps at FF. The table counts the budgets from
   the mean clock arrival over every register of both levels (335 ps at SS),
