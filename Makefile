@@ -19,8 +19,19 @@ SIZE ?= 128
 ifeq ($(filter 128 96,$(SIZE)),)
 $(error SIZE is 128 or 96, not $(SIZE))
 endif
-SIZE_TAG := $(if $(filter 128,$(SIZE)),,_$(SIZE))
 SIZE_INCLUDE := rtl/size$(SIZE)
+
+# Speed grade: empty for the released 850 MHz builds, 900 for the 96-register build's 900 MHz grade. A
+# grade has constraints of its own (constraints/LEVEL_GRADE_MODE.sdc) and its folders, configurations
+# and views add _GRADE to the size's names.
+GRADE ?=
+ifneq ($(GRADE),)
+ifneq ($(SIZE)/$(GRADE),96/900)
+$(error GRADE is empty or 900, and 900 is a grade of SIZE=96 alone)
+endif
+endif
+GRADE_TAG := $(if $(GRADE),_$(GRADE))
+SIZE_TAG := $(if $(filter 128,$(SIZE)),,_$(SIZE))$(GRADE_TAG)
 
 PLATFORM := flow/common/platform.tcl
 FLOW_COMMON := $(PLATFORM) flow/common/stage.tcl
@@ -63,8 +74,8 @@ ci:
 SLICE := build/prs_slice$(SIZE_TAG)
 SLICE_SOURCES := $(sort $(wildcard rtl/prs_slice*.v)) rtl/prs_log_ram.v rtl/prs_clock_gate.v macros/fakeregfile_64x64.v
 SLICE_INPUTS := $(SLICE_SOURCES) $(SIZE_INCLUDE)/prs_config.vh
-SLICE_SDC := constraints/prs_slice_func.sdc
-SLICE_FLOW_SDC := constraints/prs_slice_flow.sdc
+SLICE_SDC := constraints/prs_slice$(GRADE_TAG)_func.sdc
+SLICE_FLOW_SDC := constraints/prs_slice$(GRADE_TAG)_flow.sdc
 
 slice_flow_env = DESIGN=prs_slice BUILD_DIR=$(SLICE) THREADS=$(THREADS) \
     SDC_FUNC=$(SLICE_SDC) SDC_FLOW=$(SLICE_FLOW_SDC)

@@ -61,7 +61,7 @@ $(HANDOFF)/$(1)/$(2)$(SIZE_TAG)/$(2)$(SIZE_TAG)_%.lib: $(3)/final.odb $(HANDOFF)
 	    VIEW_SPEF=$(HANDOFF)/$(1)/$(2)$(SIZE_TAG)/$(2)$(SIZE_TAG)_SS.spef VIEW_SDC=$(HANDOFF)/$(1)/$(2)$(SIZE_TAG)/$(2)$(SIZE_TAG)_views.sdc \
 	    VIEW_BLOCK_LIBS="$(subst CORNER,$$*,$(5))" VIEW_LIB=$$@ THREADS=$(THREADS) $(PNR_RUN) flow/handoff/timing_view.tcl)
 
-$(HANDOFF)/$(1)/$(2)$(SIZE_TAG)/$(2)$(SIZE_TAG)_%.sdc: constraints/$(2)_%.sdc $(3)/final.odb $(HANDOFF)/$(1)/$(2)$(SIZE_TAG)/$(2)$(SIZE_TAG)_SS.spef \
+$(HANDOFF)/$(1)/$(2)$(SIZE_TAG)/$(2)$(SIZE_TAG)_%.sdc: constraints/$(2)$(GRADE_TAG)_%.sdc $(3)/final.odb $(HANDOFF)/$(1)/$(2)$(SIZE_TAG)/$(2)$(SIZE_TAG)_SS.spef \
         $(subst CORNER,SS,$(5)) $(subst CORNER,FF,$(5)) flow/handoff/constraints.tcl $(PLATFORM)
 	$$(call run,$(1) $(2)$(SIZE_TAG) $$* constraints,$(HANDOFF)/$(1)/logs/$(2)$(SIZE_TAG)_$$*_sdc.log,VIEW_MODE_SDC=$$< VIEW_DB=$(3)/final.odb \
 	    VIEW_SPEF=$(HANDOFF)/$(1)/$(2)$(SIZE_TAG)/$(2)$(SIZE_TAG)_SS.spef VIEW_BLOCK_LIBS="$(5)" VIEW_SDC=$$@ THREADS=$(THREADS) \

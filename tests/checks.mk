@@ -87,7 +87,7 @@ flat-timing: check-inputs
 	for run in func:SS func:FF shift:SS shift:FF; do \
 	    mode=$${run%:*}; corner=$${run#*:}; log=$(FLAT)/$${mode}_$$corner.log; \
 	    FLAT_OUTPUTS=$(check_outputs) FLAT_LEVELS="$(check_slice) $(check_top)" FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	        FLAT_SDC=constraints/prs_top_$$mode.sdc \
+	        FLAT_SDC=constraints/prs_top$(GRADE_TAG)_$$mode.sdc \
 	        FLAT_TREE_BUILT=$(check_tree_built) DESIGN=prs_top BUILD_DIR=$(FLAT) THREADS=$(FLAT_THREADS) \
 	        $(PNR_RUN) flow/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	    grep -E '^flat_timing:|^Error|ERROR' $$log || tail -5 $$log; \

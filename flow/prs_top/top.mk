@@ -3,8 +3,8 @@
 TOP := build/prs_top$(SIZE_TAG)
 TOP_SOURCES := $(sort $(wildcard rtl/prs_top*.v)) rtl/prs_sync.v rtl/prs_reset_sync.v
 TOP_INPUTS := $(TOP_SOURCES) $(SIZE_INCLUDE)/prs_config.vh
-TOP_SDC := constraints/prs_top_func.sdc
-TOP_FLOW_SDC := constraints/prs_top_flow.sdc
+TOP_SDC := constraints/prs_top$(GRADE_TAG)_func.sdc
+TOP_FLOW_SDC := constraints/prs_top$(GRADE_TAG)_flow.sdc
 
 # The slices enter as blocks, by views written here from the routed slice: a LEF that keeps the shapes
 # along its edges (see slice_abstract.tcl), and Liberty that keeps its scan arcs (see slice_views.tcl)
