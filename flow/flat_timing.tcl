@@ -34,6 +34,13 @@ set corner $::env(FLAT_CORNER)
 set sdc $::env(FLAT_SDC)
 set tree_built $::env(FLAT_TREE_BUILT)
 
+# Take the port hold setting, judge or empty
+set port_hold [expr {[info exists ::env(FLAT_PORT_HOLD)] ? $::env(FLAT_PORT_HOLD) : ""}]
+if {$port_hold ni {"" judge}} {
+    puts "flat_timing: FAIL, FLAT_PORT_HOLD is judge or empty, not $port_hold"
+    exit 1
+}
+
 # Stop at a missing netlist or parasitics file
 set netlists [lmap level $levels { string cat $outputs/$level/layout/final.v }]
 set parasitics [lmap level $levels { string cat $outputs/$level/parasitics/$corner.spef }]
@@ -60,14 +67,43 @@ proc read_parasitics {} {
 }
 set ::clock_tree_built $tree_built
 read_parasitics
-read_constraints $sdc
-if {$tree_built} { set_propagated_clock [all_clocks] }
 
-# Derate the log macro as the slice does
-# The top's constraints see each slice as one block and never name the macro inside it.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
-read_parasitics
+# Record the reference pin that each at_mean_arrival call returns
+proc keep_reference {command code result op} {
+    if {$code != 0} return
+    set at [lsearch -exact $result -reference_pin]
+    dict set ::port_references [lindex $command 1] [expr {$at < 0 ? "" : [lindex $result $at+1]}]
+}
+
+# Watch at_mean_arrival once the constraints have sourced the sign-off helper
+# The helper defines at_mean_arrival each time it is sourced. For the top reference it is replaced at
+# once, before the constraints call it.
+proc watch_reference {scope command code result op} {
+    if {[info commands ::at_mean_arrival] eq ""} return
+    if {$scope eq "top"} { proc ::at_mean_arrival {clock} { top_mean_arrival $clock } }
+    trace add execution ::at_mean_arrival leave keep_reference
+}
+
+# Read the constraints with the port budgets counted from every register, or from the top's own
+proc apply_constraints {scope} {
+    global sdc tree_built
+    set ::port_references {}
+    set watch [list watch_reference $scope]
+    trace add execution source leave $watch
+    try {
+        read_constraints $sdc
+    } finally {
+        trace remove execution source leave $watch
+    }
+    if {$tree_built} { set_propagated_clock [all_clocks] }
+
+    # Derate the log macro as the slice does
+    # The top's constraints see each slice as one block and never name the macro inside it.
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+    read_parasitics
+}
+apply_constraints every
 
 # Stop when the parasitics do not fit the netlists
 # Outputs without loads, such as those of spare gates, have no wires, but a file written for another
@@ -106,7 +142,7 @@ if {$loaded > 0.02 * $instances} {
 # Put the port paths into groups of their own
 # The constraints count port budgets from the mean clock arrival at every register in the session, the
 # slices' included, while sign-off counts them from the top's own registers and judges them there. Port
-# paths are therefore reported here but not judged.
+# setup is therefore only reported, and port hold is judged from the port tables when asked.
 group_path -name input_ports -from [all_inputs -no_clocks]
 group_path -name output_ports -to [all_outputs]
 set port_groups {input_ports output_ports}
@@ -300,18 +336,63 @@ if {$mode eq "func"} {
 
 # Report the port groups of the top in functional mode
 # Each group's worst setup and hold slack is taken over every path from or to its ports through both levels.
-set port_misses {}
-if {$mode eq "func"} {
-    set port_searches {
-        rename        {{-from {rn_*}}}
-        grant_alloc   {{-to {gr_* al_*}}}
-        commit_flush  {{-from {cm_* fl_*}}}
-        rp_inputs     {{-from {rp_req rp_addr* rp_wdata* rp_write}}}
-        rp_outputs    {{-to {rp_ack rp_rdata*}}}
-        rp_clk        {{-from rp_clk} {-to rp_clk}}
+set port_searches {
+    rename        {{-from {rn_*}}}
+    grant_alloc   {{-to {gr_* al_*}}}
+    commit_flush  {{-from {cm_* fl_*}}}
+    rp_inputs     {{-from {rp_req rp_addr* rp_wdata* rp_write}}}
+    rp_outputs    {{-to {rp_ack rp_rdata*}}}
+    rp_clk        {{-from rp_clk} {-to rp_clk}}
+}
+
+# Read the early and late arrival of a clock's rising edge at a register clock pin
+proc clock_arrival {pin clock} {
+    with_output_to_variable text { report_arrival -digits 6 $pin }
+    if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} { return {} }
+    list $early $late
+}
+
+# Pick the register nearest the mean clock arrival of the top's own registers
+# This is the sign-off helper's rule with the slices' registers left out, as they are when the top is
+# signed off with the slices as macros. Only rising-edge registers count, macros and clock gates are left
+# out, each register counts at the midpoint of its early and late arrival, and a tie goes to the first name.
+proc top_mean_arrival {clock} {
+    if {!$::clock_tree_built} { return [list -clock $clock] }
+    set pins {}
+    set latencies {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        set cell [$pin instance]
+        if {[string match u_slice_* $name] || [get_property $cell is_macro]} continue
+        set gate 0
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $output]} { set gate 1 }
+        }
+        set arrival [clock_arrival $pin $clock]
+        if {$gate || ![llength $arrival]} continue
+        dict set pins $name $pin
+        dict set latencies $name [expr {[tcl::mathop::+ {*}$arrival] / 2.0}]
     }
+    if {![dict size $latencies]} { error "top_mean_arrival: no register of the top has a $clock arrival" }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+    set nearest ""
+    foreach name [lsort [dict keys $latencies]] {
+        set gap [expr {abs([dict get $latencies $name] - $mean)}]
+        if {$nearest eq "" || $gap < $smallest} {
+            set nearest $name
+            set smallest $gap
+        }
+    }
+    list -clock $clock -reference_pin [dict get $pins $nearest]
+}
+
+# Write one table of port groups and its worst paths
+proc write_port_table {name reference} {
+    global port_searches report_dir corner port_misses port_tables
+    set misses {}
     set port_rows {}
-    file delete $report_dir/ports_$corner.rpt
+    set paths $report_dir/${name}_$corner.rpt
+    file delete $paths
     foreach {group searches} $port_searches {
         set slacks_missing {}
         set row [list $group]
@@ -333,36 +414,82 @@ if {$mode eq "func"} {
                 foreach line [split $text \n] {
                     if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} { lappend slacks $slack }
                 }
-                report_checks $direction $objects -path_delay $side -group_path_count 1 -sort_by_slack -digits 1 \
-                    >> $report_dir/ports_$corner.rpt
+                report_checks $direction $objects -path_delay $side -group_path_count 1 -sort_by_slack -digits 1 >> $paths
             }
             if {![llength $slacks]} {
-                lappend port_misses "no [expr {$side eq "max" ? "setup" : "hold"}] path in port group $group"
+                lappend misses "no [expr {$side eq "max" ? "setup" : "hold"}] path in port group $group"
                 lappend row 0 none
                 continue
             }
             lappend row [llength $slacks] [format %.1f [tcl::mathfunc::min {*}$slacks]]
         }
-        foreach pattern [lsort -unique $slacks_missing] { lappend port_misses "$pattern matches nothing in port group $group" }
+        foreach pattern [lsort -unique $slacks_missing] { lappend misses "$pattern matches nothing in port group $group" }
         lappend port_rows $row
     }
 
-    # Write the table of port groups
-    set table [open $report_dir/ports_$corner.txt w]
+    # Name the reference pin of each clock and its latency, the midpoint of early and late arrival
+    set references {}
+    dict for {clock pin} $::port_references {
+        set arrival [expr {$pin eq "" ? {} : [clock_arrival $pin $clock]}]
+        if {![llength $arrival]} {
+            lappend references "$clock has no reference pin, so its budgets count from the clock edge"
+            continue
+        }
+        lassign $arrival early late
+        lappend references [format "%s reference %s, latency %.1f ps (early %.1f, late %.1f)" \
+            $clock [get_full_name $pin] [expr {($early + $late) / 2.0}] $early $late]
+    }
+
+    # Write the table
+    set table [open $report_dir/${name}_$corner.txt w]
     puts $table "# Worst slack of the top's port groups at $corner in func, through both levels (ps)"
-    puts $table "# Budgets count from the mean clock arrival over every register of the session, the slices' included."
+    puts $table "# Budgets count from $reference."
+    foreach line $references {
+        puts $table "# $line"
+        puts "flat_timing: $name $line"
+    }
     puts $table [format "%-13s %9s %10s %9s %10s" group setup_ends setup_wns hold_ends hold_wns]
     foreach row $port_rows {
         set line [format "%-13s %9s %10s %9s %10s" {*}$row]
         puts $table $line
-        puts "flat_timing: ports $line"
+        puts "flat_timing: $name $line"
     }
-    foreach miss $port_misses {
+    foreach miss $misses {
         puts $table "FAIL $miss"
         puts "flat_timing: FAIL, $miss"
     }
     close $table
-    puts "flat_timing: port table in $report_dir/ports_$corner.txt, worst paths in $report_dir/ports_$corner.rpt"
+    puts "flat_timing: port table in $report_dir/${name}_$corner.txt, worst paths in $paths"
+    lappend port_misses {*}$misses
+    dict set port_tables ${name}_$corner.txt $port_rows
+}
+
+# Write the port tables from both references
+# The constraints count the budgets from the register nearest the mean clock arrival over every register
+# in the session, the slices' included. Sign-off of the top sees the slices as macros and counts from the
+# top's own registers, whose clock arrives later, so the constraints are read again with that rule.
+set port_misses {}
+set port_tables {}
+if {$mode eq "func"} {
+    write_port_table ports "the register nearest the mean clock arrival over every register of the session, the slices' included"
+    apply_constraints top
+    puts "flat_timing: constraints read again with the port budgets counted from the top's own registers"
+    write_port_table ports_top "the register nearest the mean clock arrival over the top's own registers, as in sign-off of the top"
+}
+
+# Judge port hold in both tables when asked
+set port_hold_misses {}
+if {$port_hold eq "judge"} {
+    dict for {table rows} $port_tables {
+        foreach row $rows {
+            set hold_wns [lindex $row 4]
+            if {[string is double -strict $hold_wns] && $hold_wns < 0} {
+                lappend port_hold_misses "hold of port group [lindex $row 0] is $hold_wns ps in $table"
+            }
+        }
+    }
+} elseif {$mode eq "func"} {
+    puts "flat_timing: port slack is reported but not judged (FLAT_PORT_HOLD=judge judges hold)"
 }
 
 # Summarize and judge
@@ -374,6 +501,7 @@ puts $summary $line
 close $summary
 puts "flat_timing: $line"
 puts "flat_timing: [dict get $figures setup_endpoints] setup and [dict get $figures hold_endpoints] hold endpoints between registers"
+foreach miss $port_hold_misses { puts "flat_timing: FAIL, $miss" }
 if {[dict get $figures setup_wns] < 0 || [dict get $figures hold_wns] < 0} {
     puts "flat_timing: FAIL, negative slack between registers in $mode at $corner"
     exit 1
@@ -382,4 +510,5 @@ if {[llength $clock_misses] || [llength $port_misses]} {
     puts "flat_timing: FAIL, [expr {[llength $clock_misses] + [llength $port_misses]}] faults in the clock or port tables"
     exit 1
 }
+if {[llength $port_hold_misses]} { exit 1 }
 puts "flat_timing: PASS $mode at $corner"

@@ -78,18 +78,22 @@ else
 endif
 
 # Flat timing in both modes at the slow and fast corners, each in a session of its own
+# The port tables are written from two references, every register's mean arrival and the top's own.
+# FLAT_PORT_HOLD=judge, the 900 MHz grade's default, fails on negative port hold in either table, which is
+# otherwise only reported.
 FLAT := $(CHECKS)/flat_timing
 FLAT_THREADS ?= 8
+FLAT_PORT_HOLD ?= $(if $(filter 900,$(GRADE)),judge)
 flat-timing: check-inputs
 	@rm -rf $(FLAT) && mkdir -p $(FLAT)
-	@echo "== flat timing of $(check_top) over eight $(check_slice) netlists from $(check_outputs)"
+	@echo "== flat timing of $(check_top) over eight $(check_slice) netlists from $(check_outputs)$(if $(FLAT_PORT_HOLD), with port hold judged)"
 	@failed=0; \
 	for run in func:SS func:FF shift:SS shift:FF; do \
 	    mode=$${run%:*}; corner=$${run#*:}; log=$(FLAT)/$${mode}_$$corner.log; \
 	    FLAT_OUTPUTS=$(check_outputs) FLAT_LEVELS="$(check_slice) $(check_top)" FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	        FLAT_SDC=constraints/prs_top$(GRADE_TAG)_$$mode.sdc \
-	        FLAT_TREE_BUILT=$(check_tree_built) DESIGN=prs_top BUILD_DIR=$(FLAT) THREADS=$(FLAT_THREADS) \
-	        $(PNR_RUN) flow/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	        FLAT_TREE_BUILT=$(check_tree_built) FLAT_PORT_HOLD=$(FLAT_PORT_HOLD) DESIGN=prs_top BUILD_DIR=$(FLAT) \
+	        THREADS=$(FLAT_THREADS) $(PNR_RUN) flow/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	    grep -E '^flat_timing:|^Error|ERROR' $$log || tail -5 $$log; \
 	done; \
 	printf 'flat_timing: %-6s %-6s %10s %10s %10s %10s %10s %10s  (ps)\n' mode corner "setup WNS" "setup TNS" \
@@ -97,7 +101,7 @@ flat-timing: check-inputs
 	for run in func_SS func_FF shift_SS shift_FF; do \
 	    cat $(FLAT)/reports/$$run.summary 2>/dev/null | sed 's/^/flat_timing: /' || echo "flat_timing: $$run did not finish"; \
 	done; \
-	for table in clock_func_SS clock_func_FF ports_SS ports_FF; do \
+	for table in clock_func_SS clock_func_FF ports_SS ports_FF ports_top_SS ports_top_FF; do \
 	    [ -f $(FLAT)/reports/$$table.txt ] || { echo "flat_timing: FAIL, no table $$table.txt"; failed=1; }; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "flat_timing: FAIL"; exit 1; fi; \
