@@ -1,0 +1,497 @@
+Bagpipe-PRS results
+===================
+
+These tables give every target of the released builds against its measured
+figure, for both revisions of the slice and the top, with the run that
+measured it. You can find the record of each run in Runs. Flat-timing rows
+come from the project's own checks of each revision (``make checks``), and
+bench rows from the top-level testbench.
+
+128 registers a slice
+---------------------
+
+All figures come from the release run r21, a fresh clone of ``498b57d``
+(release 1.2), which rebuilt the layouts of r13 (base revision) and r14 (ECO
+revision) byte for byte and held each figure to their records in
+``runs/signoff.csv``. Every figure equals that of release 1.1's run r16 at
+``bb3ab06``. The offer hold loop was first reported after r16. Port groups
+give setup / hold at SS, then at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Slice, base
+     - Slice, ECO
+     - Top, base
+     - Top, ECO
+     - Run
+   * - Core clock, setup at SS with 5% OCV and 35 ps uncertainty
+     - 1.176 ns
+     - +18.9 ps
+     - +15.5 ps
+     - +47.7 ps
+     - +47.2 ps
+     - r21
+   * - Hold at FF (8 ps uncertainty)
+     - no negative slack
+     - +7.5 ps
+     - +7.6 ps
+     - +16.0 ps
+     - +16.0 ps
+     - r21
+   * - Flat timing over both levels, ``func``, setup SS / hold FF
+     - no negative slack
+     -
+     -
+     - +46.9 / +7.5 ps
+     - +46.4 / +7.6 ps
+     - r21 (``make checks``, each revision)
+   * - Offer hold loop through the top, setup SS / hold FF
+     - met
+     -
+     -
+     - +186.5 / +197.9 ps
+     - +184.2 / +201.1 ps
+     - r21 (flat timing)
+   * - Rename inputs (470 ps)
+     - met
+     -
+     -
+     - +49.8 / +27.8, +317.4 / +33.3 ps
+     - +50.4 / +28.6, +317.3 / +33.4 ps
+     - r21 (flat timing)
+   * - Grant and allocation outputs (470 ps)
+     - met
+     -
+     -
+     - +343.0 / +102.4, +527.9 / +25.8 ps
+     - +343.8 / +103.2, +527.5 / +25.8 ps
+     - r21 (flat timing)
+   * - Commit and flush inputs (640 ps)
+     - met
+     -
+     -
+     - +170.2 / +42.5, +303.9 / +35.5 ps
+     - +171.0 / +43.3, +303.9 / +35.5 ps
+     - r21 (flat timing)
+   * - Register port in / out (2.5 ns)
+     - met
+     -
+     -
+     - in +1,996.5 / +41.5, +2,237.1 / +16.4 ps, out +2,103.2 / +172.8,
+       +2,293.9 / +78.1 ps
+     -
+     - r21 (flat timing)
+   * - Register-port clock, every ``rp_clk`` path
+     - 5.0 ns
+     -
+     -
+     - +316.1 / +41.5, +749.2 / +16.4 ps
+     -
+     - r21 (flat timing)
+   * - Updates a cycle on the workload
+     - at least 24
+     - 24.00
+     - 24.00
+     - 24.00
+     - 24.00
+     - bench
+   * - Grant latency
+     - at most 3 cycles
+     -
+     -
+     - 2 cycles
+     - 2 cycles
+     - bench
+   * - Flush of n groups restored
+     - within n + 5 cycles
+     -
+     -
+     - n + 3 cycles
+     - n + 4, and a retarget within d + 5 (d from ``walk_from``)
+     - bench
+   * - Slice utilization
+     - 46% within one point
+     - 46.95% routed (46.32% without spares)
+     - 46.95%
+     -
+     -
+     - r21
+   * - Die area (outline at RTL freeze)
+     - slice at most 8,200 um2, top at most 139,300 um2
+     - 8,137.7 um2
+     - 8,137.7 um2
+     - 138,211 um2
+     - 138,211 um2
+     - r21
+   * - Channels between slices
+     - at most 12 um
+     -
+     -
+     - 11.988 um, spine 11.880 um
+     - same
+     - r21
+   * - SLVT share of cells (spares included)
+     - at most 28%
+     - 19.0%
+     - 19.0%
+     - 2.6%
+     -
+     - r21 (own check)
+   * - Static IR drop (estimate)
+     - 3% (1% slice, 2% top)
+     - 0.83%
+     - 0.83%
+     - 1.35%
+     - 1.35%
+     - r21
+   * - Cells placed, function and spares
+     - about 20,000 a slice, 10,000 top
+     - 23,655 and 479
+     - 23,655 and 479
+     - 5,610 and 164
+     - 5,610 and 164
+     - r21
+   * - ECO spare gates and spare flops taken
+     - at most 150, a few
+     -
+     - 123, 0
+     -
+     - 0, 0
+     - r14 (ECO report), layout rebuilt in r21
+   * - ECO cells added, removed, moved, resized
+     - none (metal only)
+     -
+     - 0, 0, 0, 0 (109 gates retired in place)
+     -
+     - 0, 0, 0, 0
+     - r14 (ECO report), layout rebuilt in r21
+   * - ECO macros, clock tree, base layers
+     - unchanged
+     -
+     - unchanged
+     -
+     - unchanged
+     - r14 (ECO report), layout rebuilt in r21
+   * - Coverage
+     - 90% of lines and branches
+     - 100%
+     - 100%
+     - 100%
+     - 100%
+     - r21
+   * - Mutants (seed 2112), all and control
+     - 26 of 30, 14 of 20
+     - 30 of 30, 18 of 20
+     - 30 of 30, 17 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 18 of 20
+     - r21
+   * - Sign-off
+     - SIGNOFF PASS at every level
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - r21, with the release bars
+
+96 registers a slice
+--------------------
+
+Every figure comes from the release run r20, a fresh clone of ``498b57d``,
+and equals the record that the per-level runs r18 (base revision) and r19
+(ECO revision) wrote in the work tree. The flat-timing rows come from r20's
+``make SIZE=96 checks`` of each revision. The layouts are those of r17
+(base) and r19 (ECO), rebuilt byte for byte. Port groups give setup / hold
+at SS, then at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Slice, base
+     - Slice, ECO
+     - Top, base
+     - Top, ECO
+     - Run
+   * - Core clock, setup at SS with 5% OCV and 35 ps uncertainty
+     - 1.176 ns
+     - +26.7 ps
+     - +13.2 ps
+     - +38.3 ps
+     - +38.0 ps
+     - r18, r19
+   * - Hold at FF (8 ps uncertainty)
+     - no negative slack
+     - +8.3 ps
+     - +5.1 ps
+     - +13.1 ps
+     - +13.1 ps
+     - r18, r19
+   * - Flat timing over both levels, ``func``, setup SS / hold FF
+     - no negative slack
+     -
+     -
+     - +37.4 / +8.3 ps
+     - +37.2 / +9.0 ps
+     - r18, r19 (``make SIZE=96 checks``)
+   * - Offer hold loop through the top, setup SS / hold FF
+     - met
+     -
+     -
+     - +139.6 / +209.9 ps
+     - +134.2 / +211.2 ps
+     - flat timing
+   * - Rename inputs (470 ps)
+     - met
+     -
+     -
+     - +94.2 / +1.7, +356.6 / +1.7 ps
+     - +94.3 / +1.6, +356.4 / +1.5 ps
+     - flat timing
+   * - Grant and allocation outputs (470 ps)
+     - met
+     -
+     -
+     - +238.8 / +142.1, +471.9 / +57.5 ps
+     - +238.8 / +142.1, +471.6 / +57.4 ps
+     - flat timing
+   * - Commit and flush inputs (640 ps)
+     - met
+     -
+     -
+     - +179.7 / -1.3, +319.2 / -4.8 ps (see Open items, sign-off's port
+       check passes)
+     - +179.7 / -1.4, +319.0 / -5.0 ps
+     - flat timing
+   * - Register port in / out (2.5 ns)
+     - met
+     -
+     -
+     - in +2,013.8 / +43.6, +2,242.8 / +17.3 ps, out +2,123.3 / +178.1,
+       +2,300.9 / +80.7 ps
+     -
+     - flat timing
+   * - Register-port clock, every ``rp_clk`` path
+     - 5.0 ns
+     -
+     -
+     - +327.1 / +43.6, +768.1 / +17.3 ps
+     -
+     - flat timing
+   * - Updates a cycle on the workload
+     - at least 24
+     - 24.00
+     - 24.00
+     - 24.00
+     - 24.00
+     - bench
+   * - Slice utilization
+     - 46% within one point
+     - 45.89% routed (45.08% without spares)
+     - 45.89%
+     -
+     -
+     - r18
+   * - Die area (the derivative's ceilings)
+     - slice at most 6,500 um2, top at most 112,400 um2
+     - 6,151.5 um2
+     - 6,151.5 um2
+     - 106,918 um2
+     - 106,918 um2
+     - r18, r19
+   * - Channels between slices
+     - at most 12 um
+     -
+     -
+     - 11.988 um, spine 11.880 um
+     - same
+     - r18 (own check)
+   * - SLVT share of cells (spares included)
+     - at most 28%
+     - 16.0%
+     - 16.0%
+     - 2.6%
+     -
+     - r18 (own check)
+   * - Static IR drop (estimate)
+     - 3% (1% slice, 2% top)
+     - 0.83%
+     - 0.83%
+     - 1.28%
+     - 1.28%
+     - r18, r19
+   * - Power on the workload (estimate)
+     -
+     - 17.63 mW
+     - 17.63 mW
+     - 142.69 mW
+     - 142.74 mW
+     - r18, r19
+   * - Cells placed, function and spares
+     - about 20,000 a slice, 10,000 top
+     - 17,187 and 468
+     - 17,187 and 468
+     - 5,709 and 164
+     - 5,709 and 164
+     - r18
+   * - ECO spare gates and spare flops taken
+     - at most 150, a few
+     -
+     - 130, 0
+     -
+     - 0, 0
+     - r19 (ECO report)
+   * - ECO cells added, removed, moved, resized
+     - none (metal only)
+     -
+     - 0, 0, 0, 0 (110 gates retired in place)
+     -
+     - 0, 0, 0, 0
+     - r19 (ECO report)
+   * - Coverage
+     - 90% of lines and branches
+     - 100%
+     - 100%
+     - 100%
+     - 100%
+     - r18, r19
+   * - Mutants (seed 2112), all and control
+     - 26 of 30, 14 of 20
+     - 29 of 30, 18 of 20
+     - 29 of 30, 17 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 18 of 20
+     - r18, r19
+   * - Invalid IDs (indices 96 to 127) on share and commit lanes and at the
+       count probe
+     - refused or dropped, error bit set, no count change
+     -
+     -
+     - ``+test=invalid`` and ``invalid_ids.txt`` pass
+     - pass
+     - bench, scenario cases
+   * - Sign-off
+     - SIGNOFF PASS at every level
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - r18, r19
+
+The invalid-ID logic cannot be reached at 128 registers, so it was tested at
+96 for the first time, and no RTL fault was found. An invalid ID on a share
+lane is refused and sets ``ERROR[1]``. On a commit lane it is dropped and
+sets ``ERROR[3]``. A ``COUNT`` read of it returns 0, and no count changes.
+No slice offers an index of 96 or more, also when every register of the
+slice is taken (Bagpipe-PRS testbench, ``+test=invalid``).
+
+96 registers a slice at 900 MHz
+-------------------------------
+
+The 900 MHz grade of the 96-register build runs its core clock at 1.111 ns
+and builds with ``make SIZE=96 GRADE=900``. It has not yet been run through
+sign-off, so none of its figures is recorded.
+
+Open items
+----------
+
+The items below are open at release 1.2, apart from the 900 MHz grade
+above. None of them fails sign-off.
+
+Commit and flush hold in flat timing at 96 registers
+   Flat timing's port table gives the commit and flush inputs -1.3 ps of
+   hold at SS and -4.8 ps at FF. The table counts the budgets from the mean
+   clock arrival over every register of both levels (335 ps at SS), while
+   the top's registers that take these ports see a mean of 383 ps. Sign-off
+   counts from the top's own registers and passes these ports at both
+   corners. At 128 registers the same table gives +42.5 and +35.5 ps. If
+   your integration places the input budget at the top's own clock arrival
+   (Integration notes), it is met. If it places the budget at the mean of
+   all registers, you need about 5 ps more input hold delay.
+
+Survivor 29 of the top at 96 registers
+   This mutant drops lane 6 from the share-error OR of one register. Only
+   ``+test=share_errors`` catches it, and that run takes 41.5 s at 128
+   registers, so it runs outside sign-off's bench (in ``tb/run_bench.sh``
+   and in CI at 96 registers). Sign-off's mutant check still counts it.
+
+ECO slice setup at 96 registers
+   The ECO slice keeps +13.2 ps of setup at SS against +26.7 ps in the base
+   (r19). The patch rewrites the walk head's input, and the path from
+   ``req_group_valid`` now runs through eight spare gates. The first of
+   them is one of the thin spread rather than one beside the walk
+   registers, and routing the patch's nets cost 16 ps of the flow's margin.
+   No further change was tried.
+
+ECO slice setup at 128 registers
+   The ECO slice keeps +15.5 ps of setup at SS against +18.9 ps in the
+   base. The patch's cone still adds loads to base nets, and its rerouted
+   nets run beside base wires, so some base paths slow by a few ps.
+
+ECO top survivors of r14
+   The ECO top's whole run in r14 left two mutants (seed 2112) that the
+   bench missed. Survivor 5 writes as 0 the log word of one register that
+   an allocation takes in slice 2's second log macro. Survivor 3 holds bit
+   1 of a share rank at 0 in slice 1's grant, and r14's record did not list
+   it. ``+test=walks`` now undoes a take in every log word of every slice
+   (Bagpipe-PRS testbench), and the release run r16 kills both (29 of 30).
+   Which of the walks run's new steps kills survivor 3 was not traced.
+
+Metal-only ECO of a new register
+   The metal-only ECO stage's steps for a new register have run only on a
+   test patch (``make eco-metal-flop-test``, Own checks). That patch maps
+   its logic without OA22x2 and takes 178 spare gates against the 150 that
+   an ECO may take, and its timing is not judged. A patch of the walk logic
+   is as large as the cones that synthesis rewrites (those of 22 registers
+   for one new register), and the spare mapping does not weigh how many of
+   each kind are left.
+
+Clock wires moved by the ECO
+   The router moved the wires of two clock nets beside the ECO's nets
+   (``clknet_2_1_0_core_clk``, ``clknet_leaf_26_core_clk``). Their drivers
+   and sinks are unchanged, and the ECO report lists them rather than
+   failing.
+
+Scenario cases for R16, R18 and R19
+   Three of the scenario cases for the design review's findings were
+   written to pin rules that hold in both revisions. Their edges now follow
+   the registered flush, so on the base RTL without their revision line they
+   fail (15 to 18 expectations each), but only by the one-edge shift. The
+   rule that each one pins is not told apart by its own case.
+
+Mutants that legal stimulus cannot catch
+   The survivors of seed 2112 that legal stimulus cannot catch (reset
+   values of ``write_q`` and ``decrement_valid``, the log address load, a
+   register-port data bit) are listed with the reason in Bagpipe-PRS
+   testbench. One more, drawn in release 1.0's ECO top (``access_start`` in
+   ``prs_top_regs`` held enabled while an access is staged), is caught only
+   by the register block's unit test (``make unit-tests``), because
+   sign-off's mutant check runs only the testbench.
+
+Register-port write edge
+   The testbench cannot tell the exact core edge at which a register-port
+   write takes effect. An ``ERROR`` clear that meets a new event in the
+   same cycle is checked only by the register block's unit test, at the
+   block's ports.
+
+Log macro views
+   The log macro has only a typical timing view, so paths through it are
+   estimates. Sign-off adds the requirements' 0.6 mW for IR analysis to the
+   power of the macro's own Liberty view (4.70 mW a macro on the workload),
+   so the power and IR figures count about 5.3 mW a macro. They rest on
+   that power and on the typical-only view, so they are estimates, and
+   pessimistic against 0.6 mW.
+
+Hand-off parasitics
+   The hand-off SPEF comes from the layout tool's extractor, which gives 6
+   to 7% more capacitance than sign-off's. The kit has one set of
+   extraction rules, so the SS and FF files are the same.
+
+Spine cuts
+   The west spine cut carries 280 nets against a limit of 303 (70% of 433
+   tracks) in r13, and 279 to 292 in earlier placements. At 96 registers it
+   carries 274 of 434 tracks, and the east cut 284 (r17).
