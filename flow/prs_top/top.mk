@@ -17,9 +17,12 @@ TOP_SLICE_LIBS := $(foreach corner,SS TT FF,$(TOP_SLICE_VIEWS)/prs_slice_$(corne
 TOP_SLICE_VIEW_FILES := $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS)
 
 # Signals route on M2 to M7, one layer above the slices
+# The 900 MHz grade delays the slices' clock pins to the latest of them after the tree is built.
+SLICE_CLOCK_BALANCE := $(if $(filter 900,$(GRADE)),1)
+
 top_flow_env = DESIGN=prs_top BUILD_DIR=$(TOP) THREADS=$(THREADS) \
     SDC_FUNC=$(TOP_SDC) SDC_FLOW=$(TOP_FLOW_SDC) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_LEF=$(TOP_SLICE_LEF) \
-    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7
+    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 $(if $(SLICE_CLOCK_BALANCE),SLICE_CLOCK_BALANCE=$(SLICE_CLOCK_BALANCE))
 
 .PHONY: synth-top floorplan-top pdn-top gpl-top place-top cts-top route-top eco-top final-top gds-top check-floorplan-top clean-top
 synth-top: $(TOP)/synth.v
@@ -91,7 +94,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 # Clock trees, then setup and hold repair at both corners
 $(TOP)/cts.stamp: $(TOP)/place.odb $(TOP_SLICE_VIEW_FILES) flow/prs_top/cts.tcl flow/prs_top/views.tcl \
         $(FLOW_COMMON) $(TOP_SDC) $(TOP_FLOW_SDC) FORCE
-	$(call stamp)
+	$(call stamp,$(SLICE_CLOCK_BALANCE))
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run,clock tree of prs_top,$(TOP)/logs/cts.log,$(top_flow_env) $(PNR_RUN) flow/prs_top/cts.tcl)
 
