@@ -301,6 +301,17 @@ area without the macros. A record of each run is linked from its name.
      - 23,655 and 479 a slice, 5,610 and 164 at the top
      - 2,760, 2,760, 749, 749
 
+   * - `r22 <r22_grade_path_classes.rst>`_
+     - slice, top and flat, r17's 96-register layouts timed at 1,111 ps
+     - timing of routed layouts
+     - -37.9, -26.7, -27.6
+     - -4,474.7, -1,079.2, -567.6
+     - +30.4, +43.6, -1.3 at SS
+     - 
+     - 
+     - 
+     - 
+
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement, release
 1.0), ``slice_route.png`` and ``top_route.png`` (routed, r13), each written
 from the stage's DEF by ``flow/common/picture.tcl``, and

@@ -193,3 +193,24 @@ unit-tests:
 	    || { grep -E '^unit|^UNIT|ERROR|rror' $(UNIT)/regs/sim.log || tail -10 $(UNIT)/regs/sim.log; exit 1; }
 	@grep -E '^unit|^UNIT' $(UNIT)/regs/sim.log
 	@grep -qx 'UNIT PASS' $(UNIT)/regs/sim.log
+
+# Setup paths by class at the slice, at the top and flat over both, from sign-off's netlists and parasitics
+# at SS. CLASS_OF names the build whose outputs are timed against this build's constraints, so that
+# CLASS_OF=_96 with SIZE=96 GRADE=900 times the 850 MHz layouts at the grade's period. Paths within
+# CLASS_WINDOW ps of failing are counted too.
+CLASS_OF ?= $(SIZE_TAG)
+CLASS_WINDOW ?= 40
+CLASSES := build/classes$(SIZE_TAG)_of$(CLASS_OF)
+.PHONY: path-classes
+path-classes:
+	@rm -rf $(CLASSES) && mkdir -p $(CLASSES)
+	@echo "== setup paths by class of the outputs of prs_slice$(CLASS_OF) and prs_top$(CLASS_OF) with $(SLICE_SDC) and $(TOP_SDC)"
+	@for level in slice top flat; do \
+	    sdc=$$([ $$level = slice ] && echo $(SLICE_SDC) || echo $(TOP_SDC)); \
+	    CLASS_LEVEL=$$level CLASS_OUTPUTS=$(CHECK_BUILD)/signoff CLASS_SLICE=prs_slice$(CLASS_OF) CLASS_TOP=prs_top$(CLASS_OF) \
+	        CLASS_SLICE_LIB=$(CHECK_BUILD)/prs_top$(CLASS_OF)/slice/prs_slice_SS.lib CLASS_SDC=$$sdc \
+	        CLASS_WINDOW=$(CLASS_WINDOW) CLASS_OUT=$(CLASSES)/$$level.txt DESIGN=prs_top BUILD_DIR=$(CLASSES) THREADS=$(THREADS) \
+	        $(PNR_RUN) flow/path_classes.tcl > $(CLASSES)/$$level.log 2>&1 \
+	        || { tail -5 $(CLASSES)/$$level.log; exit 1; }; \
+	    cat $(CLASSES)/$$level.txt; \
+	done
