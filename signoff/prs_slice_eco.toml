@@ -22,6 +22,18 @@ sdc = ["constraints/prs_slice_shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# The offer hold loop: every offer flag out early, the group flag back late. These stand ahead of the
+# req_* and rsp_* entries because the first entry that names a port sets its budget.
+[[timing.port]]
+name = ["req_group_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["rsp_offer_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.94]
+
 # Slice port budgets, from the grant-path split (Bagpipe-PRS specification, Grant path budget)
 [[timing.port]]
 name = ["req_*", "core_rst_n"]
@@ -37,17 +49,6 @@ output_ns = [0.0, 0.36]
 name = ["rsp_*"]
 modes = ["func"]
 output_ns = [0.0, 0.60]
-
-# The offer hold loop: every offer flag out early, the group flag back late
-[[timing.port]]
-name = ["req_group_valid"]
-modes = ["func"]
-input_ns = [0.0, 0.75]
-
-[[timing.port]]
-name = ["rsp_offer_valid"]
-modes = ["func"]
-output_ns = [0.0, 0.94]
 
 [[timing.port]]
 name = ["scan_*"]
