@@ -77,8 +77,14 @@ SLICE_INPUTS := $(SLICE_SOURCES) $(SIZE_INCLUDE)/prs_config.vh
 SLICE_SDC := constraints/prs_slice$(GRADE_TAG)_func.sdc
 SLICE_FLOW_SDC := constraints/prs_slice$(GRADE_TAG)_flow.sdc
 
+# The 900 MHz grade places the spares that its walk patch takes beside the walk registers
+SPARE_PLAN :=
+ifeq ($(GRADE),900)
+SPARE_PLAN := walk_cone
+endif
+
 slice_flow_env = DESIGN=prs_slice BUILD_DIR=$(SLICE) THREADS=$(THREADS) \
-    SDC_FUNC=$(SLICE_SDC) SDC_FLOW=$(SLICE_FLOW_SDC)
+    SDC_FUNC=$(SLICE_SDC) SDC_FLOW=$(SLICE_FLOW_SDC) SPARE_PLAN=$(SPARE_PLAN)
 
 .PHONY: synth-slice gpl-slice place-slice cts-slice route-slice final-slice check-floorplan-slice equiv-slice \
     abstract-slice signoff-slice clean-slice
@@ -115,7 +121,7 @@ $(SLICE)/pdn.odb: $(SLICE)/pdn.stamp
 # Global placement with chain stitching, then repairs and detailed placement
 $(SLICE)/gpl.stamp: $(SLICE)/pdn.odb flow/prs_slice/place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl \
         $(FLOW_COMMON) $(SLICE_SDC) $(SLICE_FLOW_SDC) FORCE
-	$(call stamp)
+	$(call stamp,$(SPARE_PLAN))
 $(SLICE)/gpl.odb: $(SLICE)/gpl.stamp
 	$(call run,global placement of prs_slice,$(SLICE)/logs/gpl.log,PLACE_PHASE=global $(slice_flow_env) $(PNR_RUN) flow/prs_slice/place.tcl)
 
