@@ -28,6 +28,10 @@ set_input_delay {*}$outside -min 0 [get_ports req_*]
 # 60 ps of the top's share (Bagpipe-PRS specification, 900 MHz grade).
 set_input_delay {*}$outside -max 690 [get_ports req_group_valid]
 
+# The commit lanes reach slice 0 about 380 ps after its mean arrival across the spine, so the slice
+# takes them 70 ps later than the other requests (Bagpipe-PRS specification, 900 MHz grade).
+set_input_delay {*}$outside -max 370 [get_ports {req_commit_valid* req_commit_index*}]
+
 # The top's synchronized reset also spreads to all eight slices, so it gets more of the cycle.
 set_input_delay {*}$outside -max 600 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
@@ -42,7 +46,8 @@ set_output_delay {*}$outside -max 600 $register_outputs
 set_output_delay {*}$outside -min 0 $register_outputs
 
 # The offer flag leaves early, because the top turns all eight into the group flag of the same cycle.
-set_output_delay {*}$outside -max 940 [get_ports rsp_offer_valid]
+# At 1,111 ps the slice keeps 40 ps more of the loop for it than at 1,176 ps.
+set_output_delay {*}$outside -max 900 [get_ports rsp_offer_valid]
 
 # Scan chain ends
 set_input_delay {*}$outside -max [expr {0.4 * $period}] [get_ports scan_in*]

@@ -32,9 +32,15 @@ input_ns = [0.0, 0.69]
 [[timing.port]]
 name = ["rsp_offer_valid"]
 modes = ["func"]
-output_ns = [0.0, 0.94]
+output_ns = [0.0, 0.90]
 
-# Slice port budgets, from the grant-path split at 1,111 ps (Bagpipe-PRS specification, 900 MHz grade)
+# Slice port budgets, from the grant-path split at 1,111 ps (Bagpipe-PRS specification, 900 MHz grade).
+# The commit lanes arrive later than the other requests, so their entry stands first.
+[[timing.port]]
+name = ["req_commit_valid*", "req_commit_index*"]
+modes = ["func"]
+input_ns = [0.0, 0.37]
+
 [[timing.port]]
 name = ["req_*", "core_rst_n"]
 modes = ["func"]
