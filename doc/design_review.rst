@@ -472,6 +472,86 @@ to the documents alone.
      - the top's floorplan check at global placement (``spine_west``, ``spine_east``), 274 and 284
        nets at 96 in r17
 
+   * - R30
+     - 900 MHz grade: the grant path split of 300, 480 and 300 ps adds up to 1,080 ps against the
+       grade's 1,076 ps after uncertainty. With the slice's 300 ps in and 360 ps out, r17's slice
+       misses from ``req_share_index`` to ``rsp_grant_ok`` by 3.2 ps at 1.111 ns, while the grant path
+       keeps +55.3 ps over both levels.
+     - serious
+     - The grade splits the path 300, 446 and 330 ps: ``rsp_grant_ok`` leaves by 330 ps
+       (specification, 900 MHz grade).
+     - grade slice sign-off, output setup of ``rsp_grant_ok``; flat timing's grant path (r25)
+   * - R31
+     - 900 MHz grade: nothing bounds the clock offset between the top's registers and a slice. In r17
+       the top's registers are clocked at 383 ps at SS and the slices' at 300 to 383 ps, so every
+       request broadcast into an early slice fails at 1.111 ns, worst -27.6 ps from
+       ``u_steer.req_commit_index[51]`` into slice 0, while slice 5, clocked with the top, keeps all.
+     - serious
+     - The grade's top balances the slices' clock pins to the latest of them after the tree is built
+       (``SLICE_CLOCK_BALANCE``). The review proposed a window of 5 to 15 ps before the top's
+       registers; the grade takes the simpler rule and judges the result in flat timing.
+     - flat timing's clock table and request paths of the grade (r23, r25)
+   * - R32
+     - 900 MHz grade: the commit lanes fit no split. Even with balanced clocks the top delivers
+       ``req_commit_index`` to slice 0 about 381 ps after its mean arrival, and r17's commit count
+       cone needs 696.6 ps behind the pin, 1,077.6 ps against 1,076.
+     - serious
+     - The commit lanes get a slice budget of their own, 370 ps, so that the slice's synthesis and
+       repair hold the cone to 706 ps.
+     - grade slice sign-off (``req_commit_*`` entry); flat timing into ``u_decode.commit_count`` (r25)
+   * - R33
+     - 900 MHz grade: with 940 and 750 ps the offer hold loop fails both slices of r17 at 1.111 ns
+       (-23.7 ps out of the offer register, -38.3 ps behind ``req_group_valid``) while the loop keeps
+       +74.6 ps over both levels and the top's window is 614 ps.
+     - serious
+     - ``rsp_offer_valid`` leaves by 900 ps and ``req_group_valid`` arrives at 690 ps, which leaves
+       the top 514 ps less the slices' spread. The review proposed 695 ps; the grade gives the slice
+       5 ps more.
+     - grade slice sign-off; flat timing's offer hold loop (r25)
+   * - R34
+     - 900 MHz grade: r17's ECO slice at 1.111 ns keeps about +3.2 ps behind ``req_group_valid`` at
+       695 ps, because the patch's path to ``u_walk.head`` took a thin-spread ``NAND2x1`` and seven
+       walk spares over 113 um of wire, and its slow last edge raised the register's setup.
+     - serious
+     - The grade's spare plan holds the patch's kinds in four groups beside the walk registers and a
+       group on the entry from ``req_group_valid`` (specification, Spare cells of the grade). At
+       1.111 ns the grade's patch first met no such chain: its path to ``u_walk.head`` kept over
+       100 ps, and the worst path of the ECO slice is base logic.
+     - grade ECO report and ECO slice sign-off (r23, r25)
+   * - R35
+     - 900 MHz grade: the rename inputs' 470 ps leave 606 ps inside the top, and r17's path from
+       ``rn_share_preg`` to ``u_steer.req_share_rank`` needs about 624 ps (-17.7 ps in the top,
+       -19.7 ps flat), a hold buffer on the port's stem included.
+     - serious
+     - No change of budget. Synthesis and repair against 1,111 ps close the path in the grade's top.
+     - grade top sign-off, setup from ``rn_*`` (r25)
+   * - R36
+     - 900 MHz grade: ``u_steer.alloc_valid`` to ``u_alloc.start_q`` misses by 7.2 ps at 1.111 ns in
+       r17, seven of its 19 gates RVT.
+     - minor
+     - None needed beyond synthesis and repair at 1,111 ps.
+     - grade top sign-off (r25)
+   * - R37
+     - 900 MHz grade: flat timing's commit and flush hold of -1.3 ps (SS) and -4.8 ps (FF) from the
+       mean arrival of every register comes from the top's registers being clocked 48 ps after that
+       mean. Port hold was not judged in flat timing.
+     - minor
+     - The slices' clocks are balanced (R31), flat timing writes the port tables from both
+       references, and the grade's checks fail on negative port hold in either.
+     - ``make SIZE=96 GRADE=900 checks``, flat timing's ``ports`` and ``ports_top`` tables (r25)
+   * - R38
+     - The configurations' entries for ``req_group_valid`` and ``rsp_offer_valid`` stand after the
+       ``req_*`` and ``rsp_*`` entries that also match them, so their floors never apply.
+     - minor
+     - The specific entries stand first in every slice configuration.
+     - ``--only timing`` of the four released slices (r24)
+   * - R39
+     - 900 MHz grade: the locked bench script runs the core clock at 1.176 ns in every build.
+     - low
+     - None. The bench checks function, and sign-off's bench, power and gate-level runs take the
+       period from the grade's design files (1.111 ns).
+     - grade slice sign-off, power on the workload at 1.111 ns (r25)
+
 The review recomputed these figures and found them to hold: the invalid IDs and their ``COUNT``
 addresses, the error edges, an invalid ID beside a valid one and during a walk, the log at the tag wrap
 and the undone range across it, the slice and top outlines, the spares, the spine at 70%, the pin edge of

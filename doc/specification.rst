@@ -1229,3 +1229,214 @@ are held. No count changes, no allocation returns an invalid ID, and a
 ``COUNT`` read of one returns 0 (addresses ``0x1C00`` to ``0x1FFC``). The
 edges, and the cases where an invalid ID meets other requests, are given in
 the interface description (Bagpipe-PRS interface, Invalid IDs).
+
+900 MHz grade
+-------------
+
+The grade is the 96-register derivative built for a core clock of 1.111 ns
+(900 MHz) at SS, 0.63 V and 100 C. RTL, testbench, ports, pipeline, outline
+and both revisions of the walk are those of the derivative, and the top
+keeps the derivative's pin order, so that the grade can take its place in
+the core. Its levels are ``prs_slice_96_900`` and ``prs_top_96_900``, whose
+locked limits differ from the derivative's only in the ``core_clk`` period.
+Every other target keeps its value, the top's port budgets in picoseconds
+included. ``make SIZE=96 GRADE=900`` builds it, with the constraint files
+``constraints/prs_slice_900_*.sdc`` and ``constraints/prs_top_900_*.sdc``.
+
+The shorter cycle takes 65 ps from every setup slack at SS between
+``core_clk`` registers and at every port whose budget is given in
+picoseconds, and from the one-period bounds of the register port and the
+resets. Hold does not depend on the period. Timed at 1.111 ns, the
+derivative's layouts of r17 miss by 37.9 ps in the slice, 26.7 ps at the top
+and 27.6 ps over both levels (r22). The budgets below follow from those
+paths and from the grade's own layouts (r23).
+
+Cycle and slice budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Less the 35 ps of setup uncertainty, 1,076 ps of the 1,111 ps remain. The
+slice's budgets count from the slice's mean clock arrival, in the derated
+time that sign-off and flat timing both use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 850 MHz
+     - 900 MHz
+     - Derivation
+   * - ``req_*`` inputs (share, offer taken, flush, probe)
+     - 300 ps
+     - 300 ps
+     - unchanged, the first segment of the grant path
+   * - ``req_commit_valid``, ``req_commit_index`` inputs
+     - 300 ps
+     - 370 ps
+     - in r17 the top delivers them to slice 0 about 380 ps after that
+       slice's mean arrival, once the slices' clocks are balanced
+   * - ``req_group_valid`` input
+     - 750 ps
+     - 690 ps
+     - the offer hold loop, below
+   * - ``core_rst_n`` input
+     - 600 ps
+     - 600 ps
+     - unchanged
+   * - ``rsp_grant_ok`` outputs
+     - 360 ps
+     - 330 ps
+     - the grant path, below
+   * - ``rsp_offer_valid`` output
+     - 940 ps
+     - 900 ps
+     - the offer hold loop, below
+   * - other ``rsp_*`` outputs
+     - 600 ps
+     - 600 ps
+     - unchanged
+
+In the slice's sign-off configuration the entries for the commit lanes,
+``req_group_valid`` and ``rsp_offer_valid`` stand ahead of the general
+``req_*`` and ``rsp_*`` entries, because the first entry that names a port
+sets its budget.
+
+Grant path at 1.111 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+     - Measured in r17 at 1.111 ns
+   * - top register to slice pin
+     - 300 ps
+     - 306.5 ps (share rank to slice 5)
+   * - slice pin to ``rsp_grant_ok``
+     - 446 ps (1,076 - 300 - 330)
+     - 419.2 ps in the slice alone, 440.0 ps in flat timing
+   * - slice pin to the top's grant register, setup included
+     - 330 ps
+     - 274.3 ps
+   * - whole path
+     - 1,076 ps
+     - +55.3 ps of slack
+
+The split of 300, 480 and 300 ps (see Grant path budget) adds up to 1,080 ps
+and does not fit the grade's cycle. The top's first segment runs 6.5 ps over
+its budget already at 850 MHz, inside the path's total.
+
+Offer hold loop at 1.111 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``rsp_offer_valid`` at 900 ps and ``req_group_valid`` at 690 ps, the
+launching slice has 176 ps from its clock to the pin, the capturing slice
+386 ps behind its pin, and the top 514 ps for the two spine crossings and the
+gate, less the spread of the slices' mean arrivals. In r17 at 1.111 ns the
+launching slice took 159.7 ps, the capturing slice 364.3 ps and the top
+503 ps pin to pin, and the loop kept +74.6 ps over both levels for its worst
+pair of slices. The derivative's 940 and 750 ps left the top 614 ps and both
+slices short.
+
+Clock distribution at 1.111 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In r17 the top's registers are clocked at a mean of 383 ps at SS and the
+slices' at 300 to 383 ps. Every path from a top register into an early slice
+loses the difference, which made the request broadcast the top's worst
+class at 1.111 ns, and the mean arrival over every register lies 48 ps
+before the top's own. From that reference the commit and flush inputs keep
+-1.3 ps of hold at SS and -4.8 ps at FF, while the top's sign-off, which
+counts from its own registers, gives +46.0 and +13.1 ps.
+
+The grade's top therefore balances the slices' clock pins once the tree is
+built. It reads each pin's arrival at SS and adds a clock buffer
+(``BUFx4_ASAP7_75t_L``) beside every early pin, one at a time, while the next
+buffer brings the pin closer to the latest of the eight. In r23 this brings
+the pins from 53 ps apart to within 20 ps. Flat timing's port tables count
+the budgets from both references, every register's mean arrival and the
+top's own registers, and the grade's checks fail on negative port hold in
+either (``FLAT_PORT_HOLD=judge``).
+
+Top ports at 1.111 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's port budgets keep their values, so the time they leave inside the
+top shrinks by 65 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Time inside the top
+     - Worst path in r17 at 1.111 ns
+   * - rename
+     - 470 ps in
+     - 606 ps
+     - -19.4 ps (``rn_share_preg`` to ``u_steer.req_share_rank``)
+   * - commit and flush
+     - 640 ps in
+     - 436 ps
+     - +66.0 ps (commit), +183.9 ps (flush)
+   * - grants and allocations
+     - 470 ps out
+     - 606 ps
+     - +261.7 ps (grants), +377.2 ps (allocations)
+
+The rename path runs about 540 ps of decode and rank adder, and the 5%
+derates on the reference and the capturing register's clock paths take
+another 49 ps. Synthesis and repair against 1,111 ps close it in the grade's
+layouts.
+
+Power and IR drop at 900 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock (1,176 / 1,111 = 1.059) and leakage
+does not. From the derivative's 17.63 mW a slice and 142.69 mW in all, the
+grade draws about 18.5 mW a slice and 150 mW in all, and the static drop
+rises to about 0.88% in the slice and 1.35% in the top, inside their 1% and
+2%. The slice would reach 1% at about 21.2 mW. These figures rest on the log
+macro's typical-only view, so they are estimates; the grade's sign-off
+measures them on the workload at 1.111 ns.
+
+Spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.111 ns the walk patch maps onto 122 gates, 31 of them ``AO22x1``, and
+114 of them want to sit in a 4 x 6 um area among the head and held-group
+registers. With the derivative's spare plan, four ``AO22x1`` a walk group,
+the last of them went to groups 13 to 16 um away. The grade's slice
+(``SPARE_PLAN=walk_cone``) therefore holds the patch's kinds in four groups
+beside those registers and keeps four of the older walk groups for another
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place
+     - Contents
+   * - ``cone_0`` to ``cone_3``
+     - 3 um either side of the walk registers' middle, 3 and 9 um below the
+       highest of them
+     - each ``AND2x2`` 6, ``AO21x1`` 7, ``AO22x1`` 9, ``INVx1`` 5, ``MAJx2``
+       1, ``NAND2x1`` 1, ``NOR2x1`` 1, ``OA21x2`` 3, ``OA22x2`` 2, ``OR2x2``
+       3, ``XNOR2x1`` 1, ``BUFx2`` 4 and 2 flops
+   * - ``walk_0``, ``walk_3``, ``walk_6``, ``walk_7``
+     - as in the derivative
+     - as in the derivative
+   * - ``entry``
+     - midway between the ``req_group_valid`` input buffer and the walk
+       registers
+     - ``AND2x2`` 3, ``NAND2x1`` 2, ``NOR2x1`` 2, ``OR2x2`` 2, ``INVx1`` 2,
+       ``AO21x1`` 2, ``OA21x2`` 2, ``BUFx2`` 4
+   * - thin spread
+     - 14 groups in seven rows, the seventh along the pin edge
+     - the derivative's mix with a second ``BUFx2``, an ``AND2x2`` and an
+       ``OR2x2``
+   * - log groups
+     - as in the derivative
+     - as in the derivative
+
+The slice holds 600 spares (60.3 um2) against 468 in the derivative.

@@ -83,6 +83,14 @@ Classes
      - 5 of 30
      - ``u_steer.req_flush_group[0]`` to ``u_slice_4/u_walk.head[5]``
 
+The layout flow reads the budgets with a reference pin, and on a path from
+an input port straight to an output port it charges the 5% derates on that
+pin's clock path at both ends, 29 ps on the slice's grant path. Sign-off's
+own constraint file for the same layout
+(``build/signoff/prs_slice_96/timing/func/SS/effective.sdc``), read with the
+period changed, gives -3.2 ps on that path and -38.3 ps behind
+``req_group_valid``, so the grant class is smaller than the table shows.
+
 No path from a log macro's read port came within 40 ps of failing at any
 level. Flat timing keeps the grant path at about +55 ps and the offer hold
 loop at about +75 ps (r18's +120.3 and +139.6 ps less the 65 ps by which
