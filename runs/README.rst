@@ -312,12 +312,24 @@ area without the macros. A record of each run is linked from its name.
      - 
      - 
 
+   * - `r23 <r23_grade_closure.rst>`_
+     - slice and top of the 900 MHz grade, runs A0 to A5
+     - routing, flat timing of the flow's outputs
+     - +25.3 (slice), +54.7 (top), +71.8 (flat), A5
+     - 0
+     - +7.3, +15.5, +7.2
+     - 0
+     - 0
+     - 16,238 and 600 a slice, 5,529 and 164 at the top
+     - 1,954 and 750
+
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement, release
 1.0), ``slice_route.png`` and ``top_route.png`` (routed, r13), each written
 from the stage's DEF by ``flow/common/picture.tcl``, and
 ``slice_spares.png`` and ``top_spares.png`` (the spares by group, those that
 the ECO takes over marked), written by ``flow/common/spare_picture.py``.
-``make pictures`` writes the last four, and ``make SIZE=96 pictures`` the
-derivative's four, named with ``_96`` (r17). ``signoff.csv`` holds the figures
+``make pictures`` writes the last four, ``make SIZE=96 pictures`` the
+derivative's four, named with ``_96`` (r17), and ``make SIZE=96 GRADE=900
+pictures`` the 900 MHz grade's, named with ``_96_900`` (r23). ``signoff.csv`` holds the figures
 of the last recorded sign-off runs, as the sign-off command's ``--record``
 writes them.
