@@ -320,7 +320,7 @@ area without the macros. A record of each run is linked from its name.
      - +7.3, +15.5, +7.2
      - 0
      - 0
-     - 16,238 and 600 a slice, 5,529 and 164 at the top
+     - 16,238 and 600 a slice, 5,638 and 164 at the top
      - 1,954 and 750
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement, release

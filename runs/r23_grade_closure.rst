@@ -118,7 +118,7 @@ setup path lies inside the top (``u_regs.groups_q[6]`` to
 (``spare_thin_0_0`` to ``u_log.log_data[137]``, +7.2 ps).
 
 The slice of A4 and A5 holds 16,238 cells and 600 spares, 18.5% of them SLVT
-(16.0% in the derivative), and the top 5,529 cells and 164 spares, 2.7% SLVT.
+(16.0% in the derivative), and the top of A5 5,638 cells and 164 spares, 2.6% SLVT.
 
 The walk ECO
 ------------
