@@ -53,49 +53,130 @@ own_check() {
     return $missing
 }
 
-# Reference model scenarios
-step model-scenarios bash tests/run_model_tests.sh
+# Function of the 128-register build: model, unit test, sign-off's function checks and the ECO revision
+function_128() {
+    step model-scenarios bash tests/run_model_tests.sh
+    step unit-tests make unit-tests
+    step signoff-function-top signoff run signoff/prs_top.toml --only lock,design,bench,coverage,mutants \
+        -j "$THREADS" --out build/signoff/fn_top_ci
+    step signoff-function-slice signoff run signoff/prs_slice.toml --only lock,design \
+        -j "$THREADS" --out build/signoff/fn_slice_ci
+    step eco-scenarios make eco-scenarios
+    step signoff-function-top-eco signoff run signoff/prs_top_eco.toml --only lock,design,bench \
+        -j "$THREADS" --out build/signoff/eco_fn_top_ci
+}
 
-# Unit test of the top's register block
-step unit-tests make unit-tests
+# Function of the 96-register build, which the 900 MHz grade shares
+function_96() {
+    step model-scenarios-96 env SIZE=96 bash tests/run_model_tests.sh
+    step scenarios-96 make SIZE=96 scenarios eco-scenarios
+    step signoff-function-top-96 signoff run signoff/prs_top_96.toml --only lock,design,bench,coverage,mutants \
+        -j "$THREADS" --out build/signoff/fn_top_96_ci
+    step signoff-function-slice-96 signoff run signoff/prs_slice_96.toml --only lock,design \
+        -j "$THREADS" --out build/signoff/fn_slice_96_ci
 
-# Function: RTL, bench and mutants through the sign-off command
-step signoff-function-top signoff run signoff/prs_top.toml --only lock,design,bench,coverage,mutants
-step signoff-function-slice signoff run signoff/prs_slice.toml --only lock,design
+    # A run outside sign-off's bench, which alone catches a dropped lane in one register's share-error OR
+    step bench-share-errors-96 env SIZE=96 bash tb/run_bench.sh "+test=share_errors"
 
-# ECO revision: scenario cases and the testbench on its patched RTL
-step eco-scenarios make eco-scenarios
-step signoff-function-top-eco bash -c "make eco-rtl && signoff run signoff/prs_top_eco.toml --only lock,design,bench --out build/signoff/eco_fn_top_ci"
+    step signoff-function-top-96-eco signoff run signoff/prs_top_96_eco.toml --only lock,design,bench \
+        -j "$THREADS" --out build/signoff/eco_fn_top_96_ci
+}
 
-# Slice through detailed placement, its floorplan, equivalence and constraints
-# Utilization is held on the placed design, after repair, because the placer alone leaves out the buffers.
-step slice-place make place-slice
-step slice-floorplan own_check floorplan-slice make check-floorplan-slice CHECK_STAGE=place
-step slice-equivalence make equiv-slice EQ_STAGE=gpl
-step slice-early signoff run signoff/prs_slice.toml --early build/prs_slice/gpl.def
+# Slice through detailed placement and top through global placement, each level with its floorplan
+# check, equivalence of the slice and early sign-off. Utilization is held on the placed slice, after
+# repair, because the placer alone leaves out the buffers. The top builds on its own slice folder.
+layout_128() {
+    step slice-place make place-slice
+    step slice-floorplan own_check floorplan-slice make check-floorplan-slice CHECK_STAGE=place
+    step slice-equivalence make equiv-slice EQ_STAGE=gpl
+    step slice-early signoff run signoff/prs_slice.toml --early build/prs_slice/gpl.def -j "$THREADS"
+    step top-gpl make gpl-top
+    step top-floorplan own_check floorplan-top make check-floorplan-top CHECK_STAGE=gpl
+    step top-early signoff run signoff/prs_top.toml --early build/prs_top/gpl.def -j "$THREADS"
+}
 
-# Top through global placement on the slice's views, its floorplan and constraints
-step top-gpl make gpl-top
-step top-floorplan own_check floorplan-top make check-floorplan-top CHECK_STAGE=gpl
-step top-early signoff run signoff/prs_top.toml --early build/prs_top/gpl.def
+layout_96() {
+    step slice-place-96 make SIZE=96 place-slice
+    step slice-floorplan-96 own_check floorplan-slice-96 make SIZE=96 check-floorplan-slice CHECK_STAGE=place
+    step slice-equivalence-96 make SIZE=96 equiv-slice EQ_STAGE=gpl
+    step slice-early-96 signoff run signoff/prs_slice_96.toml --early build/prs_slice_96/gpl.def -j "$THREADS"
+    step top-gpl-96 make SIZE=96 gpl-top
+    step top-floorplan-96 own_check floorplan-top-96 make SIZE=96 check-floorplan-top CHECK_STAGE=gpl
+    step top-early-96 signoff run signoff/prs_top_96.toml --early build/prs_top_96/gpl.def -j "$THREADS"
+}
 
-# Derivative of 96 registers a slice: model, scenario cases and testbench of both revisions on its RTL
-step model-scenarios-96 env SIZE=96 bash tests/run_model_tests.sh
-step scenarios-96 make SIZE=96 scenarios eco-scenarios
-step signoff-function-top-96 signoff run signoff/prs_top_96.toml --only lock,design,bench,coverage,mutants
-step signoff-function-slice-96 signoff run signoff/prs_slice_96.toml --only lock,design
-# A run outside sign-off's bench, which alone catches a dropped lane in one register's share-error OR
-step bench-share-errors-96 env SIZE=96 bash tb/run_bench.sh "+test=share_errors"
-step signoff-function-top-96-eco bash -c "make eco-rtl && signoff run signoff/prs_top_96_eco.toml --only lock,design,bench --out build/signoff/eco_fn_top_96_ci"
+# The 900 MHz grade has constraints, a layout and locked limits of its own
+layout_96_900() {
+    step signoff-function-slice-96-900 signoff run signoff/prs_slice_96_900.toml --only lock,design \
+        -j "$THREADS" --out build/signoff/fn_slice_96_900_ci
+    step slice-place-96-900 make SIZE=96 GRADE=900 place-slice
+    step slice-floorplan-96-900 own_check floorplan-slice-96-900 \
+        make SIZE=96 GRADE=900 check-floorplan-slice CHECK_STAGE=place
+    step slice-equivalence-96-900 make SIZE=96 GRADE=900 equiv-slice EQ_STAGE=gpl
+    step slice-early-96-900 signoff run signoff/prs_slice_96_900.toml --early build/prs_slice_96_900/gpl.def \
+        -j "$THREADS"
+    step top-gpl-96-900 make SIZE=96 GRADE=900 gpl-top
+    step top-floorplan-96-900 own_check floorplan-top-96-900 \
+        make SIZE=96 GRADE=900 check-floorplan-top CHECK_STAGE=gpl
+    step top-early-96-900 signoff run signoff/prs_top_96_900.toml --early build/prs_top_96_900/gpl.def \
+        -j "$THREADS"
+}
 
-# Derivative's slice through detailed placement and its top through global placement, as above
-step slice-place-96 make SIZE=96 place-slice
-step slice-floorplan-96 own_check floorplan-slice-96 make SIZE=96 check-floorplan-slice CHECK_STAGE=place
-step slice-equivalence-96 make SIZE=96 equiv-slice EQ_STAGE=gpl
-step slice-early-96 signoff run signoff/prs_slice_96.toml --early build/prs_slice_96/gpl.def
-step top-gpl-96 make SIZE=96 gpl-top
-step top-floorplan-96 own_check floorplan-top-96 make SIZE=96 check-floorplan-top CHECK_STAGE=gpl
-step top-early-96 signoff run signoff/prs_top_96.toml --early build/prs_top_96/gpl.def
+# The layouts in one lane, the grade's last
+layout() {
+    layout_128
+    layout_96
+    layout_96_900
+}
+
+# Run a lane in the background on THREADS cores, with its own log and counts
+start_lane() {
+    local name=$1
+    local threads=$2
+    local lane_log="$log_dir/lane-$name.log"
+    rm -f "$log_dir/lane-$name.counts"
+    echo "ci: lane $name started on $threads cores"
+    (
+        export THREADS=$threads
+        lane_start=$SECONDS
+        passed=0
+        failed=0
+        failures=()
+        "$name"
+        echo "$passed $failed ${failures[*]}" > "$log_dir/lane-$name.counts"
+        echo "ci: lane $name ended after $((SECONDS - lane_start)) s, $passed passed, $failed failed"
+    ) 2>&1 | tee "$lane_log" &
+    lanes+=("$name")
+}
+
+# Patch the ECO revision's RTL once, since the lanes of both sizes read build/eco
+step eco-rtl make eco-rtl
+
+# Share the cores between three lanes, at least one each
+cores=$(nproc)
+lane_threads=$(( cores / 3 > 0 ? cores / 3 : 1 ))
+lanes=()
+start=$SECONDS
+start_lane function_128 "$lane_threads"
+start_lane function_96 "$lane_threads"
+start_lane layout "$lane_threads"
+wait
+echo "ci: lanes ended after $((SECONDS - start)) s"
+
+# Add up the lanes
+for name in "${lanes[@]}"; do
+    counts="$log_dir/lane-$name.counts"
+    if [ ! -f "$counts" ]; then
+        failed=$((failed + 1))
+        failures+=("lane-$name")
+        echo "ci: lane $name left no counts, see $log_dir/lane-$name.log"
+        continue
+    fi
+    read -r lane_passed lane_failed lane_failures < "$counts"
+    passed=$((passed + lane_passed))
+    failed=$((failed + lane_failed))
+    [ -n "$lane_failures" ] && failures+=($lane_failures)
+done
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

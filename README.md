@@ -88,12 +88,25 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-At 128 registers a slice and then at 96, it runs the model's scenarios,
-the register block's unit test, sign-off's function checks on the top, the ECO revision's
-scenario cases and testbench, the slice through detailed placement with
-equivalence, and the top through global placement, each level with its
-floorplan check and early sign-off. At 96 it adds the bench's share-error
-run.
+At 128 registers a slice and at 96, it runs the model's scenarios, the
+register block's unit test, sign-off's function checks on the top with
+coverage and mutants, the ECO revision's scenario cases and testbench, the
+slice through detailed placement with equivalence, and the top through
+global placement, each level with its floorplan check and early sign-off.
+At 96 it adds the bench's share-error run. The 900 MHz grade has the
+96-register build's RTL and testbench, so it adds its layouts with the same
+checks and sign-off's lock and design checks of its slice.
+
+Once the ECO revision's RTL is patched, the steps run in three lanes side
+by side, each on a third of the cores that `nproc` gives: the function
+checks at 128 registers, those at 96, and the layouts at 128, at 96 and at
+900 MHz in that order. No lane writes a build folder that another reads.
+Each step keeps its log in `build/ci/`, and each lane in
+`build/ci/lane-NAME.log`. On 6 cores CI takes about 21 minutes, most of it
+in the two mutant runs.
+
+The routed top, the ECO layouts, whole sign-off runs, the own checks and the
+hand-off views are built only by `make signoff`, which runs outside CI.
 
 `make` rebuilds every result from the committed files into `build/`, and a
 stage reruns when the content of its inputs changes. Every target builds
