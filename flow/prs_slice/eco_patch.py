@@ -457,11 +457,17 @@ def main():
     print("eco_patch: %d nets of the layout by structure" % len(available))
 
     # Layout net of a port, behind its input buffer where there is one
+    # Hold repair can put a buffer between the port and its input buffer, so single buffers are followed
+    # until the input buffer; logic on a port's own net would leave the port unbuffered.
     def port_net(port):
-        loads = layout.loads.get(port, [])
-        if len(loads) == 1 and function_of(layout.cells[loads[0][0]][0]) == "BUF" and loads[0][0].startswith("input"):
-            return layout.cells[loads[0][0]][1]["Y"]
-        return port
+        net = port
+        while True:
+            loads = layout.loads.get(net, [])
+            if len(loads) != 1 or function_of(layout.cells[loads[0][0]][0]) != "BUF":
+                return net
+            net = layout.cells[loads[0][0]][1]["Y"]
+            if loads[0][0].startswith("input"):
+                return net
 
     # Copy the cones of the changed pins, stopping at nets the layout has
     new_cells = []
