@@ -248,13 +248,17 @@ signoff-slice-eco: eco-rtl $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE
 signoff-top-eco: eco-rtl $(TOP_ECO)/final.odb $(TOP_ECO)/final.gds $(TOP)/synth.v
 	flock $(SIGNOFF_LOCK) signoff run signoff/prs_top$(SIZE_TAG)_eco.toml $(SIGNOFF_ARGS)
 
-# Both levels in both revisions, then the own checks of each revision and of the views
+# Both levels in both revisions, then the own checks of each revision and of the views. The 900 MHz
+# grade's ECO top keeps its base layout whole, which sign-off's frozen check does not compare with
+# itself: eco-top-unchanged stands in there (see signoff/pending).
+ECO_TOP_KEEPS_BASE := $(if $(filter 900,$(GRADE)),1)
 signoff:
 	$(MAKE) handoff REV=all
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-slice-eco
 	$(MAKE) signoff-top
 	$(MAKE) signoff-top-eco
+	$(if $(ECO_TOP_KEEPS_BASE),$(MAKE) eco-top-unchanged)
 	$(MAKE) checks
 	$(MAKE) checks CHECKS_REV=eco
 	$(MAKE) check-handoff REV=all

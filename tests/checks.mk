@@ -214,3 +214,36 @@ path-classes:
 	        || { tail -5 $(CLASSES)/$$level.log; exit 1; }; \
 	    cat $(CLASSES)/$$level.txt; \
 	done
+
+# The ECO top against its base top. Where the ECO stage kept the base layout whole (the 900 MHz grade),
+# sign-off's frozen check does not compare the layout with itself, and this check stands in for it and
+# for the cells_* goals (see signoff/pending).
+ECO_TOP_BASE_DEF ?= build/prs_top$(SIZE_TAG)/final.def
+ECO_TOP_DEF ?= build/prs_top$(SIZE_TAG)_eco/final.def
+.PHONY: eco-top-unchanged eco-top-unchanged-test
+eco-top-unchanged:
+	@echo "== $(ECO_TOP_DEF) against $(ECO_TOP_BASE_DEF)"
+	@bash tests/layout/check_eco_top_unchanged.sh $(ECO_TOP_BASE_DEF) $(ECO_TOP_DEF)
+
+# The same check on doctored copies of the base top: one cell moved by one site, one wire moved by one
+# track, and a missing file must fail, and an equal copy must pass
+ECO_TOP_TEST := build/eco_top_unchanged_test$(SIZE_TAG)
+eco-top-unchanged-test:
+	@rm -rf $(ECO_TOP_TEST) && mkdir -p $(ECO_TOP_TEST)
+	@echo "== eco-top-unchanged on doctored copies of $(ECO_TOP_BASE_DEF)"
+	@cp $(ECO_TOP_BASE_DEF) $(ECO_TOP_TEST)/equal.def
+	@awk '!done && /^    - .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } \
+	    $$0 = "    " $$0; done = 1 } { print }' $(ECO_TOP_BASE_DEF) > $(ECO_TOP_TEST)/moved_cell.def
+	@awk '!done && /^      NEW M[0-9] \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)/ { $$5 += 36; $$0 = "      " $$0; done = 1 } { print }' \
+	    $(ECO_TOP_BASE_DEF) > $(ECO_TOP_TEST)/moved_wire.def
+	@failed=0; \
+	for case in equal:0 moved_cell:1 moved_wire:1 missing:1; do \
+	    name=$${case%:*}; want=$${case#*:}; \
+	    bash tests/layout/check_eco_top_unchanged.sh $(ECO_TOP_BASE_DEF) $(ECO_TOP_TEST)/$$name.def > $(ECO_TOP_TEST)/$$name.log 2>&1 \
+	        && got=0 || got=$$?; \
+	    if cmp -s $(ECO_TOP_BASE_DEF) $(ECO_TOP_TEST)/$$name.def && [ $$name != equal ]; then \
+	        echo "eco_top_unchanged_test: FAIL, the doctored copy $$name.def equals its base"; failed=1; \
+	    elif [ $$got -eq $$want ]; then echo "eco_top_unchanged_test: $$name: $$(grep -E '^(PASS|FAIL)' $(ECO_TOP_TEST)/$$name.log)"; \
+	    else echo "eco_top_unchanged_test: FAIL, $$name exited $$got, expected $$want"; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "eco_top_unchanged_test: PASS" || { echo "eco_top_unchanged_test: FAIL"; exit 1; }
