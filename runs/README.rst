@@ -322,6 +322,16 @@ area without the macros. A record of each run is linked from its name.
      - 0
      - 16,238 and 600 a slice, 5,638 and 164 at the top
      - 1,954 and 750
+   * - `r25 <r25_release_1_3.rst>`_
+     - slice, ECO slice, top, ECO top of the 900 MHz grade, from a fresh clone of ``d3beb1b`` (release 1.3)
+     - sign-off with release bars, own checks, view check
+     - +27.1, +26.2, +56.8, +56.8
+     - 0
+     - +7.2, +7.2, +15.4, +15.4
+     - 0
+     - 0
+     - 16,838 a slice, 5,802 at the top (spares included)
+     - 2,015, 2,015, 769, 769
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement, release
 1.0), ``slice_route.png`` and ``top_route.png`` (routed, r13), each written
