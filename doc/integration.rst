@@ -7,17 +7,19 @@ the rename map table, which fills the notch at the north-east corner of its
 L-shaped outline. The unit is built at one of two sizes, 128 registers a
 slice (the released unit, 1,024 registers) or 96 (its derivative, 768
 registers), and in two revisions. The figures on this page are those of the
-128 build, except in Derivative of 96 registers a slice.
+128 build, except in Derivative of 96 registers a slice and in 900 MHz
+grade.
 
 Size and revision
 -----------------
 
-Two make variables pick what you build and take. ``SIZE`` picks the sizing
+Three make variables pick what you build and take. ``SIZE`` picks the sizing
 header (``rtl/size128/prs_config.vh`` or ``rtl/size96/prs_config.vh``), the
 build folders and the sign-off configurations, and it must be given on every
-make command of the derivative, since it defaults to 128. ``REV`` picks the
-revision whose views ``make handoff`` writes and ``make check-handoff``
-checks.
+make command of the derivative, since it defaults to 128. ``GRADE=900``,
+given with ``SIZE=96``, picks the derivative's 900 MHz grade (see 900 MHz
+grade). ``REV`` picks the revision whose views ``make handoff`` writes and
+``make check-handoff`` checks.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +30,9 @@ checks.
    * - ``SIZE``
      - ``128``, ``96``
      - ``128``
+   * - ``GRADE``
+     - empty (850 MHz), ``900`` (with ``SIZE=96`` only)
+     - empty
    * - ``REV``
      - ``base``, ``eco``, ``all`` (both)
      - ``base``
@@ -314,8 +319,8 @@ figures. Its valid IDs are 0 to 767. The core must not send the IDs 768 to
 
 Its layouts are those of r17 (base revision) and r19 (ECO revision). Each
 of its four configurations gave SIGNOFF PASS in a run of its own (r18 for
-the base revision, r19 for the ECO revision); the release run of both sizes
-from a fresh clone has not run yet.
+the base revision, r19 for the ECO revision), and again with the release
+bars from a fresh clone of release 1.2 (r20).
 
 .. list-table::
    :header-rows: 1
@@ -390,3 +395,71 @@ The view check (``make SIZE=96 check-handoff REV=all``) passes in both
 modes at SS and FF for both revisions. On the base views it gives +40.0 ps
 of setup at SS and +14.3 ps of hold at FF, against sign-off's +38.3 and
 +13.1 ps, and +39.4 ps of setup at SS on the ECO views.
+
+900 MHz grade
+-------------
+
+The grade is the derivative built for a core clock of 1.111 ns, with
+``make SIZE=96 GRADE=900``. Take it where the core runs at 900 MHz. It has
+the derivative's RTL, valid IDs, ports, pin edges, layers, outline, clocks,
+resets and revisions, and its top keeps the derivative's pin order, so it
+drops into the derivative's place unchanged. Its levels are
+``prs_slice_96_900`` and ``prs_top_96_900``, and its views are written to
+``build/handoff/base/`` and ``build/handoff/eco/`` under those names. The
+committed pin order is in ``handoff/base/`` and ``handoff/eco/`` as
+``prs_slice_96_900_pins.csv`` and ``prs_top_96_900_pins.csv``. The figures
+below come from its release run r25 (release 1.3).
+
+Ports and clocks
+~~~~~~~~~~~~~~~~
+
+The top's port budgets keep their values in picoseconds (rename 470 ps in,
+grants and allocations 470 ps out, commit and flush 640 ps in, register
+port 2.5 ns), from the grade's constraint files
+``constraints/prs_top_900_func.sdc`` and ``constraints/prs_top_900_shift.sdc``.
+``rp_clk`` stays at 5.0 ns and scan shift at 10 ns. Inside the top the
+slices' budgets differ from the derivative's (Bagpipe-PRS specification,
+900 MHz grade), which concerns you only if you re-time a slice alone.
+
+The grade's top balances its slices' clock pins after the tree is built,
+so its own registers are clocked before the slices' rather than after
+them. The insertion delay from the ``core_clk`` port to the registers of
+both levels is 341 to 386 ps, with a mean of 372 ps, at SS, and 203 to
+236 ps, with a mean of 227 ps, at FF, over all 9,782 ``core_clk``
+registers. The top's own registers see a mean of 349 ps at SS and 208 ps at
+FF (flat timing of ``make SIZE=96 GRADE=900 checks``, r25). Allow 349 ps
+(SS) and 208 ps (FF) at the ``core_clk`` port when you place the port
+budgets, as sign-off does. Counted from the mean over every register
+instead, every port group still keeps setup and hold at both corners: the
+commit and flush inputs keep +65.5 ps of hold at SS and +33.3 ps at FF, and
++45.1 and +17.2 ps from the top's own registers. ``rp_clk`` reaches its
+registers after 58 to 62 ps at SS and 32 to 37 ps at FF.
+
+Power and supplies
+~~~~~~~~~~~~~~~~~~
+
+On the testbench's sustained workload at 1.111 ns and the typical corner,
+sign-off gives 18.54 mW for a slice and 150.16 mW for the top, and 18.55 and
+150.22 mW in the ECO revision (r25), about 5% more than at 850 MHz. These
+rest on the log macro's typical-only view, so they are estimates. The
+static IR drop is 0.87% in the slice and 1.34% at the top, within 1% and 2%.
+Supply pins, layers, straps and bump sites are those of the derivative
+(see Derivative of 96 registers a slice).
+
+View check
+~~~~~~~~~~
+
+``make SIZE=96 GRADE=900 check-handoff REV=all`` passes in both modes at SS
+and FF for both revisions. On the top's base views it gives +55.2 ps of
+setup at SS and +15.5 ps of hold at FF in ``func``, against sign-off's
++56.8 and +15.4 ps (r25).
+
+ECO revision
+~~~~~~~~~~~~
+
+The grade's walk ECO changes the slice in the metal layers alone, taking
+138 spare gates and no spare flop. The ECO top is the base top's layout
+byte for byte, since no top wire meets the changed slice's shapes, so only
+the slice's GDS differs between the two revisions' tops. Sign-off cannot
+judge that ECO top's frozen check (Bagpipe-PRS results, Open items); every
+other check passes.

@@ -3,8 +3,10 @@ Bagpipe-PRS releases
 
 A release is a tagged commit whose slice and top, in both the base and the
 ECO revision, gave SIGNOFF PASS with the release bars in a run from a fresh
-clone of that commit with an empty build folder. Release 1.2 is the one to
-take at either size.
+clone of that commit with an empty build folder. Release 1.3 adds the
+900 MHz grade of the 96-register build, whose ECO top is the one exception:
+sign-off cannot judge it, and it stays open (see Release 1.3). Release 1.2
+is the one to take at 850 MHz, at either size.
 
 .. list-table::
    :header-rows: 1
@@ -14,6 +16,11 @@ take at either size.
      - Commit
      - Builds
      - Release runs
+   * - 1.3
+     - ``release-1.3``
+     - ``d3beb1b``
+     - 96 registers a slice at 900 MHz, both revisions; the 1.2 builds unchanged
+     - r25
    * - 1.2
      - ``release-1.2``
      - ``498b57d``
@@ -29,6 +36,46 @@ take at either size.
      - ``d44e880``
      - 128 registers a slice, both revisions
      - r12
+
+Release 1.3
+-----------
+
+Release 1.3 is the 900 MHz grade of the 96-register build: the same RTL,
+testbench, ports, outline and pin order, synthesized and laid out for a
+core clock of 1.111 ns, in both revisions. ``make SIZE=96 GRADE=900`` picks
+it (Integration notes, 900 MHz grade). Every other target keeps its value.
+The 850 MHz builds of both sizes are those of release 1.2: a fresh clone of
+``d3beb1b`` rebuilt their eight layouts byte for byte.
+
+The release run r25 ran each step of ``make SIZE=96 GRADE=900 signoff`` in
+turn, with ``SIGNOFF_ARGS="--seed 2112 --release -j 10"``, from a fresh
+clone of ``d3beb1b`` with an empty build folder, in 49 min. It built both
+revisions of both levels with their hand-off views, held every figure to
+its record in ``runs/signoff.csv``, and gave:
+
+::
+
+    SIGNOFF PASS prs_slice_96_900: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS prs_slice_96_900_eco: 30 passed; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS prs_top_96_900: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF FAIL prs_top_96_900_eco (not signed off): 29 passed; failed: frozen, goals; not applicable: lock, antenna, faults
+
+The ECO top is not signed off. Its ECO stage met no top wire at the changed
+slice's shapes and kept the base top's layout, so its DEF is the base top's
+byte for byte, and sign-off's frozen check stops on a start equal to the
+final layout (``frozen.start is the final layout itself``) and measures
+none of the ``cells_*`` goals. Both items stand in ``signoff/pending`` as
+faults of the command, and the release bars fail any pending item. The own
+check ``make SIZE=96 GRADE=900 eco-top-unchanged``, which passes only on
+two equal DEFs, stands in and passed in the same run. Every other check of
+the ECO top passed.
+
+The same run passed the own checks of both revisions (flat timing +83.3 ps
+of setup at SS and +7.2 ps of hold at FF, no negative port hold from either
+reference, scan shift through 17 chains, four-state reset, targets, supply
+landings) and the view check of both revisions. ``signoff lock`` passes in
+the work tree at the same commit (8 locked files). The commits that follow
+``d3beb1b`` on main add the record of r25 and the notes for the grade.
 
 Release 1.2
 -----------
@@ -177,7 +224,10 @@ folder:
 
     make signoff SIGNOFF_ARGS="--seed 2112 --release"
 
-At release 1.2 you build the derivative with ``make SIZE=96 signoff ...``.
-The tags of releases 1.0 and 1.1 do not know the ``SIZE`` setting, and no
-release knows ``GRADE``. The README of each tag gives the figures of that
-release.
+At release 1.2 you build the derivative with ``make SIZE=96 signoff ...``,
+and at release 1.3 its 900 MHz grade with ``make SIZE=96 GRADE=900 signoff
+...``, which stops after the ECO top's sign-off unless you run its later
+steps yourself, as r25 did. The tags of releases 1.0 and 1.1 do not know the
+``SIZE`` setting, and only release 1.3 knows ``GRADE``. A tag's own README
+was written before its release run, so take the figures of a release from
+this page and its run record on main.

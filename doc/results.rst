@@ -393,17 +393,198 @@ slice is taken (Bagpipe-PRS testbench, ``+test=invalid``).
 -------------------------------
 
 The 900 MHz grade of the 96-register build runs its core clock at 1.111 ns
-and builds with ``make SIZE=96 GRADE=900``. It has not yet been run through
-sign-off, so none of its figures is recorded.
+and builds with ``make SIZE=96 GRADE=900`` (Bagpipe-PRS specification,
+900 MHz grade). All figures come from the release run r25, a fresh clone of
+``d3beb1b`` (release 1.3). Port groups give setup / hold at SS, then at FF.
+The ECO top's layout is the base top's (see ECO top of the grade, below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Slice, base
+     - Slice, ECO
+     - Top, base
+     - Top, ECO
+     - Run
+   * - Core clock, setup at SS with 5% OCV and 35 ps uncertainty
+     - 1.111 ns
+     - +27.1 ps
+     - +26.2 ps
+     - +56.8 ps
+     - +56.8 ps
+     - r25
+   * - Hold at FF (8 ps uncertainty)
+     - no negative slack
+     - +7.2 ps
+     - +7.2 ps
+     - +15.4 ps
+     - +15.4 ps
+     - r25
+   * - Flat timing over both levels, ``func``, setup SS / hold FF
+     - no negative slack
+     -
+     -
+     - +83.3 / +7.2 ps
+     - +83.3 / +7.2 ps
+     - r25 (``make checks``, each revision)
+   * - Grant path through ``rsp_grant_ok``, setup SS / hold FF
+     - met
+     -
+     -
+     - +106.2 / +154.6 ps
+     - +106.2 / +154.6 ps
+     - r25 (flat timing)
+   * - Offer hold loop through the top, setup SS / hold FF
+     - met
+     -
+     -
+     - +180.1 / +206.5 ps
+     - +179.2 / +204.2 ps
+     - r25 (flat timing)
+   * - Rename inputs (470 ps), from every register's mean arrival
+     - met
+     -
+     -
+     - +30.7 / +70.7, +290.6 / +38.8 ps
+     - +30.6 / +70.6, +290.6 / +38.8 ps
+     - r25 (flat timing)
+   * - Grant and allocation outputs (470 ps), same reference
+     - met
+     -
+     -
+     - +290.7 / +73.5, +462.1 / +20.1 ps
+     - +290.7 / +73.4, +466.0 / +23.9 ps
+     - r25 (flat timing)
+   * - Commit and flush inputs (640 ps), same reference
+     - met
+     -
+     -
+     - +96.5 / +65.5, +235.2 / +33.3 ps
+     - +96.3 / +65.5, +235.1 / +33.3 ps
+     - r25 (flat timing)
+   * - Commit and flush inputs, from the top's own registers
+     - met
+     -
+     -
+     - +122.5 / +45.1, +256.2 / +17.2 ps
+     - same
+     - r25 (flat timing)
+   * - Register port in / out (2.5 ns)
+     - met
+     -
+     -
+     - in +2,016.6 / +37.8, +2,243.9 / +15.1 ps, out +2,102.3 / +180.5, +2,284.6 / +81.4 ps
+     - same
+     - r25 (flat timing)
+   * - Register-port clock, every ``rp_clk`` path
+     - 5.0 ns
+     -
+     -
+     - +362.3 / +37.8, +728.3 / +15.1 ps
+     - same
+     - r25 (flat timing)
+   * - Updates a cycle on the workload
+     - at least 24
+     - 24.00
+     - 24.00
+     - 24.00
+     - 24.00
+     - r25 (bench)
+   * - Static IR drop (estimate)
+     - 1% slice, 2% top
+     - 0.87%
+     - 0.87%
+     - 1.34%
+     - 1.34%
+     - r25
+   * - Power on the workload at 1.111 ns, TT (estimate)
+     -
+     - 18.54 mW
+     - 18.55 mW
+     - 150.16 mW
+     - 150.22 mW
+     - r25
+   * - Slice utilization
+     - 46% within one point
+     - 45.66% routed
+     - 45.66%
+     -
+     -
+     - r25
+   * - Die area
+     - slice at most 6,500 um2, top at most 112,400 um2
+     - 6,151.5 um2
+     - 6,151.5 um2
+     - 106,918 um2
+     - 106,918 um2
+     - r25
+   * - Channels between slices
+     - at most 12 um
+     -
+     -
+     - 11.988 um, spine 11.880 um
+     - same
+     - r25 (``check-targets``)
+   * - SLVT share of cells
+     - at most 28%
+     - 18.5%
+     - 18.5%
+     - 2.6%
+     - 2.6%
+     - r25 (``check-targets``)
+   * - Placed cells (spares included)
+     -
+     - 16,838 (600 spares)
+     - 16,838
+     - 5,802 (164 spares)
+     - 5,802
+     - r25
+   * - ECO spare gates and flops taken
+     - at most 150, a few
+     -
+     - 138, 0
+     -
+     -
+     - ``make eco-report`` at ``d3beb1b``
+   * - ECO cells added, removed, moved, resized
+     - none
+     -
+     - 0, 0, 0, 0
+     -
+     - 0 (DEF equal to the base top's; sign-off cannot measure it)
+     - r25
+   * - Sign-off
+     - SIGNOFF PASS
+     - PASS
+     - PASS
+     - PASS
+     - FAIL on frozen and goals only, listed as faults of the command
+     - r25
 
 Open items
 ----------
 
-The items below are open at release 1.2, apart from the 900 MHz grade
-above. None of them fails sign-off.
+The items below are open at release 1.3. Only the first fails sign-off,
+on a fault of the command; the others concern the 850 MHz builds unless
+they name the grade.
 
-Commit and flush hold in flat timing at 96 registers
-   Flat timing's port table gives the commit and flush inputs -1.3 ps of
+ECO top of the 900 MHz grade
+   The grade's ECO top stage met no top wire at the changed slice's shapes
+   and kept the base top's layout, so its DEF is the base top's byte for
+   byte. Sign-off's frozen check stops on a start equal to the final layout
+   (``frozen.start is the final layout itself``) and measures none of the
+   goals ``cells_added``, ``cells_moved`` and ``cells_resized``, so the
+   level gives SIGNOFF FAIL with the release bars on those two checks alone.
+   Both stand in ``signoff/pending`` as faults of the command, and
+   ``make SIZE=96 GRADE=900 eco-top-unchanged``, which passes only on equal
+   DEFs, stands in (Own checks).
+
+Commit and flush hold in flat timing at 96 registers, 850 MHz
+   The 900 MHz grade no longer has this miss (+65.5 ps at SS and +33.3 ps
+   at FF from the same reference, r25). At 850 MHz, flat timing's port
+   table gives the commit and flush inputs -1.3 ps of
    hold at SS and -4.8 ps at FF. The table counts the budgets from the mean
    clock arrival over every register of both levels (335 ps at SS), while
    the top's registers that take these ports see a mean of 383 ps. Sign-off
@@ -419,8 +600,9 @@ Survivor 29 of the top at 96 registers
    registers, so it runs outside sign-off's bench (in ``tb/run_bench.sh``
    and in CI at 96 registers). Sign-off's mutant check still counts it.
 
-ECO slice setup at 96 registers
-   The ECO slice keeps +13.2 ps of setup at SS against +26.7 ps in the base
+ECO slice setup at 96 registers, 850 MHz
+   In the grade the ECO slice keeps +26.2 ps against the base's +27.1 ps
+   (r25). At 850 MHz the ECO slice keeps +13.2 ps of setup at SS against +26.7 ps in the base
    (r19). The patch rewrites the walk head's input, and the path from
    ``req_group_valid`` now runs through eight spare gates. The first of
    them is one of the thin spread rather than one beside the walk
