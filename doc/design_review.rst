@@ -551,6 +551,90 @@ to the documents alone.
      - None. The bench checks function, and sign-off's bench, power and gate-level runs take the
        period from the grade's design files (1.111 ns).
      - grade slice sign-off, power on the workload at 1.111 ns (r25)
+   * - R40
+     - Gated macro clocks: a clock-tree step that balanced the gated macro pins with the register leaves
+       would take away the macros' lead, 34 to 43 ps at FF at 128 registers and 40 to 50 ps at 96 (60 to
+       80 ps at SS) on the release 1.2 layouts. With the typical-only view's 50 ps of input hold applied
+       at FF, 25 of the 312 timed macro inputs then fail hold at 128 (worst -7.9 ps) and 56 of 234 at 96
+       (worst -11.5 ps). Buffering them costs about 6.1 um2 at 128, where 3.98 um2 is left under the 47%
+       ceiling, so the slice would end near 47.05%.
+     - serious
+     - Each macro's two gates take the place of its buffer and of its clock net, three levels above the
+       nearest register leaf, and are not balanced with the leaves (specification, Gated log-macro
+       clocks). The clock-tree step takes the gates' clock pins off the clock while the tree is built.
+     - ``make checks`` macro clock check (lead over the mean register arrival and hold at every timed
+       macro input, SS and FF), sign-off hold at FF, the targets check of utilization (r27, r28)
+   * - R41
+     - Gated macro clocks: the wrapper's ``ICGx1_ASAP7_75t_R`` drives a 25 fF macro clock pin in about
+       85 ps at FF and 210 ps at SS, against 33 and 66 ps for the ``BUFx12`` that drove both pins, with a
+       slew of about 400 ps at SS. On a routed 96-register slice the macro pins then lag the mean register
+       arrival by up to 65 ps at SS, and 92 of 234 macro inputs fail hold at FF (worst -19.6 ps).
+     - serious
+     - The clock-tree step sizes each macro gate to ``ICGx4_ASAP7_75t_L``, which drives one pin in 33 ps
+       at FF and 71 ps at SS. The pins then lead by 43 to 58 ps at FF and 75 to 89 ps at SS.
+     - ``make checks`` macro clock check, seen to fail on a copy with one gate of the RTL's size
+       (``make macro-clock-test``), sign-off's electrical check
+   * - R42
+     - Gated macro clocks: the write gate was expected to save nothing on the workload, since every cycle
+       of the full-rate window logs a group. Sign-off's power averages the whole workload run (2,039
+       cycles at 96 registers, 2,082 at 128), and ``write_q`` is high in only 16.3% and 17.1% of them,
+       because the drain commits without renaming. An estimate from the read clocks alone (about 39%) then
+       disagrees with sign-off's figure (about 71%).
+     - medium
+     - None to the design. The specification gives the cost of a clocked cycle (2.69 pJ a pin) and both
+       savings, at full rename rate and on the workload.
+     - sign-off power on the workload at every level, before (r26) and after (r27, r28), with the macro
+       clock pins apart in the breakdown (``flow/power_breakdown.py``)
+   * - R43
+     - Gated count banks: ``commit_count`` and ``inc_q`` hold a cycle's commits and granted increments
+       for one cycle and reload zeros in the next. With a gate enabled by a valid commit lane, a register
+       at count 2 committed in cycle ``k`` and not in ``k + 1`` keeps ``commit_count`` at 1, so the update
+       tree subtracts it twice and the picker can offer a mapped register. With ``inc_q`` gated by the
+       group, a ``COUNT`` read after a burst of shares reads one low.
+     - serious
+     - None to the design. The banks stay ungated and reload every cycle.
+     - the testbench on the changed RTL, equivalence of every netlist with the RTL
+   * - R44
+     - Gated count banks: ``level`` changes on commits, takes and walk decrements as well as on granted
+       increments. A gate enabled by the group misses every commit-only cycle, so no commit of the
+       workload's drain reaches a count. An enable that covers every change includes the granted
+       increments, whose path from ``req_group_valid`` keeps +19.0 ps at SS into ``level`` at 128
+       registers, while a gate clocked a buffer level ahead of the leaf needs about 73 ps of setup, so
+       its gating check fails by about 70 ps.
+     - medium
+     - None to the design. ``level`` stays ungated.
+     - the testbench's workload and random runs on the changed RTL, sign-off setup at SS
+   * - R45
+     - Gated count banks: the banks reset synchronously from ``rst_q`` through their data inputs. A gate
+       whose enable leaves out ``rst_q`` can stay closed through a core reset in which no group is
+       logged, so the counts survive it, and at power-up such a gate keeps the banks unknown in the
+       four-state run.
+     - medium
+     - None to the design, since the banks stay ungated. A gate added to a reset register must take
+       ``rst_q`` into its enable.
+     - four-state reset check of the RTL and netlists (``make checks``), the testbench's reset runs
+   * - R46
+     - Gated macro clocks: the macro qualifies every access with ``ren_in`` and ``wen_in``, so a gate
+       held open changes no port, log word or count. A write gate tied open passes every testbench run,
+       the four-state run and equivalence, and still meets the 30% power target. The release 1.3
+       clock-tree step, run on the new RTL, would reconnect the macro pins to a buffer and leave both gates
+       driving nothing.
+     - medium
+     - A test of the edges at every macro clock pin against walk reads and logged groups, outside the
+       locked testbench, and a layout check that each macro pin is driven by its gate, whose enable comes
+       from ``read_enable`` or ``write_q`` and whose test enable is ``scan_en``.
+     - ``make gate-edges`` in both revisions at both sizes, which ``make gate-edges-test`` sees fail with
+       a gate held open and with an enable a cycle early; ``make checks`` macro clock check, seen to fail
+       on a gate enabled from the wrong register (``make macro-clock-test``)
+   * - R47
+     - Gated macro clocks: at 96 registers the net three levels above the nearest leaf is the slice's
+       ``core_clk`` port net. Six gate clock pins of 2.13 fF replace three buffer inputs of 1.16 fF, the
+       net's load rises from 21.6 to 30.0 fF, and every register is clocked about 21 ps later at SS and
+       11 ps later at FF. That moves the insertion delay that the top's clock balance and flat timing see.
+     - low
+     - None to the clock plan, since the lead is worth more than the delay. The slice's timing views carry
+       the later insertion to the top.
+     - flat timing at SS and FF of both 96-register builds with port hold judged (r27, r28)
 
 The review recomputed these figures and found them to hold: the invalid IDs and their ``COUNT``
 addresses, the error edges, an invalid ID beside a valid one and during a walk, the log at the tag wrap
@@ -561,3 +645,12 @@ the slice's pin layer, pin pitch and strap keep-outs, the picker's structure, th
 and the first accepted request after a join in the base revision, which the interface also gives. Power
 and IR at 96 registers wait for sign-off of the derivative. The size of the rename map table, which
 decides whether it fits the shorter notch (201.2 x 132.8 um), is not given in these documents.
+
+Rows R40 to R47 come from the review of the gated log-macro clocks, which worked the change through
+against the requirements, the specification and the interface, with timing on the release 1.2 layouts and
+on a routed 96-register slice of the gated RTL. It recomputed these figures and found them to hold: 2.29 mW
+a macro clock pin at 850 MHz (1.345 pJ an edge), about 39% off each slice from the read gates alone,
++585 ps of gating setup at SS and +147 ps of gating hold at FF with the gates clocked from the trunk, one
+edge a read or logged group through back-to-back flushes, a flush as a walk ends, a core reset in mid-walk
+and mid-write, the first cycle after reset, scan shift and the ECO revision's retarget, and the walk patch
+applying to the changed RTL unchanged.

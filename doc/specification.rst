@@ -559,7 +559,8 @@ edge in M4) behind ``prs_log_ram``: four a slice and 32 in the unit at 128
 registers, three and 24 at 96. The word address is the group tag, and macro
 ``m`` holds the 2-bit increments of registers ``32m`` to ``32m + 31`` (bits
 ``2j + 1`` and ``2j`` for register ``32m + j``). Write masks are tied high,
-and both macro clocks take ``core_clk``. The kit's behavioural model of this
+and both macro clocks take ``core_clk`` through clock gates (see Gated
+log-macro clocks). The kit's behavioural model of this
 macro has the wrong ports, so the project keeps its own model
 (``macros/fakeregfile_64x64.v``). The macro has only a typical timing view,
 which is derated by 10%. Its clock-to-output of up to 227 ps in the kit's view
@@ -570,6 +571,68 @@ r07), so its power and IR figures count about 5.3 mW a macro (21.2 mW of the
 slice's 23.5 mW). Those figures rest on that power and on the macro's
 typical-only view, so they are estimates, and pessimistic against the
 requirements' 0.6 mW.
+
+Gated log-macro clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each log macro's clocks are gated inside ``prs_log_ram``. The read clock
+(``rclk``) passes through a ``prs_clock_gate`` enabled by ``read_enable`` and
+the write clock (``wclk``) through one enabled by ``write_q``, and ``scan_en``
+is the test enable of both. The two enables are registers, so a gate opens
+on exactly the edge at which its macro reads or writes. The macro still
+qualifies every access with its own ``ren_in`` and ``wen_in``, so the gates
+change no port, log word or count, only the edges that the macros see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``rclk`` edges
+     - ``wclk`` edges
+   * - ``read_enable`` high (one walk read)
+     - one, at the edge that ends the cycle
+     - none
+   * - ``write_q`` high (one logged group)
+     - none
+     - one, at the edge that ends the cycle
+   * - neither high, reset included
+     - none
+     - none
+   * - ``scan_en`` high
+     - one
+     - one
+
+The clock-tree step places the two gates of each macro beside its clock
+pins, in place of the buffer that drove both pins before, and clocks them
+from the net three levels above the nearest register leaf (the ``core_clk``
+port net at 96 registers, the root buffer's output at 128). Each gate is
+sized to ``ICGx4_ASAP7_75t_L``, whose delay into one macro pin matches the
+buffer's, where the RTL's ``ICGx1_ASAP7_75t_R`` takes about 210 ps at SS.
+The gates are not balanced with the register leaves. The macro pins keep
+their lead of about 75 to 90 ps at SS and 40 to 60 ps at FF over the mean
+register arrival, which the macro's 50 ps of input hold needs at FF, because
+its typical-only view applies there too.
+
+The count banks (``commit_count``, ``inc_q`` and ``level``) are not gated.
+The first two hold a value for one cycle and must reload zeros in the next,
+``level`` also changes in cycles that commit without a group, and all three
+are reset through their data inputs. A gate on any of them would keep stale
+values or skip the reset.
+
+Each macro clock pin draws 1.345 pJ on each rising and falling edge, so a
+clocked cycle costs 2.69 pJ a pin, and a pin clocked every cycle draws
+2.29 mW at 850 MHz. At full rename rate with no flush every cycle logs a
+group, so only the read clocks stop, which saves 6.86 mW of a 96-register
+slice and 9.15 mW of a 128-register slice at 850 MHz, and 7.26 mW at
+900 MHz. The write clocks stop in every cycle that logs no group. The power
+workload logs a group in 16.3% of its cycles at 96 registers and 17.1% at
+128, because its drain commits without renaming, so its figure falls by
+another 5.74 mW and 7.58 mW (6.11 mW at 900 MHz). A walk costs 2.69 pJ a
+macro for each group that it reads, 8.07 pJ a slice at 96 registers and
+10.76 pJ at 128, so you can scale the read clocks' power to your core's
+flush rate. The 0.6 mW a macro that sign-off adds for IR analysis does not
+change. These figures rest on the macro's typical-only view and are
+estimates.
 
 Physical plan
 -------------

@@ -63,6 +63,7 @@ generate
     for (m = 0; m < LOG_MACROS; m = m + 1) begin : g_macro
         prs_log_ram u_ram (
             .clock         (core_clk),
+            .test_enable   (scan_en),
             .write_enable  (write_q),
             .write_address (write_address),
             .write_data    (write_data[64*m+63:64*m]),
