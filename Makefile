@@ -230,6 +230,7 @@ endif
 # The RTL patch and the ECO revision's tests, the ECO stage on the routed slice, the top with the
 # changed slice, and the views for chip integration
 -include eco/eco.mk
+-include tests/gate_edges.mk
 -include flow/prs_slice/eco.mk
 -include flow/prs_top/top_eco.mk
 -include flow/handoff.mk

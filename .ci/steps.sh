@@ -62,6 +62,7 @@ function_128() {
     step signoff-function-slice signoff run signoff/prs_slice.toml --only lock,design \
         -j "$THREADS" --out build/signoff/fn_slice_ci
     step eco-scenarios make eco-scenarios
+    step gate-edges make gate-edges gate-edges-test
     step signoff-function-top-eco signoff run signoff/prs_top_eco.toml --only lock,design,bench \
         -j "$THREADS" --out build/signoff/eco_fn_top_ci
 }
@@ -70,6 +71,7 @@ function_128() {
 function_96() {
     step model-scenarios-96 env SIZE=96 bash tests/run_model_tests.sh
     step scenarios-96 make SIZE=96 scenarios eco-scenarios
+    step gate-edges-96 make SIZE=96 gate-edges gate-edges-test
     step signoff-function-top-96 signoff run signoff/prs_top_96.toml --only lock,design,bench,coverage,mutants \
         -j "$THREADS" --out build/signoff/fn_top_96_ci
     step signoff-function-slice-96 signoff run signoff/prs_slice_96.toml --only lock,design \
