@@ -51,7 +51,7 @@ RTL_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('de
 check_rtl_sources = $(patsubst rtl/%,$(check_rtl_dir)/%,$(RTL_SOURCES))
 
 .PHONY: checks check-inputs flat-timing scan-sim xcheck xcheck-gates check-targets macro-landings
-checks: flat-timing scan-sim xcheck xcheck-gates check-targets macro-landings
+checks: flat-timing scan-sim xcheck xcheck-gates check-targets macro-landings macro-clock
 
 # Netlists and parasitics of both levels
 # A stage's databases are written out in the layout of sign-off's folders. Sign-off's own folders are
@@ -247,3 +247,45 @@ eco-top-unchanged-test:
 	    else echo "eco_top_unchanged_test: FAIL, $$name exited $$got, expected $$want"; failed=1; fi; \
 	done; \
 	[ $$failed -eq 0 ] && echo "eco_top_unchanged_test: PASS" || { echo "eco_top_unchanged_test: FAIL"; exit 1; }
+
+# Log macro clocks of the slice at SS and FF: their lead over the registers, hold at the macros' inputs and
+# the gating checks, each corner in a session of its own
+MACRO_CLOCK := $(CHECKS)/macro_clock
+.PHONY: macro-clock
+macro-clock: check-inputs
+	@rm -rf $(MACRO_CLOCK) && mkdir -p $(MACRO_CLOCK)
+	@echo "== log macro clocks of $(check_slice_db).odb"
+	@failed=0; \
+	for corner in SS FF; do \
+	    MACRO_CORNER=$$corner MACRO_DB=$(check_slice_db).odb MACRO_SPEF=$(check_outputs)/$(check_slice)/parasitics/$$corner.spef \
+	        MACRO_SDC=$(SLICE_SDC) MACRO_OUT=$(MACRO_CLOCK)/$$corner.txt DESIGN=prs_slice BUILD_DIR=$(MACRO_CLOCK) \
+	        THREADS=$(THREADS) $(PNR_RUN) flow/check_macro_clock.tcl > $(MACRO_CLOCK)/$$corner.log 2>&1 || failed=1; \
+	    grep -E '^macro_clock:' $(MACRO_CLOCK)/$$corner.log || { tail -5 $(MACRO_CLOCK)/$$corner.log; failed=1; }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "macro_clock: FAIL"; exit 1; fi; \
+	echo "macro_clock: PASS"
+
+# The macro clock check on the routed slice, which must pass, and on a copy with a weak gate and a gate enabled
+# from the wrong register, which must fail on the lead or the input hold and on the enables
+.PHONY: macro-clock-test
+macro-clock-test: $(SLICE)/final.odb $(SLICE)/final.spef
+	@rm -rf $(MACRO_CLOCK)_test && mkdir -p $(MACRO_CLOCK)_test
+	@echo "== macro clock check on $(SLICE)/final.odb and on a faulty copy"
+	@DESIGN=prs_slice BUILD_DIR=$(MACRO_CLOCK)_test THREADS=$(THREADS) FAULT_DB=$(SLICE)/final.odb FAULT_OUT=$(MACRO_CLOCK)_test/faulty.odb \
+	    $(PNR_RUN) tests/layout/macro_clock_faults.tcl > $(MACRO_CLOCK)_test/faults.log 2>&1 \
+	    || { tail -5 $(MACRO_CLOCK)_test/faults.log; echo "macro_clock_test: FAIL, no faulty copy"; exit 1; }
+	@grep '^macro_clock_faults:' $(MACRO_CLOCK)_test/faults.log
+	@status=0; \
+	for run in good:$(SLICE)/final.odb faulty:$(MACRO_CLOCK)_test/faulty.odb; do \
+	    name=$${run%%:*}; database=$${run#*:}; \
+	    MACRO_CORNER=SS MACRO_DB=$$database MACRO_SPEF=$(SLICE)/final.spef MACRO_SDC=$(SLICE_SDC) \
+	        MACRO_OUT=$(MACRO_CLOCK)_test/$$name.txt DESIGN=prs_slice BUILD_DIR=$(MACRO_CLOCK)_test THREADS=$(THREADS) \
+	        $(PNR_RUN) flow/check_macro_clock.tcl > $(MACRO_CLOCK)_test/$$name.log 2>&1 \
+	        && echo 0 > $(MACRO_CLOCK)_test/$$name.status || echo 1 > $(MACRO_CLOCK)_test/$$name.status; \
+	    grep -E '^macro_clock:' $(MACRO_CLOCK)_test/$$name.log | sed "s/^/$$name: /"; \
+	done; \
+	if [ "$$(cat $(MACRO_CLOCK)_test/good.status)" != 0 ]; then echo "macro_clock_test: FAIL, the routed slice fails"; status=1; fi; \
+	if [ "$$(cat $(MACRO_CLOCK)_test/faulty.status)" = 0 ]; then echo "macro_clock_test: FAIL, the faulty copy passes"; status=1; fi; \
+	grep -Eq '^FAIL (lead|input_hold)' $(MACRO_CLOCK)_test/faulty.txt || { echo "macro_clock_test: FAIL, the weak gate went unseen"; status=1; }; \
+	grep -Eq '^FAIL gate_enables' $(MACRO_CLOCK)_test/faulty.txt || { echo "macro_clock_test: FAIL, the wrong enable went unseen"; status=1; }; \
+	[ $$status -eq 0 ] && echo "macro_clock_test: PASS"; exit $$status

@@ -8,11 +8,19 @@ time_placement $::env(SDC_FLOW)
 # Estimate clock wires on M5, where the tree is routed
 set_wire_rc -clock -layer M5
 
-# Take the log macros off the clock while the tree is built. The builder would give them a tree of their
-# own, clocked well before the registers that write and read them.
+# Take the log macros' clock gates off the clock while the tree is built. The builder would give them a
+# tree of their own, clocked well before the registers that write and read them.
 set macros [instances_of fakeregfile_64x64]
+set macro_gates [dict create]
 foreach inst $macros {
-    foreach pin {rclk wclk} { [$inst findITerm $pin] disconnect }
+    foreach pin {rclk wclk} {
+        set gate [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: [$inst getName]/$pin is driven by [$gate getName], not by a clock gate"
+        }
+        [$gate findITerm CLK] disconnect
+        dict set macro_gates [$inst getName] $pin $gate
+    }
 }
 
 # Build the register tree
@@ -48,10 +56,15 @@ foreach inst [$block getInsts] {
     if {[string match BUF* [[$leaf getMaster] getName]] && $leaf ni $gated_buffers && $leaf ni $leaves} { lappend leaves $leaf }
 }
 
-# Give each macro a buffer of its own beside its clock pins, fed from the net three levels above the nearest
-# free leaf. The macros are then clocked about 40 ps ahead of the registers at the slow corner, which covers
-# most of the 50 ps of hold at their inputs and costs nothing on the read path.
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Clock each macro's gates from the net three levels above the nearest free leaf, and place them beside the
+# macro's clock pins. The gates take the place of a buffer, so the macros are clocked ahead of the registers
+# at the slow corner, which covers most of the 50 ps of hold at their inputs and costs nothing on the read
+# path. The gates are not balanced with the register leaves for the same reason. A gate of the RTL's size
+# takes about 240 ps at SS to drive a macro clock pin, so each is sized up to the clock buffers' threshold
+# voltage, which matches the buffer's delay.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach inst $macros {
     set pin_box [[$inst findITerm rclk] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -65,12 +78,17 @@ foreach inst $macros {
     set branch [[[[$best findITerm A] getNet] getFirstOutput] getInst]
     set trunk [[[[$branch findITerm A] getNet] getFirstOutput] getInst]
     set net [[$trunk findITerm A] getNet]
-    foreach pin {rclk wclk} { [$inst findITerm $pin] connect $net }
     set name [$inst getName]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [list $name/rclk $name/wclk]] \
-        -location [list [expr {double($pin_x) / $units - 2.0}] [expr {double($pin_y) / $units}]] \
-        -buffer_name clkbuf_macro -net_name clknet_macro
-    puts "cts: $name clocked from [$net getName] through a buffer of its own"
+    foreach pin {rclk wclk} {
+        set gate [dict get $macro_gates $name $pin]
+        $gate swapMaster $gate_master
+        [$gate findITerm CLK] connect $net
+        set box [[$inst findITerm $pin] getBBox]
+        set width [[$gate getMaster] getWidth]
+        $gate setLocation [expr {[$box xMin] - $width - 2 * $units}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $gate setPlacementStatus PLACED
+    }
+    puts "cts: $name gates clocked from [$net getName]"
 }
 
 # Read the constraints again with the tree in place, so that port budgets count from its mean arrival
