@@ -77,9 +77,10 @@ SLICE_INPUTS := $(SLICE_SOURCES) $(SIZE_INCLUDE)/prs_config.vh
 SLICE_SDC := constraints/prs_slice$(GRADE_TAG)_func.sdc
 SLICE_FLOW_SDC := constraints/prs_slice$(GRADE_TAG)_flow.sdc
 
-# The 900 MHz grade places the spares that its walk patch takes beside the walk registers
+# The 96-register builds place the spares that their walk patch takes beside the walk registers. The
+# 128-register slice has no room for the larger plan under its utilization ceiling.
 SPARE_PLAN :=
-ifeq ($(GRADE),900)
+ifeq ($(SIZE),96)
 SPARE_PLAN := walk_cone
 endif
 
@@ -249,10 +250,10 @@ signoff-slice-eco: eco-rtl $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE
 signoff-top-eco: eco-rtl $(TOP_ECO)/final.odb $(TOP_ECO)/final.gds $(TOP)/synth.v
 	flock $(SIGNOFF_LOCK) signoff run signoff/prs_top$(SIZE_TAG)_eco.toml $(SIGNOFF_ARGS)
 
-# Both levels in both revisions, then the own checks of each revision and of the views. The 900 MHz
-# grade's ECO top keeps its base layout whole, which sign-off's frozen check does not compare with
-# itself: eco-top-unchanged stands in there (see signoff/pending).
-ECO_TOP_KEEPS_BASE := $(if $(filter 900,$(GRADE)),1)
+# Both levels in both revisions, then the own checks of each revision and of the views. The ECO tops of
+# the 96-register builds keep their base layout whole, which sign-off's frozen check does not compare
+# with itself: eco-top-unchanged stands in there (see signoff/pending).
+ECO_TOP_KEEPS_BASE := $(if $(filter 96,$(SIZE)),1)
 signoff:
 	$(MAKE) handoff REV=all
 	$(MAKE) signoff-slice

@@ -79,11 +79,11 @@ endif
 
 # Flat timing in both modes at the slow and fast corners, each in a session of its own
 # The port tables are written from two references, every register's mean arrival and the top's own.
-# FLAT_PORT_HOLD=judge, the 900 MHz grade's default, fails on negative port hold in either table, which is
+# FLAT_PORT_HOLD=judge, the default of the 96-register builds, fails on negative port hold in either table, which is
 # otherwise only reported.
 FLAT := $(CHECKS)/flat_timing
 FLAT_THREADS ?= 8
-FLAT_PORT_HOLD ?= $(if $(filter 900,$(GRADE)),judge)
+FLAT_PORT_HOLD ?= $(if $(filter 96,$(SIZE)),judge)
 flat-timing: check-inputs
 	@rm -rf $(FLAT) && mkdir -p $(FLAT)
 	@echo "== flat timing of $(check_top) over eight $(check_slice) netlists from $(check_outputs)$(if $(FLAT_PORT_HOLD), with port hold judged)"

@@ -344,6 +344,11 @@ reroute_and_time eco
 set hold_margin 6.0
 set hold_buffer BUFx2_ASAP7_75t_SL
 for {set round 2} {$round <= 4} {incr round} {
+    # Judge hold by the functional constraints read on the extracted wires, as the final database is timed
+    # Read on estimated wires, the flow's constraints put the mean arrival that port budgets count from 6 ps
+    # later, and a port's path that kept the margin here missed hold by 0.4 ps at sign-off.
+    read_constraints $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
     set short {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue

@@ -17,8 +17,11 @@ estimate_parasitics -global_routing
 report_corners grt_routed
 
 # Repair on the global routes, then reroute what moved
+# Setup repair stops at 46.9% of the core, below the ceiling of 47% less room for hold cells. Without the
+# limit, the 128-register slice's repair chased grant paths that detailed routing closes anyway (-4.9 ps on
+# the global routes, +15.4 ps after) and ended at 47.10%.
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -max_utilization 46.9
 repair_timing -hold -hold_margin 6
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt

@@ -17,8 +17,8 @@ TOP_SLICE_LIBS := $(foreach corner,SS TT FF,$(TOP_SLICE_VIEWS)/prs_slice_$(corne
 TOP_SLICE_VIEW_FILES := $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS)
 
 # Signals route on M2 to M7, one layer above the slices
-# The 900 MHz grade delays the slices' clock pins to the latest of them after the tree is built.
-SLICE_CLOCK_BALANCE := $(if $(filter 900,$(GRADE)),1)
+# The 96-register builds delay the slices' clock pins to the latest of them after the tree is built.
+SLICE_CLOCK_BALANCE := $(if $(filter 96,$(SIZE)),1)
 
 top_flow_env = DESIGN=prs_top BUILD_DIR=$(TOP) THREADS=$(THREADS) \
     SDC_FUNC=$(TOP_SDC) SDC_FLOW=$(TOP_FLOW_SDC) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_LEF=$(TOP_SLICE_LEF) \
