@@ -332,6 +332,16 @@ area without the macros. A record of each run is linked from its name.
      - 0
      - 16,838 a slice, 5,802 at the top (spares included)
      - 2,015, 2,015, 769, 769
+   * - `r26 <r26_power_breakdown.rst>`_
+     - all twelve levels of releases 1.2 and 1.3
+     - power on the workload alone, broken down by kind of cell
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement, release
 1.0), ``slice_route.png`` and ``top_route.png`` (routed, r13), each written

@@ -168,5 +168,5 @@ Released builds
 
 The grade's settings (``SPARE_PLAN``, ``SLICE_CLOCK_BALANCE``, the pin order)
 are set by ``GRADE=900`` alone. After the changes to ``place.tcl`` the
-released slices rebuilt with the same DEFs (3010f47d and 027888f4); r26
-rebuilds every released layout from the release commit.
+released slices rebuilt with the same DEFs (3010f47d and 027888f4); r25
+records the rebuild of every released layout from the release commit.
