@@ -250,10 +250,10 @@ signoff-slice-eco: eco-rtl $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE
 signoff-top-eco: eco-rtl $(TOP_ECO)/final.odb $(TOP_ECO)/final.gds $(TOP)/synth.v
 	flock $(SIGNOFF_LOCK) signoff run signoff/prs_top$(SIZE_TAG)_eco.toml $(SIGNOFF_ARGS)
 
-# Both levels in both revisions, then the own checks of each revision and of the views. The ECO tops of
-# the 96-register builds keep their base layout whole, which sign-off's frozen check does not compare
-# with itself: eco-top-unchanged stands in there (see signoff/pending).
-ECO_TOP_KEEPS_BASE := $(if $(filter 96,$(SIZE)),1)
+# Both levels in both revisions, then the own checks of each revision and of the views. Every ECO top
+# keeps its base layout whole, which sign-off's frozen check does not compare with itself:
+# eco-top-unchanged stands in there (see signoff/pending).
+ECO_TOP_KEEPS_BASE := 1
 signoff:
 	$(MAKE) handoff REV=all
 	$(MAKE) signoff-slice
