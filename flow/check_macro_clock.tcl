@@ -46,6 +46,7 @@ set register_mean [expr {$sum / $registers}]
 # Lead of each macro clock pin over the mean register arrival
 set macros [get_cells -filter "ref_name == fakeregfile_64x64"]
 set leads {}
+set arrivals {}
 foreach macro $macros {
     foreach name {rclk wclk} {
         set pin [get_pins [get_full_name $macro]/$name]
@@ -55,12 +56,13 @@ foreach macro $macros {
         }
         set lead [expr {$register_mean - [arrival $pin]}]
         lappend leads $lead
+        lappend arrivals [arrival $pin]
         puts $out [format "lead %-48s %7.1f ps" [get_full_name $pin] $lead]
     }
 }
 set lead_min [tcl::mathfunc::min {*}$leads]
-judge lead [expr {$lead_min > 0.0}] [format "macro clock pins %.1f to %.1f ps ahead of the mean of %d register clock pins (%.1f ps)" \
-    $lead_min [tcl::mathfunc::max {*}$leads] $registers $register_mean]
+judge lead [expr {$lead_min > 0.0}] [format "macro clock pins at %.1f to %.1f ps, %.1f to %.1f ps ahead of the mean of %d register clock pins (%.1f ps)" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $lead_min [tcl::mathfunc::max {*}$leads] $registers $register_mean]
 
 # Hold at every timed macro input
 set timed 0
