@@ -28,11 +28,14 @@ else
     failed=1
 fi
 
-# Bad designs, each a copy of the base RTL with one gate of the macro wrapper changed
+# Bad designs, each a copy of the base RTL with one gate of the macro wrapper or one reset value changed
 # The early enables reach the next state of read_enable and write_q through upward names, since the
 # wrapper has only the registered enables at its ports.
-designs=(read_gate_open write_gate_open read_gate_early write_gate_early)
+# write_q_reset_one is sign-off's surviving mutant of write_q's reset value, which the testbench cannot see.
+designs=(read_gate_open write_gate_open read_gate_early write_gate_early write_q_reset_one)
+declare -A edited=([write_q_reset_one]=rtl/prs_slice_log.v)
 declare -A replace=(
+    [write_q_reset_one]="s/write_q <= 1'b0;/write_q <= 1'b1;/"
     [read_gate_open]='s/\.enable      (read_enable),/.enable      (1'"'"'b1),/'
     [write_gate_open]='s/\.enable      (write_enable),/.enable      (1'"'"'b1),/'
     [read_gate_early]='s/\.enable      (read_enable),/.enable      (~u_walk.rst_q \& (u_walk.start | (u_walk.read_enable \& ~u_walk.read_last))),/'
@@ -44,14 +47,15 @@ for design in "${designs[@]}"; do
     rm -rf "$copy"
     mkdir -p "$copy"
     cp -r rtl "$copy/rtl"
-    sed -i "${replace[$design]}" "$copy/rtl/prs_log_ram.v"
-    changed=$(diff "$wrapper" "$copy/rtl/prs_log_ram.v" | grep -c '^>' || true)
+    file=${edited[$design]:-$wrapper}
+    sed -i "${replace[$design]}" "$copy/$file"
+    changed=$(diff "$file" "$copy/$file" | grep -c '^>' || true)
     if [ "$changed" -ne 1 ]; then
-        echo "gate_edges_self_test: FAIL  $design: the edit changed $changed lines of the wrapper, not one"
+        echo "gate_edges_self_test: FAIL  $design: the edit changed $changed lines of $file, not one"
         failed=1
         continue
     fi
-    echo "gate_edges_self_test: $design: $(diff "$wrapper" "$copy/rtl/prs_log_ram.v" | grep '^>' | sed 's/^> *//')"
+    echo "gate_edges_self_test: $design: $(diff "$file" "$copy/$file" | grep '^>' | sed 's/^> *//')"
 
     # Run it, which must fail on edges and not on the build
     status=0
