@@ -65,11 +65,11 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(call run,synthesis of prs_top,$(TOP)/logs/synth.log,$(top_synth_env) $(SYNTH_RUN))
 
 # Floorplan with scan flops, then the power grid
-# The pin order of release 1.0 holds: the floorplan puts the south and west pins where it lists them.
-# The derivative has no released pin order, so the pin placer alone places its pins.
-# The 128 build holds its own committed pin order, and the 900 MHz grade the 96 build's, so that the
-# grade takes the derivative's place in the core unchanged.
-TOP_PIN_ORDER := $(if $(SIZE_TAG),$(if $(GRADE),handoff/base/prs_top_$(SIZE)_pins.csv),handoff/base/prs_top_pins.csv)
+# The released pin order holds: the floorplan puts the south and west pins where it lists them. The 128
+# build holds its own committed pin order, and both 96-register builds the derivative's, so that the unit
+# keeps its place in the core. Left to the pin placer, the derivative's pins moved with the gated slices'
+# views in release 1.4.
+TOP_PIN_ORDER := $(if $(SIZE_TAG),handoff/base/prs_top_$(SIZE)_pins.csv,handoff/base/prs_top_pins.csv)
 $(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP_SLICE_VIEW_FILES) flow/prs_top/floorplan.tcl $(TOP_PIN_ORDER) \
         flow/common/scan_swap.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
 	$(call stamp)
