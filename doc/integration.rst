@@ -205,7 +205,8 @@ budgets above count from. ``rp_clk`` reaches its 59 registers after 62 to
 Power and supplies
 ~~~~~~~~~~~~~~~~~~
 
-On the testbench's sustained workload at the typical corner, sign-off gave
+With the macro clocks ungated (releases 1.0 to 1.3), on the testbench's
+sustained workload at the typical corner, sign-off gave
 23.48 mW for a slice and 189.40 mW for the top, of which 187.87 mW is in the
 eight slices (run r07). Both figures rest on the log macro's typical-only
 view and are estimates (Bagpipe-PRS specification, Memories).
@@ -286,6 +287,67 @@ reset low for at least four edges of its clock at power-up. A core reset
 alone does not disturb a register-port access that has already been
 acknowledged.
 
+Power of the gated log-macro clocks
+-----------------------------------
+
+From release 1.4 each log macro's read and write clocks are gated
+(Bagpipe-PRS specification, Gated log-macro clocks), in every build and
+both revisions. On the testbench's workload at the typical corner, sign-off
+gives these figures. The releases before 1.4 come from r26, and the slices
+of release 1.4 from the recording runs of r28 on its release layouts.
+
+.. list-table:: Power on the workload (TT, estimate)
+   :header-rows: 1
+
+   * - Level
+     - Releases 1.2 and 1.3
+     - Release 1.4
+     - Change
+   * - ``prs_slice``, 128 registers, base / ECO
+     - 23.55 / 23.56 mW
+     - 6.72 / 6.73 mW
+     - -71.5%
+   * - ``prs_slice``, 96 registers, base / ECO
+     - 17.63 / 17.63 mW
+     - 4.98 / 4.99 mW
+     - -71.7%
+   * - ``prs_slice``, 96 registers at 900 MHz, base / ECO
+     - 18.54 / 18.55 mW
+     - 5.14 / 5.14 mW
+     - -72.3%
+
+At the top sign-off counts each slice at its own run's figure and adds the
+top's own cells, 1.78 mW at 96 registers and 1.97 mW at 900 MHz (r28). The
+figures of the tops are given in Bagpipe-PRS results as their runs end.
+
+Most of what remains is the 0.6 mW a macro that sign-off adds for IR
+analysis (1.8 mW of a 96-register slice, 2.4 mW at 128). The rest follows the
+activity of the macro clocks, which the workload sets:
+
+* A walk clocks the read pin of every macro in every slice once for each
+  group that it undoes. Each such edge pair costs 2.69 pJ a macro (1.345 pJ on
+  each edge in the macro's view), so a walk cycle costs 8.07 pJ a slice and
+  64.6 pJ in the unit at 96 registers, and 10.76 pJ and 86.1 pJ at 128. To
+  scale the read clocks to your core, multiply by the groups undone a second:
+  a flush every 1,000 cycles that undoes 16 groups at 850 MHz costs 0.88 mW in
+  the unit at 96 registers and 1.17 mW at 128.
+* A cycle that logs no group leaves the write pins idle, which saves the same
+  2.69 pJ a macro: 64.6 pJ a cycle in the unit at 96 registers and 86.1 pJ at
+  128, or 54.9 mW and 73.2 mW at 850 MHz (58.1 mW at 900 MHz at 96 registers)
+  for a core that renames nothing. The workload logs a group in 16.3% of its
+  cycles at 96 registers and 17.1% at 128. These figures are estimates from
+  the macro's typical-only view.
+* The clock gates themselves take about 15 uW open and 1.3 uW closed (their
+  Liberty view), and run every cycle from ``core_clk`` on their clock pins.
+
+The gates are placed beside each macro's clock pins and clocked from the
+net three levels above the nearest register leaf, so the macros keep their
+lead over the registers. The make target ``macro-clock`` (part of ``make
+checks``) gives the insertion delay at the gated macro pins and their lead;
+on the release layouts with the flow's parasitics the 96-register slice's
+macro pins are reached at 134 to 148 ps at SS, 75 to 89 ps before the mean of
+its register clock pins (r27).
+
 Revisions
 ---------
 
@@ -306,8 +368,9 @@ cell's place and master), so it can go in after the base masks are made by
 new metal masks alone. Its slices register the flush before the tag compare,
 so a flush walk starts one edge later than in the base revision (see the
 specification's Flush and walk), and the flush ports need no more time than
-in the base revision. On the workload the ECO revision draws 23.56 mW a slice and 190.14 mW in
-all, as the base revision does within 0.1 mW (r13, r14).
+in the base revision. On the workload the ECO revision draws the base
+revision's power within 0.1 mW a slice (r13 and r14 for release 1.2, r28 for
+release 1.4; see Power of the gated log-macro clocks).
 
 Derivative of 96 registers a slice
 ----------------------------------
@@ -361,9 +424,10 @@ commit and flush inputs keep only -1.3 ps (SS) and -4.8 ps (FF) of hold.
 Power and supplies
 ~~~~~~~~~~~~~~~~~~
 
-On the testbench's sustained workload at the typical corner, sign-off gives
+With ungated macro clocks (releases 1.2 and 1.3), on the testbench's
+sustained workload at the typical corner, sign-off gave
 17.63 mW for a slice and 142.69 mW for the top, of which 141.02 mW is in
-the eight slices (r18). The ECO revision draws 17.63 mW a slice and 142.74 mW in all (r19).
+the eight slices (r18). The ECO revision drew 17.63 mW a slice and 142.74 mW in all (r19).
 These figures rest
 on the log macro's typical-only view, so they are estimates.
 
@@ -439,7 +503,8 @@ Power and supplies
 ~~~~~~~~~~~~~~~~~~
 
 On the testbench's sustained workload at 1.111 ns and the typical corner,
-sign-off gives 18.54 mW for a slice and 150.16 mW for the top, and 18.55 and
+sign-off gave 18.54 mW for a slice and 150.16 mW for the top with ungated
+macro clocks (release 1.3), and 18.55 and
 150.22 mW in the ECO revision (r25), about 5% more than at 850 MHz. These
 rest on the log macro's typical-only view, so they are estimates. The
 static IR drop is 0.87% in the slice and 1.34% at the top, within 1% and 2%.

@@ -566,9 +566,11 @@ macro has the wrong ports, so the project keeps its own model
 which is derated by 10%. Its clock-to-output of up to 227 ps in the kit's view
 is why read data is registered beside the macro. For IR analysis the
 requirements take each macro at 0.6 mW. Sign-off adds that figure to the power
-that the macro's own Liberty view gives on the workload (4.70 mW a macro in
-r07), so its power and IR figures count about 5.3 mW a macro (21.2 mW of the
-slice's 23.5 mW). Those figures rest on that power and on the macro's
+that the macro's own Liberty view gives on the workload. With the macro
+clocks running every cycle, as up to release 1.3, that was 4.70 mW a macro in
+r07, so its power and IR figures counted about 5.3 mW a macro (21.2 mW of the
+slice's 23.5 mW). With gated clocks the view gives far less (see Gated
+log-macro clocks). Those figures rest on that power and on the macro's
 typical-only view, so they are estimates, and pessimistic against the
 requirements' 0.6 mW.
 
@@ -1039,8 +1041,8 @@ the routed layouts gave +25.6 ps of setup at SS and +8.9 ps of hold at FF in
 the slice, and +37.3 ps and +14.3 ps in the top. Sign-off of the base
 revision (r18) gave +26.7 ps of setup at SS and +8.3 ps of hold at FF in the
 slice, and +38.3 ps and +13.1 ps in the top. On the workload at the typical
-corner a slice draws 17.63 mW, 15.91 mW of it in its three macros, and the
-whole unit 142.69 mW. The static IR drop is 0.83% in the slice against its
+corner a slice drew 17.63 mW with ungated macro clocks, 15.91 mW of it in
+its three macros, and the whole unit 142.69 mW. The static IR drop is 0.83% in the slice against its
 1% and 1.28% in the top against its 2%; both rest on the macro's
 typical-only view and sign-off's accounting of its power, so they are
 estimates. The top's supply entry at 96 registers, bumps on its M9 straps,
@@ -1459,9 +1461,9 @@ Dynamic power scales with the clock (1,176 / 1,111 = 1.059) and leakage
 does not. From the derivative's 17.63 mW a slice and 142.69 mW in all, the
 grade draws about 18.5 mW a slice and 150 mW in all, and the static drop
 rises to about 0.88% in the slice and 1.35% in the top, inside their 1% and
-2%. The slice would reach 1% at about 21.2 mW. These figures rest on the log
-macro's typical-only view, so they are estimates; the grade's sign-off
-measures them on the workload at 1.111 ns.
+2%. The slice would reach 1% at about 21.2 mW. These figures, for ungated
+macro clocks, rest on the log macro's typical-only view, so they are
+estimates; the grade's sign-off measures them on the workload at 1.111 ns.
 
 Spare cells of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~

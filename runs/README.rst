@@ -342,6 +342,16 @@ area without the macros. A record of each run is linked from its name.
      - 
      - 
      - 
+   * - `r27 <r27_gated_layouts.rst>`_
+     - every level of the three builds with gated macro clocks, runs B1 to B5
+     - routing, sign-off's slack and power checks alone
+     - +21.7, +26.6, +28.2 (slices of 128, 96 and 900 MHz, B3), +46.8 (900 MHz top, B3)
+     - 0
+     - +7.6, +9.3, +6.6, +14.2 (B3); 128 ECO slice -0.4 (B3), +7.8 in the flow (B4)
+     - 0
+     - 0
+     - 24,052, 17,743, 16,970 a slice (B4)
+     - 2,760.6, 2,053.2, 2,026.0 a slice (B4)
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement, release
 1.0), ``slice_route.png`` and ``top_route.png`` (routed, r13), each written
