@@ -37,6 +37,28 @@ is the one to take at 850 MHz, at either size.
      - 128 registers a slice, both revisions
      - r12
 
+Release 1.4, in preparation
+---------------------------
+
+Release 1.4 gates each log macro's read and write clocks, in every build and
+both revisions (Bagpipe-PRS specification, Gated log-macro clocks), which
+takes about 71% off the power of every slice and top on the workload. Ports,
+count rules, log contents, latencies, throughput, outlines and the tops'
+pins are those of release 1.3. The slices' pins moved by up to 5.3 um within
+their edge, and the committed slice pin orders are the new ones. The 850 MHz
+96-register build now also takes the grade's walk-cone spare plan and the
+top's balance of its slices' clock pins. Every ECO top keeps its base
+layout, so sign-off's frozen check cannot judge it (``tool:`` rows in
+``signoff/pending``).
+
+Its release runs (r28) run from a fresh clone of ``b49c6f5``, whose
+``runs/signoff.csv`` rows are written first by recording runs in the same
+clone, since sign-off does not record in a release run. When this was
+written they had signed off the 96-register build at 850 MHz (slice, ECO
+slice and top PASS, the ECO top failing only on the frozen check), and the
+900 MHz grade and the 128-register build were still to run. The tag
+``release-1.4`` follows once all twelve levels have run.
+
 Release 1.3
 -----------
 

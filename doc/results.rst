@@ -7,6 +7,93 @@ measured it. You can find the record of each run in Runs. Flat-timing rows
 come from the project's own checks of each revision (``make checks``), and
 bench rows from the top-level testbench.
 
+Release 1.4 with gated macro clocks
+-----------------------------------
+
+Release 1.4 gates the log macros' clocks. Its release runs (r28) from a
+fresh clone of ``b49c6f5`` have signed off the 96-register build at 850 MHz
+with the release bars, and its figures below come from them. The other
+builds' slices give the figures of r28's recording runs, which run
+sign-off's timing, power and placement checks alone. The sections after
+this one give the released builds of releases 1.2 and 1.3, with ungated
+macro clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - 96, slice / ECO slice
+     - 96, top / ECO top
+     - 128, slice / ECO slice (recording runs)
+     - 900 MHz, slice / ECO slice (recording runs)
+   * - Power on the workload (estimate)
+     - 30% below release 1.3
+     - 4.98 / 4.99 mW (-71.7%)
+     - 41.63 / 41.68 mW (-70.8%)
+     - 6.72 / 6.73 mW (-71.5%)
+     - 5.14 / 5.14 mW (-72.3%)
+   * - Setup at SS
+     - no negative slack
+     - +26.6 / +24.9 ps
+     - +42.4 / +42.4 ps
+     - +23.4 / +18.8 ps
+     - +28.2 / +29.0 ps
+   * - Hold at FF
+     - no negative slack
+     - +9.3 / +6.5 ps
+     - +13.6 / +13.6 ps
+     - +7.4 / +7.4 ps
+     - +6.6 / +6.7 ps
+   * - Flat timing, setup SS / hold FF
+     - no negative slack
+     -
+     - +52.7 / +9.6 ps, both revisions passed
+     -
+     -
+   * - Static IR drop (estimate)
+     - 1% slice, 2% top
+     - 0.22% / 0.22%
+     - 0.55% / 0.55%
+     -
+     -
+   * - Slice utilization, routed
+     - 46% within one point
+     - 46.30%
+     -
+     - 46.95%
+     - 45.85%
+   * - SLVT share of cells
+     - at most 28%
+     - 19.3%
+     - 2.6%
+     -
+     - 18.8% (r27)
+   * - Macro clock pins ahead of the mean register arrival, SS / FF
+     - ahead
+     - 72.7 to 87.2 / 42.2 to 57.0 ps
+     -
+     -
+     -
+   * - Macro-input hold at FF
+     - no negative slack
+     - +31.7 ps (234 inputs)
+     -
+     -
+     -
+   * - ECO spare gates and flops taken
+     - at most 150, a few
+     - 139, 0
+     -
+     - 127, 0
+     - 138, 0
+   * - Sign-off
+     - SIGNOFF PASS at every level
+     - PASS / PASS
+     - PASS / FAIL on the frozen check's fault
+     - not run
+     - running
+
 128 registers a slice
 ---------------------
 
@@ -566,9 +653,32 @@ The ECO top's layout is the base top's (see ECO top of the grade, below).
 Open items
 ----------
 
-The items below are open at release 1.3. Only the first fails sign-off,
-on a fault of the command; the others concern the 850 MHz builds unless
-they name the grade.
+The first items are open in release 1.4's work; the rest were open at
+release 1.3 and concern the 850 MHz builds unless they name the grade.
+
+Release 1.4's remaining release runs
+   The release runs of the 900 MHz grade and the 128-register build (r28)
+   had not finished, and the rows of their tops in ``runs/signoff.csv``
+   still hold the figures of releases 1.2 and 1.3. A slice's whole run now
+   takes 16 to 44 min, nearly all of it one compile of the gate-level netlist
+   on one core.
+
+Every ECO top of release 1.4 keeps its base layout
+   No ECO top stage met a changed slice shape, since the top's slice abstract
+   now blocks every layer but M5 in the pin band (r27). Each ECO top's DEF is
+   its base top's byte for byte, so the frozen check's fault below applies to
+   all three builds (``tool:`` rows in ``signoff/pending``), and
+   ``eco-top-unchanged`` stands in for each.
+
+Setup of the tops in release 1.4
+   At 900 MHz the top's setup fell from +56.8 to +46.8 ps in its recording
+   run. The slices' insertion rose by about 21 ps with the gates on the
+   slice's ``core_clk`` port net (review R47), the top's tree followed, and
+   the rename port's capture registers now sit 56 ps before the port
+   reference, against 47 ps in r25. At 128 registers the ECO top's setup in
+   the layout flow is +21.1 ps against +39.5 ps for its base, through the
+   ECO slice's ``rsp_walk_busy``, which leaves 40 ps later than in release
+   1.2 (from the reset register through one gate). Neither was repaired.
 
 ECO top of the 900 MHz grade
    The grade's ECO top stage met no top wire at the changed slice's shapes
