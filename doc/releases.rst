@@ -55,8 +55,10 @@ Its release runs (r28) run from a fresh clone of ``b49c6f5``, whose
 ``runs/signoff.csv`` rows are written first by recording runs in the same
 clone, since sign-off does not record in a release run. When this was
 written they had signed off the 96-register build at 850 MHz (slice, ECO
-slice and top PASS, the ECO top failing only on the frozen check), and the
-900 MHz grade and the 128-register build were still to run. The tag
+slice and top PASS, the ECO top failing only on the frozen check) and the
+900 MHz grade's slices, whose tops fail the DRC deck on one M5 spacing at a
+slice strap that reaches outside the slice; the 128-register build was
+still to run. The tag
 ``release-1.4`` follows once all twelve levels have run.
 
 Release 1.3

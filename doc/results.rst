@@ -26,13 +26,13 @@ macro clocks.
      - 96, slice / ECO slice
      - 96, top / ECO top
      - 128, slice / ECO slice (recording runs)
-     - 900 MHz, slice / ECO slice (recording runs)
+     - 900 MHz, slice / ECO slice
    * - Power on the workload (estimate)
      - 30% below release 1.3
      - 4.98 / 4.99 mW (-71.7%)
      - 41.63 / 41.68 mW (-70.8%)
      - 6.72 / 6.73 mW (-71.5%)
-     - 5.14 / 5.14 mW (-72.3%)
+     - 5.14 / 5.14 mW (-72.3%); tops 43.05 / 43.10 mW (-71.3%)
    * - Setup at SS
      - no negative slack
      - +26.6 / +24.9 ps
@@ -92,7 +92,7 @@ macro clocks.
      - PASS / PASS
      - PASS / FAIL on the frozen check's fault
      - not run
-     - running
+     - PASS / PASS; tops FAIL on DRC (see Open items)
 
 128 registers a slice
 ---------------------
@@ -669,6 +669,15 @@ Every ECO top of release 1.4 keeps its base layout
    its base top's byte for byte, so the frozen check's fault below applies to
    all three builds (``tool:`` rows in ``signoff/pending``), and
    ``eco-top-unchanged`` stands in for each.
+
+DRC of the 900 MHz tops in release 1.4
+   Both grade tops fail the DRC deck on M5.S.2 (end-to-end spacing of 40 nm)
+   at (176.84, 132.80): a top M5 wire ends 37 nm from the end of a strap of
+   ``u_slice_7``, whose M4 to M5 via on the slice's edge rail reaches 23 nm
+   outside the slice. The top's abstract shows nothing outside the slice.
+   The deck runs on windows that the seed draws, so the other tops may hold
+   the same fault unseen. The fix belongs in the slice's grid or in a
+   keep-out at the top (r28).
 
 Setup of the tops in release 1.4
    At 900 MHz the top's setup fell from +56.8 to +46.8 ps in its recording

@@ -353,11 +353,11 @@ area without the macros. A record of each run is linked from its name.
      - 24,052, 17,743, 16,970 a slice (B4)
      - 2,760.6, 2,053.2, 2,026.0 a slice (B4)
    * - `r28 <r28_release_1_4_runs.rst>`_
-     - release runs toward release 1.4 from a fresh clone of ``b49c6f5``: the 96-register build
+     - release runs toward release 1.4 from a fresh clone of ``b49c6f5``: the 96-register build, then the 900 MHz grade (tops fail DRC)
      - sign-off with release bars, own checks, view check
-     - +26.6, +24.9, +42.4, +42.4
+     - +26.6, +24.9, +42.4, +42.4; +28.2, +29.0, +46.8, +46.8
      - 0
-     - +9.3, +6.5, +13.6, +13.6
+     - +9.3, +6.5, +13.6, +13.6; +6.6, +6.7, +14.2, +14.2
      - 0
      - 0
      - 17,743 a slice, 5,722 at the top (spares included)

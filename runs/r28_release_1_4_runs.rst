@@ -25,9 +25,9 @@ run, and with no passing whole run it counts the slice at nothing (1.78 mW
 for the 96-register top, the top's own cells). Each top was therefore
 recorded only after both of its slices had passed their release runs. The
 clone's ``runs/signoff.csv`` thus differs from ``b49c6f5`` in the rows that
-these runs wrote. The commit that follows this record takes the rows of all
-six slices and of the two 96-register tops; the rows of the other tops stay
-those of releases 1.2 and 1.3 until their own recording runs.
+these runs wrote. The commit of this record takes the rows of all six
+slices and of the four 96-register tops; the rows of the 128-register tops
+stay those of release 1.2 until their own recording runs.
 
 Verdicts
 --------
@@ -44,13 +44,38 @@ The ECO top fails only on the frozen check and the goals that it measures,
 both listed in ``signoff/pending`` as faults of the command: its layout is
 the base top's byte for byte (sha256 436d86fe), and the own check stands in.
 
+The 900 MHz grade then ran whole::
+
+    SIGNOFF PASS prs_slice_96_900: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS prs_slice_96_900_eco: 30 passed; not applicable: lock, antenna, levels, faults
+    SIGNOFF FAIL prs_top_96_900 (not signed off): 29 passed; failed: drc; not applicable: lock, frozen, antenna, faults
+    SIGNOFF FAIL prs_top_96_900_eco (not signed off): 28 passed; failed: frozen, drc, goals; not applicable: lock, antenna, faults
+    PASS eco-top-unchanged: the ECO top is its base layout byte for byte (0 cells added, removed, moved or resized; 0 nets rerouted)
+
+Both grade tops fail the DRC deck on one fault of the layout::
+
+    fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (176.84, 132.78) in prs_top, (176.84, 132.82) in prs_top
+
+The merged GDS there holds a top M5 wire (x 176.832 to 176.856) that ends at
+y = 132.780 and goes up to M6, and, 37 nm beyond its end, the M5 strap of
+``u_slice_7`` at slice x 38.58 to 38.70, which ends in an M4 to M5 via whose
+M5 cover reaches 23 nm outside the slice's edge (top y 132.817 against the
+edge at 132.840). The slice's straps that run to its north edge end in a via
+stack on the edge's M2 rail, centred on the edge, so their M5 cover sticks
+out of the die. The top's abstract shows nothing outside the slice, so the
+router can end a wire beside it. The slice passes on its own, and the
+96-register top passed the deck, which runs on 222 of the top's 1,107
+windows drawn by the seed, so the same geometry may stand unseen elsewhere.
+The fix belongs in the slice's power grid (end those straps, or their vias,
+inside the die) or in a keep-out at the top around each such strap end. It
+was not made in this run, and the grade's tops are not signed off.
+
 Each level's whole run took 16 min (slice), 44 min (ECO slice), 12 min (top)
 and 11 min (ECO top). Nearly all of a slice's time is one compile, of the
 flat gate-level netlist for the bench's gate-level runs, which runs on one
 core: 12 min for the slice and over 30 min for the ECO slice, against a
-whole slice run of 8 min in r25. That left the 900 MHz grade and the
-128-register build short of their release runs when this record was
-written (see Not run).
+whole slice run of 8 min in r25. That left the 128-register build short of its release runs when this record
+was written (see Not run).
 
 .. list-table:: Figures of the 96-register build (sign-off, release bars)
    :header-rows: 1
@@ -170,13 +195,24 @@ eco-report``): 127 spare gates at 128 registers, 139 at 96 and 138 at
 900 MHz, of 150, no spare flop, no cell added, removed, moved or resized,
 and clock drivers and sinks unchanged.
 
+The grade's own checks (``make SIZE=96 GRADE=900 checks`` in both
+revisions) passed, with flat timing of +60.9 ps setup at SS and +8.9 ps hold
+at FF (+8.7 ps in the ECO revision), commit and flush hold of +19.1 and
++7.4 ps from the mean arrival, and the macro pins 67.6 to 81.3 ps (SS) and
+40.7 to 54.5 ps (FF) ahead of the registers with +29.0 ps of macro-input
+hold at FF. Its slices take 5.14 mW and its tops 43.05 and 43.10 mW, 72.3%
+and 71.3% below release 1.3, with IR drops of 0.23% and 0.42%. Setup of the
+top fell from +56.8 ps (r25) to +46.8 ps: the slices' insertion rose by
+about 21 ps with the gates on the slice's ``core_clk`` port net (review
+R47), and the rename port's capture registers now sit 56 ps before the port
+reference, against 47 ps in r25.
+
 Not run
 -------
 
-When this record was written, the 900 MHz grade's slice had started its
-release run, and its ECO slice, both of its tops and all four levels of the
-128-register build had not. Their recording runs gave (partial checks, not
-sign-off): slice setup +28.2 ps and hold +6.6 ps at 900 MHz (ECO slice
-+29.0 and +6.7 ps), and +23.4 and +7.4 ps at 128 registers (ECO slice +18.8
-and +7.4 ps), with power 5.14, 5.14, 6.72 and 6.73 mW. Release 1.4 is not
-tagged until all twelve levels have run.
+The 128-register build's release runs had started with its slice when this
+record was written, and did not finish in this session. Its recording runs
+gave (partial checks, not sign-off) slice setup +23.4 ps and hold +7.4 ps
+(ECO slice +18.8 and +7.4 ps), with power 6.72 and 6.73 mW. Its tops were
+not recorded. Release 1.4 is not tagged until all twelve levels pass or are
+listed.

@@ -58,9 +58,12 @@ from a fresh clone of `b49c6f5` (r28) have so far signed off the
 96-register build at 850 MHz with the release bars: slice, ECO slice and top
 give SIGNOFF PASS, and the ECO top fails only on sign-off's frozen check,
 since its layout is the base top's byte for byte (a `tool:` row in
-`signoff/pending`, with `make SIZE=96 eco-top-unchanged` standing in). The
-release runs of the 900 MHz grade and of the 128-register build have not
-finished, so release 1.4 is not tagged yet.
+`signoff/pending`, with `make SIZE=96 eco-top-unchanged` standing in). In
+the 900 MHz grade the slice and the ECO slice give SIGNOFF PASS, and both
+tops fail the DRC deck at one M5 end-to-end spacing, where a top wire ends
+37 nm from a slice strap's via that reaches 23 nm outside the slice (r28,
+open). The 128-register build's release runs have not run, so release 1.4
+is not tagged yet.
 
 | Target | Limit | 96, base (r28) | 96, ECO (r28) | Before (r20) |
 |---|---|---|---|---|
@@ -77,10 +80,11 @@ finished, so release 1.4 is not tagged yet.
 | ECO spare gates and flops | at most 150, a few | | 139, 0 | 130, 0 |
 | Sign-off | SIGNOFF PASS | PASS / PASS | PASS / FAIL on a fault of the command | PASS |
 
-The recording runs of r28 (partial checks, not sign-off) give the slices of
-the other builds: 6.72 mW, +23.4 ps and +7.4 ps at 128 registers (ECO slice
-6.73 mW, +18.8 and +7.4 ps), and 5.14 mW, +28.2 and +6.6 ps at 900 MHz (ECO
-slice 5.14 mW, +29.0 and +6.7 ps). The routed 128-register slice is at
+At 900 MHz (r28) the slices give 5.14 mW, +28.2 / +6.6 ps (ECO +29.0 /
++6.7 ps), and the tops 43.05 and 43.10 mW (-71.3%), +46.8 / +14.2 ps and
+0.42% IR, with flat timing +60.9 / +8.9 ps. The recording runs of r28
+(partial checks, not sign-off) give the 128-register slice 6.72 mW, +23.4
+and +7.4 ps (ECO slice 6.73 mW, +18.8 and +7.4 ps). The routed 128-register slice is at
 46.95% utilization (r27). The figures under Targets and results above are
 those of the released builds, whose layouts the main branch no longer builds; their tags
 still do.
@@ -111,7 +115,8 @@ views and the project's own checks.
 
 Open (see Open items in [Bagpipe-PRS results](doc/results.rst)):
 
-* Release 1.4's release runs of the 900 MHz grade and the 128-register build (r28), and their tops' recorded figures in `runs/signoff.csv`, which still hold releases 1.2 and 1.3's.
+* Release 1.4's release runs of the 128-register build (r28), and its tops' recorded figures in `runs/signoff.csv`, which still hold release 1.2's.
+* Both 900 MHz tops fail the DRC deck (M5.S.2 at 176.84, 132.80): the slice straps that run to the north edge end in a via whose M5 cover reaches 23 nm outside the slice, which the top's abstract does not show, and a top wire ends 37 nm from one (r28). The deck samples windows, so other tops may hold the same unseen.
 * Every ECO top of release 1.4 keeps its base layout, so sign-off's frozen check cannot judge it (`tool:` rows in `signoff/pending` for all three builds).
 * At 900 MHz the top's setup fell from +56.8 to +46.8 ps in the recording run: the slices' clock insertion rose by about 21 ps with the gates on the core_clk port net (review R47), and the rename port's capture registers now sit 56 ps before the port reference against 47 ps.
 * The 128-register ECO top's setup in the layout flow fell from +39.5 to +21.1 ps against its base, through the ECO slice's `rsp_walk_busy`, which leaves 40 ps later than in release 1.2.
