@@ -193,7 +193,9 @@ granted. For each allocation lane that was valid, ``al_valid[i]`` says
 whether it received a register, and ``al_preg[i]`` carries it. ``gr_group``
 carries slice 0's log head as it was when the request was checked, which is
 the request's group tag when it was a group. ``gr_hold`` is 1 when the
-request was held. A held request is not a group: every valid share lane is
+request was held. In a cycle with no valid share or allocation lane,
+``gr_hold`` still shows the flush, walk and reset holds, and ``gr_group`` the
+head. A held request is not a group: every valid share lane is
 refused, no allocation lane receives a register, and no tag is used. You must
 present a held group again. A request with a valid allocation lane is also
 held when no slice shows a valid offer in its cycle (``rsp_offer_valid`` low
@@ -315,7 +317,7 @@ Register port
 
 You raise ``rp_req`` with ``rp_write``, ``rp_addr`` and ``rp_wdata`` stable,
 and keep them stable until ``rp_ack`` rises. ``rp_rdata`` is valid while
-``rp_ack`` is high. You then drop ``rp_req``, and the unit drops ``rp_ack``.
+``rp_ack`` is high for a read, and has no meaning for a write. You then drop ``rp_req``, and the unit drops ``rp_ack``.
 You may raise ``rp_req`` again once ``rp_ack`` is low. An access takes about
 ten ``rp_clk`` cycles; the order of a register-port access against rename,
 commit and flush traffic in the same few cycles is free.
@@ -339,7 +341,8 @@ In reset:
 Registers
 ---------
 
-Unlisted addresses read 0 and ignore writes.
+Unlisted addresses read 0 and ignore writes. Writes to the registers listed as
+read are ignored.
 
 .. list-table::
    :header-rows: 1
