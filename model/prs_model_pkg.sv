@@ -182,6 +182,13 @@ package prs_model_pkg;
     endfunction
 
     // Advance the slice by one core_clk edge
+    // A register at level 0 whose previous offer is not being taken now
+    function bit still_free(prs_slice_req_t req, int r);
+      if (count[r] != 0 || inc[r] != 0)
+        return 1'b0;
+      return !(req.offer_taken && previous_valid && int'(previous_index) == r);
+    endfunction
+
     function void clock(prs_slice_req_t req, bit top_reset, prs_revision_e revision);
       bit group;
       bit take;
@@ -218,6 +225,8 @@ package prs_model_pkg;
       in_reset = top_reset;
 
       // pick the lowest eligible register
+      // The current offer stays when nothing else is eligible and no group passed, since it
+      // can only have been taken in a group.
       next_offer_valid = 1'b0;
       next_offer_index = '0;
       for (int r = 0; r < REGS_PER_SLICE; r++) begin
@@ -230,6 +239,10 @@ package prs_model_pkg;
         next_offer_valid = 1'b1;
         next_offer_index = 7'(r);
         break;
+      end
+      if (!next_offer_valid && offer_valid && !req.group_valid && still_free(req, int'(offer_index))) begin
+        next_offer_valid = 1'b1;
+        next_offer_index = offer_index;
       end
 
       // count commits per register

@@ -116,6 +116,7 @@ prs_slice_pick u_pick (
     .core_clk        (core_clk),
     .rst_q           (rst_q),
     .level           (level),
+    .req_group_valid (req_group_valid),
     .req_offer_taken (req_offer_taken),
     .rsp_offer_valid (rsp_offer_valid),
     .rsp_offer_index (rsp_offer_index),

@@ -4,6 +4,7 @@ module prs_slice_pick (
     core_clk,
     rst_q,
     level,
+    req_group_valid,
     req_offer_taken,
     rsp_offer_valid,
     rsp_offer_index,
@@ -20,6 +21,7 @@ localparam integer SECTIONS = REGS_PER_SLICE / 8;
 input  wire                        core_clk;
 input  wire                        rst_q;
 input  wire [3*REGS_PER_SLICE-1:0] level;
+input  wire                        req_group_valid;
 input  wire                        req_offer_taken;
 output reg                         rsp_offer_valid;
 output reg  [6:0]                  rsp_offer_index;
@@ -28,11 +30,15 @@ output wire [REGS_PER_SLICE-1:0]   take;
 reg                       prev_valid_q;
 reg  [6:0]                prev_index_q;
 wire [REGS_PER_SLICE-1:0] eligible;
+wire [REGS_PER_SLICE-1:0] still_free;
+wire [REGS_PER_SLICE-1:0] current;
 wire [SECTIONS-1:0]       section_any;
 wire [SECTIONS-1:0]       section_first;
 wire [7*SECTIONS-1:0]     index_bits;
 wire                      pick_valid;
 wire [6:0]                pick_index;
+wire                      offer_free;
+wire                      keep_offer;
 
 // Leave out registers with pending updates and the two latest offers
 genvar r;
@@ -40,11 +46,13 @@ genvar s;
 genvar b;
 generate
     for (r = 0; r < REGS_PER_SLICE; r = r + 1) begin : g_reg
-        wire offered = rsp_offer_valid & (rsp_offer_index == r);
+        wire free = level[3*r+2:3*r] == 3'd0;
         wire previous = prev_valid_q & (prev_index_q == r);
 
-        assign eligible[r] = (level[3*r+2:3*r] == 3'd0) & ~offered & ~previous;
+        assign current[r] = rsp_offer_valid & (rsp_offer_index == r);
         assign take[r] = req_offer_taken & previous;
+        assign still_free[r] = free & ~take[r];
+        assign eligible[r] = free & ~current[r] & ~previous;
     end
 
     // Find the lowest eligible register in each section of eight
@@ -84,6 +92,12 @@ endgenerate
 
 assign pick_valid = |section_any;
 
+// Keep an untaken offer when nothing else is eligible
+// The current offer can be taken only in a cycle in which the top passes a group, so without one
+// it is offered again. A lone free register then stays on offer in every cycle until it is taken.
+assign offer_free = |(still_free & current);
+assign keep_offer = offer_free & ~req_group_valid;
+
 // Load the offer and remember the previous one
 always @(posedge core_clk) begin
     if (rst_q) begin
@@ -92,8 +106,8 @@ always @(posedge core_clk) begin
         prev_valid_q <= 1'b0;
         prev_index_q <= 7'd0;
     end else begin
-        rsp_offer_valid <= pick_valid;
-        rsp_offer_index <= pick_index;
+        rsp_offer_valid <= pick_valid | keep_offer;
+        rsp_offer_index <= pick_valid ? pick_index : {7{keep_offer}} & rsp_offer_index;
         prev_valid_q <= rsp_offer_valid;
         prev_index_q <= rsp_offer_index;
     end
