@@ -83,6 +83,13 @@ set_false_path -hold -from $request_bit -to [get_cells u_regport.u_request_sync.
 set_max_delay $core_period -ignore_clock_latency -from $acknowledge_bit -to [get_cells u_regport.u_acknowledge_sync.stage_q*]
 set_false_path -hold -from $acknowledge_bit -to [get_cells u_regport.u_acknowledge_sync.stage_q*]
 
+# Register-port reset handshake
+# The core_clk side of the handshake leaves its reset only once the rp_clk side has left its own,
+# which reaches it through the first stage of u_handshake_reset_sync as a level.
+set rp_reset_bit [get_cells u_rp_reset_sync.reset_q*]
+set_max_delay $core_period -ignore_clock_latency -from $rp_reset_bit -to [get_cells u_handshake_reset_sync.stage_q*]
+set_false_path -hold -from $rp_reset_bit -to [get_cells u_handshake_reset_sync.stage_q*]
+
 # Register-port request fields and read data
 # The rp_clk side holds write, address and write data from the edge that raises
 # request_q until the acknowledge returns, and the core_clk side holds the read

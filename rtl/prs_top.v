@@ -76,23 +76,30 @@ module prs_top (
   // verilator lint_on UNUSEDSIGNAL
 
   // Synchronize the resets
-  // The rp_clk reset is also synchronized into core_clk, where it alone clears
-  // the core side of the register-port handshake.
   prs_reset_sync u_core_reset_sync (
     .clock       (core_clk),
     .reset_in_n  (core_rst_n),
+    .ready       (1'b1),
     .reset_out_n (core_reset_n)
   );
 
-  prs_reset_sync u_rp_reset_sync (
+  // Take the register-port reset into both halves of the handshake
+  // The rp_clk side stops at the falling edge of rp_rst_n. The core_clk side enters two
+  // core_clk edges after it, and leaves only once the rp_clk side has left its reset, so that
+  // it never finds a request that the rp_clk side has not yet cleared.
+  prs_reset_sync #(
+    .ASSERT_AT_ONCE (1)
+  ) u_rp_reset_sync (
     .clock       (rp_clk),
     .reset_in_n  (rp_rst_n),
+    .ready       (1'b1),
     .reset_out_n (rp_reset_n)
   );
 
   prs_reset_sync u_handshake_reset_sync (
     .clock       (core_clk),
     .reset_in_n  (rp_rst_n),
+    .ready       (rp_reset_n),
     .reset_out_n (handshake_reset_n)
   );
 

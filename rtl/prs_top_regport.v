@@ -89,8 +89,9 @@ module prs_top_regport (
     end
   end
 
-  // Drop the acknowledge as soon as the reset is asserted, not at the next
-  // edge, so that rp_ack is low throughout rp_rst_n low.
+  // Drop the acknowledge at the reset's falling edge
+  // rp_reset_n clears without a clock, so rp_ack falls with rp_rst_n and stays low until the
+  // rp_clk side leaves its reset.
   assign rp_ack = acknowledge_q & rp_reset_n;
 
 endmodule

@@ -60,7 +60,12 @@ reason = "the read data is held from the edge that raises access_acknowledge unt
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rp_rst_n"]
-reason = "each reset is asserted asynchronously and released through prs_reset_sync in every domain that it clears"
+reason = "each reset is asserted asynchronously and released through prs_reset_sync in every domain that it clears; rp_rst_n clears both halves of the register-port handshake, whose core_clk side is released only after the rp_clk side (Bagpipe-PRS specification, Reset)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rp_reset_sync.reset_q*"]
+reason = "the rp_clk side's synchronized reset reaches the core_clk side of the handshake as a level through the first two stages of u_handshake_reset_sync, which rp_rst_n also clears"
 
 # Register-port bits that no register takes (Bagpipe-PRS interface, Registers)
 [[allow]]
