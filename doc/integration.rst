@@ -280,12 +280,13 @@ Clocks and resets
 ``core_clk`` runs at 1.176 ns and ``rp_clk`` at 5.0 ns, asynchronous to each
 other. In scan shift both run at 10 ns with ``scan_en`` high. Each domain has
 an active-low reset that may be asserted at any time. Inside the unit it
-passes a two-flip-flop synchronizer and two more plain flip-flops, so it
-takes effect two edges after it is asserted and ends four edges after it is
-released (renames are first accepted at the fifth core edge). Hold each
-reset low for at least four edges of its clock at power-up. A core reset
-alone does not disturb a register-port access that has already been
-acknowledged.
+passes a two-flip-flop synchronizer and two more flip-flops, so it ends four
+edges after it is released (renames are first accepted at the fifth core
+edge). ``core_rst_n`` takes effect two edges after it is asserted.
+``rp_rst_n`` stops the register port at once, and its access in progress is
+abandoned. Hold each reset low for at least four edges of its clock at
+power-up. Outside power-up a reset may have any width. A core reset alone
+does not disturb a register-port access that has already been acknowledged.
 
 Power of the gated log-macro clocks
 -----------------------------------

@@ -201,10 +201,9 @@ present a held group again. A request with a valid allocation lane is also
 held when no slice shows a valid offer in its cycle (``rsp_offer_valid`` low
 in all eight), so you can repeat allocation lanes while every register is in
 use without using tags. Note that this hold depends on offers, not on free
-registers. A register that is offered and not taken is left out of its
-slice's next two offers (see the specification, Picker), so when it is the
-only free register in the unit, requests with allocation lanes in those two
-cycles are held.
+registers. A request held in this way while a register is free receives a
+register at its next try, when you present it two or more cycles later (see
+the specification, Picker).
 
 Around a core reset the answers follow the top's reset. With ``core_rst_n``
 falling before edge ``A`` and rising before edge ``E`` (see the
@@ -291,9 +290,9 @@ Outcomes where requests meet
        sampled one edge later.
    * - Allocation lanes valid and no slice shows a valid offer in that cycle
      - The request is held (``gr_hold`` high) and uses no tag. This also
-       happens while a register is free: when the only free register in the
-       unit is offered and not taken, it is offered again three cycles later,
-       and requests with allocation lanes in the two cycles between are held.
+       happens while a register is free, in the one or two cycles after a
+       group that did not take it. Presented again two or more cycles later,
+       the request receives a register.
    * - Flush sampled while a walk runs (base revision)
      - Dropped if its target is already being undone, otherwise held in one
        entry (the older of two kept) and started when the walk applies its
@@ -317,25 +316,28 @@ Register port
 
 You raise ``rp_req`` with ``rp_write``, ``rp_addr`` and ``rp_wdata`` stable,
 and keep them stable until ``rp_ack`` rises. ``rp_rdata`` is valid while
-``rp_ack`` is high for a read, and has no meaning for a write. You then drop ``rp_req``, and the unit drops ``rp_ack``.
-You may raise ``rp_req`` again once ``rp_ack`` is low. An access takes about
+``rp_ack`` is high for a read, and has no meaning for a write. You then drop
+``rp_req``, and the unit drops ``rp_ack``. You may raise ``rp_req`` again once ``rp_ack`` is low. An access takes about
 ten ``rp_clk`` cycles; the order of a register-port access against rename,
 commit and flush traffic in the same few cycles is free.
 
 In reset:
 
-* ``rp_ack`` falls within two ``rp_clk`` edges after ``rp_rst_n`` falls
-  and stays 0, with ``rp_req`` ignored, until the fourth ``rp_clk`` edge
-  after ``rp_rst_n`` rises. An access in progress is abandoned, and a
-  request raised in the first ``rp_clk`` cycle after the reset ends is
-  served once the unit has left reset;
+* ``rp_ack`` falls with ``rp_rst_n`` and stays 0, with ``rp_req`` ignored,
+  until the fourth ``rp_clk`` edge after ``rp_rst_n`` rises. An access in
+  progress is abandoned, and a request raised in the first ``rp_clk`` cycle
+  after the reset ends is served once the unit has left reset;
+* ``rp_req`` may stay high through ``rp_rst_n``. It is then served as a new
+  request once the unit has left reset, and ``rp_ack`` stays 0 from the fall
+  of ``rp_rst_n`` until then;
 * during a core reset, a request is not acknowledged until the core reset
   ends; an acknowledge already raised completes with its data;
-* each reset takes effect inside the unit two edges of the domain's clock
-  after it is asserted, and requests sampled at the first edge after
-  ``core_rst_n`` falls are still answered (see the specification, Reset);
+* ``core_rst_n`` takes effect inside the unit two ``core_clk`` edges after
+  it is asserted, and requests sampled at the first edge after it falls are
+  still answered (see the specification, Reset);
 * at power-up, hold each reset low for at least four edges of its clock,
-  because the reset synchronizers' output stages start unknown;
+  because the reset synchronizers' output stages start unknown. Outside
+  power-up a reset may have any width;
 * a count read whose probe reaches a slice in reset reads 0.
 
 Registers

@@ -176,17 +176,25 @@ being made) nor the register offered one cycle earlier (its take may still be
 reaching the count). The offer register loads the lowest eligible index at
 every edge. With none eligible the offer is invalid and its index is 0.
 
-An offer that is not taken is replaced by the next eligible register. The
-register itself is left out of the next two loads, so it is offered again
-three edges later at the earliest. A slice whose only free register is not
-taken therefore shows a valid offer in one cycle of three, and when it is the
-only free register in the unit, a request with a valid allocation lane is
-held in the other two (see Holding renames).
+An offer that is not taken is replaced by the next eligible register. When
+no other register is eligible, the offer register keeps the current offer
+instead, provided that no group passed in its cycle (``req_group_valid``
+low) and its register is still at level 0 and not being taken. An offer can
+only be taken in a cycle in which the top passes a group, so a kept offer is
+never allocated twice. A lone free register drops out of its slice's offer
+only for the one or two loads after a cycle that passes a group, which keeps
+eight allocations a cycle, since a slice whose offer was taken shows a new
+register in the next cycle. A request held by the offer hold passes no group,
+so from the second cycle after it on, every slice that has a free register
+shows a valid offer in every cycle until a group passes, and the request
+finds one when it is presented again two or more cycles later.
 
 The search takes one cycle, from the slice's level registers to its offer
 register. A register's level is its count plus its pending increments, kept in
 flip-flops for the grant check, so eligibility is a zero test of the level and
-two compares against the current and the previous offer. The indices are
+two compares against the current and the previous offer. The choice to keep
+the current offer uses ``req_group_valid``, which arrives late (see Offer
+hold budget), only in the last gate before the offer register. The indices are
 split into sections of eight (12 sections at 96 registers, 16 at 128). Each
 section finds its lowest eligible register with a priority encoder, and the
 lowest section that has one gives the index as ``{section, position}``.
@@ -420,7 +428,9 @@ plain flip-flops of the same clock (inside ``prs_reset_sync``) before any
 register uses it. Otherwise a reset asserted just before an edge would reach
 registers that it does not clear (the core side's acknowledge and read data)
 by different delays, and an acknowledge could be raised with wrong data.
-Assertion and release are thus both synchronous where the reset is used.
+Assertion and release are thus both synchronous where the reset is used,
+except on the ``rp_clk`` side of the register port, whose registers are all
+cleared by the reset and which must stop at once (below).
 Each slice registers the top's reset once more, so slices leave reset one
 cycle after the top.
 
@@ -435,9 +445,8 @@ slices may still act on a request sampled at ``A + 1`` at edge ``A + 2`` (a
 head advance, a count update), which their own reset clears at ``A + 3``. In
 the ECO revision a flush sampled at ``A + 1`` is registered at ``A + 2`` but
 never taken, because the reset at ``A + 3`` clears it before its compare acts.
-The register-port handshake sees ``rp_rst_n`` the same way, two ``rp_clk``
-edges later on the ``rp_clk`` side and two ``core_clk`` edges later on the
-core side.
+The register-port handshake takes ``rp_rst_n`` at once on the ``rp_clk``
+side and two ``core_clk`` edges later on the core side (below).
 
 Core reset alone (``core_rst_n``):
 
@@ -463,7 +472,24 @@ request is.
 
 Register-port reset alone (``rp_rst_n``) abandons the access in progress:
 ``rp_ack`` falls, and both sides of the level handshake return to idle. A
-write that had already reached the core side may have taken effect.
+write that had already reached the core side may have taken effect, once,
+before the reset reaches the core side. The two sides take the reset in a
+fixed order:
+
+* the ``rp_clk`` side's synchronizer (``u_rp_reset_sync``) clears all four of
+  its stages when ``rp_rst_n`` falls, so that side ignores ``rp_req`` and
+  drops ``rp_ack`` at once, and clears its request, acknowledge and read data
+  at the next ``rp_clk`` edge. It is released at the fourth ``rp_clk`` edge
+  after ``rp_rst_n`` rises;
+* the core side's synchronizer (``u_handshake_reset_sync``) is cleared by
+  ``rp_rst_n`` too, and its plain stages pass the reset on two ``core_clk``
+  edges after the fall. Its first stage samples the ``rp_clk`` side's reset
+  instead of a constant, so the core side is released four ``core_clk`` edges
+  after the ``rp_clk`` side. By then the ``rp_clk`` side has cleared its
+  request, so the core side never finds an abandoned request again.
+
+A reset pulse of any width, even shorter than an ``rp_clk`` period, takes
+both sides through this sequence.
 
 Register port
 -------------
