@@ -581,7 +581,7 @@ cleared in the same cycle by the offer hold, which reads the
      - out
      - 1, 7
      - offer register; the index is below ``REGS_PER_SLICE`` while the offer
-       is valid, and 0 while it is not
+       is valid, and 0 or the last valid offer's index while it is not
    * - ``rsp_walk_busy``
      - out
      - 1

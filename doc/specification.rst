@@ -174,14 +174,18 @@ register is eligible when its count is 0, it has no granted increment
 pending, and it is neither the register offered now (its take decision is
 being made) nor the register offered one cycle earlier (its take may still be
 reaching the count). The offer register loads the lowest eligible index at
-every edge. With none eligible the offer is invalid and its index is 0.
+every edge. With none eligible and the current offer not kept (below), the
+offer is invalid. Its index is then 0, or in the cycle after a valid offer,
+that offer's index, so that the late ``req_group_valid`` reaches only the
+valid bit.
 
 An offer that is not taken is replaced by the next eligible register. When
 no other register is eligible, the offer register keeps the current offer
 instead, provided that no group passed in its cycle (``req_group_valid``
-low) and its register is still at level 0 and not being taken. An offer can
-only be taken in a cycle in which the top passes a group, so a kept offer is
-never allocated twice. A lone free register drops out of its slice's offer
+low). An offer can only be taken in a cycle in which the top passes a group,
+and an offered register stays at level 0 until it is taken, because a share
+of a free register is refused. A kept offer is therefore still free, and it
+is never allocated twice. A lone free register drops out of its slice's offer
 only for the one or two loads after a cycle that passes a group, which keeps
 eight allocations a cycle, since a slice whose offer was taken shows a new
 register in the next cycle. A request held by the offer hold passes no group,
@@ -194,7 +198,7 @@ register. A register's level is its count plus its pending increments, kept in
 flip-flops for the grant check, so eligibility is a zero test of the level and
 two compares against the current and the previous offer. The choice to keep
 the current offer uses ``req_group_valid``, which arrives late (see Offer
-hold budget), only in the last gate before the offer register. The indices are
+hold budget), only in the last gate before the valid bit. The indices are
 split into sections of eight (12 sections at 96 registers, 16 at 128). Each
 section finds its lowest eligible register with a priority encoder, and the
 lowest section that has one gives the index as ``{section, position}``.
@@ -860,7 +864,7 @@ The offer hold joins all eight slices in one cycle: each slice's offer
 register leaves its ``rsp_offer_valid`` pin, the top gates the registered
 allocation lanes with the NOR of the eight, and the result returns to every
 slice as ``req_group_valid``, where it enables the head, the log write and the
-granted increments. The slice's constraints give ``rsp_offer_valid`` an
+granted increments, and decides whether the offer register keeps its offer. The slice's constraints give ``rsp_offer_valid`` an
 output budget of 940 ps (it must leave about 200 ps after the clock) and
 ``req_group_valid`` an input budget of 750 ps, which leaves the top about
 550 ps for the two spine crossings and the gate, and the slice 390 ps behind
@@ -868,8 +872,8 @@ the pin. The grant path does not pass through this loop, because
 ``rsp_grant_ok`` does not wait for ``req_group_valid``.
 
 The loop has no top register in it. It starts at one slice's offer register
-and ends at the head, log and increment registers of every slice, its own
-included. Each slice's budgets count from that slice's mean clock arrival, so
+and ends at the head, log, increment and offer valid registers of every
+slice, its own included. Each slice's budgets count from that slice's mean clock arrival, so
 the 200 + 550 + 390 ps fill the whole 1,141 ps only when the launching and
 the capturing slice are clocked alike. When the launching slice's clock
 arrives later, the difference comes out of the top's share, which must

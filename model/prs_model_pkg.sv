@@ -240,8 +240,8 @@ package prs_model_pkg;
         next_offer_index = 7'(r);
         break;
       end
-      if (!next_offer_valid && offer_valid && !req.group_valid && still_free(req, int'(offer_index))) begin
-        next_offer_valid = 1'b1;
+      if (!next_offer_valid && offer_valid) begin
+        next_offer_valid = !req.group_valid && still_free(req, int'(offer_index));
         next_offer_index = offer_index;
       end
 

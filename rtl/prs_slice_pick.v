@@ -30,14 +30,11 @@ output wire [REGS_PER_SLICE-1:0]   take;
 reg                       prev_valid_q;
 reg  [6:0]                prev_index_q;
 wire [REGS_PER_SLICE-1:0] eligible;
-wire [REGS_PER_SLICE-1:0] still_free;
-wire [REGS_PER_SLICE-1:0] current;
 wire [SECTIONS-1:0]       section_any;
 wire [SECTIONS-1:0]       section_first;
 wire [7*SECTIONS-1:0]     index_bits;
 wire                      pick_valid;
 wire [6:0]                pick_index;
-wire                      offer_free;
 wire                      keep_offer;
 
 // Leave out registers with pending updates and the two latest offers
@@ -46,13 +43,11 @@ genvar s;
 genvar b;
 generate
     for (r = 0; r < REGS_PER_SLICE; r = r + 1) begin : g_reg
-        wire free = level[3*r+2:3*r] == 3'd0;
+        wire offered = rsp_offer_valid & (rsp_offer_index == r);
         wire previous = prev_valid_q & (prev_index_q == r);
 
-        assign current[r] = rsp_offer_valid & (rsp_offer_index == r);
+        assign eligible[r] = (level[3*r+2:3*r] == 3'd0) & ~offered & ~previous;
         assign take[r] = req_offer_taken & previous;
-        assign still_free[r] = free & ~take[r];
-        assign eligible[r] = free & ~current[r] & ~previous;
     end
 
     // Find the lowest eligible register in each section of eight
@@ -93,12 +88,14 @@ endgenerate
 assign pick_valid = |section_any;
 
 // Keep an untaken offer when nothing else is eligible
-// The current offer can be taken only in a cycle in which the top passes a group, so without one
-// it is offered again. A lone free register then stays on offer in every cycle until it is taken.
-assign offer_free = |(still_free & current);
-assign keep_offer = offer_free & ~req_group_valid;
+// An offer can be taken only in a cycle in which the top passes a group, and an offered register
+// stays at level 0 until it is taken, because shares of a free register are refused. Without a
+// group the offer is therefore still free, and a lone free register stays on offer in every cycle.
+assign keep_offer = rsp_offer_valid & ~req_group_valid;
 
 // Load the offer and remember the previous one
+// An invalid offer keeps the index of a valid one for a cycle, so that the late group flag reaches
+// the valid bit alone.
 always @(posedge core_clk) begin
     if (rst_q) begin
         rsp_offer_valid <= 1'b0;
@@ -107,7 +104,7 @@ always @(posedge core_clk) begin
         prev_index_q <= 7'd0;
     end else begin
         rsp_offer_valid <= pick_valid | keep_offer;
-        rsp_offer_index <= pick_valid ? pick_index : {7{keep_offer}} & rsp_offer_index;
+        rsp_offer_index <= pick_valid ? pick_index : {7{rsp_offer_valid}} & rsp_offer_index;
         prev_valid_q <= rsp_offer_valid;
         prev_index_q <= rsp_offer_index;
     end
