@@ -8,6 +8,11 @@
 set band 1.0
 set blocked {M1 M2 M3 M4 M5 M6}
 
+# Reach the blockage 30 nm past the north and south edges
+# The rails on those edges, and the supply vias on them, reach past the die by up to 23 nm (an M5 via
+# cover), and a top wire that ended beside one broke the M5 end-of-line spacing in the merged GDS.
+set overhang 0.030
+
 read_db $::env(SLICE_DB)
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -15,6 +20,7 @@ set die [$block getDieArea]
 set die_left [expr {double([$die xMin]) / $units}]
 set die_right [expr {double([$die xMax]) / $units}]
 set die_top [expr {double([$die yMax]) / $units}]
+set die_bottom [expr {double([$die yMin]) / $units}]
 set band_bottom [expr {$die_top - $band}]
 set shapes $::env(SLICE_LEF).shapes
 write_abstract_lef $shapes
@@ -74,16 +80,16 @@ set x $die_left
 set thin {}
 foreach window $windows {
     lassign $window left right
-    if {$left > $x} { lappend thin [format "     RECT %.3f %.3f %.3f %.3f ;" $x $band_bottom $left $die_top] }
+    if {$left > $x} { lappend thin [format "     RECT %.3f %.3f %.3f %.3f ;" $x $band_bottom $left [expr {$die_top + $overhang}]] }
     set x [expr {max($x, $right)}]
 }
-if {$x < $die_right} { lappend thin [format "     RECT %.3f %.3f %.3f %.3f ;" $x $band_bottom $die_right $die_top] }
+if {$x < $die_right} { lappend thin [format "     RECT %.3f %.3f %.3f %.3f ;" $x $band_bottom $die_right [expr {$die_top + $overhang}]] }
 
 # Block the slice's inside on every layer, and the band on all but M5
 set lines {}
 foreach layer $blocked {
-    set top [expr {$layer eq "M5" ? $band_bottom : $die_top}]
-    lappend lines [format "    LAYER %s ;\n     RECT %.3f %.3f %.3f %.3f ;" $layer $die_left [expr {double([$die yMin]) / $units}] $die_right $top]
+    set top [expr {$layer eq "M5" ? $band_bottom : $die_top + $overhang}]
+    lappend lines [format "    LAYER %s ;\n     RECT %.3f %.3f %.3f %.3f ;" $layer $die_left [expr {$die_bottom - $overhang}] $die_right $top]
 }
 lappend lines "    LAYER M5 DESIGNRULEWIDTH $spacing ;" {*}$thin
 set handle [open $::env(SLICE_LEF) w]
