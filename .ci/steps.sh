@@ -57,6 +57,7 @@ own_check() {
 function_128() {
     step model-scenarios bash tests/run_model_tests.sh
     step unit-tests make unit-tests
+    step regport-reset-test make regport-reset-test
     step signoff-function-top signoff run signoff/prs_top.toml --only lock,design,bench,coverage,mutants \
         -j "$THREADS" --out build/signoff/fn_top_ci
     step signoff-function-slice signoff run signoff/prs_slice.toml --only lock,design \

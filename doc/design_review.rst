@@ -404,7 +404,7 @@ to the documents alone.
        sections of eight at 96, and the model's search stops at the same bound, so a full slice shows
        no valid offer. The Picker section now says that only indices below ``REGS_PER_SLICE`` are
        candidates, and the slice ports that ``rsp_offer_index`` is below ``REGS_PER_SLICE`` while the
-       offer is valid and 0 while it is not. No change to the RTL or model.
+       offer is valid. No change to the RTL or model.
      - ``+test=invalid`` (full slice, every allocation below 768)
    * - R26
      - One register is free in the whole unit (ID 5: slice 5, index 0). Slice 5 offers it at edge 0,
@@ -414,15 +414,14 @@ to the documents alone.
        not apply, and the row for more allocation lanes than valid offers gave ``al_valid`` low and a
        tag.
      - minor
-     - The RTL and the model leave an offered register out of the next two loads, so it is offered
-       again three edges later, and the top holds on offers (``offer_hold`` in ``prs_top``), not on
-       free registers. The interface row now reads "no slice shows a valid offer in that cycle", the
-       row for more lanes than offers needs at least one valid offer, and the Picker section gives
-       the one cycle in three. No change to the RTL or model.
-     - ``one_free_register.txt`` (ID 5 offered at edges 0, 3 and 6, requests with allocation lanes held
-       at edges 1, 2, 4 and 5 with no tag, and ID 5 allocated at edge 6). A copy of the RTL whose
-       picker leaves out an offer that is not taken from one load only fails it at edge 2, whose
-       request takes ID 5 (``register 0x0000 is 0x1 on the RTL, expected 0x201`` at 128 registers)
+     - The top holds on offers (``offer_hold`` in ``prs_top``), not on free registers. The interface
+       row now reads "no slice shows a valid offer in that cycle", and the row for more lanes than
+       offers needs at least one valid offer. An offered register that a passing group does not take
+       is left out of the next one or two loads, and the offer register keeps it in every cycle that
+       passes no group (see the specification, Picker), so a held request finds it at its next try.
+     - ``one_free_register.txt`` (ID 5 offered at edge 0 and not taken by a share-only group,
+       requests with allocation lanes held at edges 1 and 2 with no tag, ID 5 kept on offer from
+       edge 3 and allocated at edge 5), and the ``retry_every_*`` cases
    * - R27
      - The hold list includes "the top is in reset", and a held cycle's valid share lanes are answered
        with ``gr_valid`` high. Reset gives every ``gr_valid`` low for a request sampled at ``A + 1``,

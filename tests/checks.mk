@@ -185,7 +185,7 @@ macro-landings:
 UNIT := build/unit
 UNIT_RTL_DIR ?= rtl
 .PHONY: unit-tests
-unit-tests:
+unit-tests: regport-reset-tests
 	@rm -rf $(UNIT)/regs && mkdir -p $(UNIT)/regs
 	@echo "== unit test of prs_top_regs in $(UNIT_RTL_DIR)"
 	@printf '%s\n' $(UNIT_RTL_DIR)/prs_top_regs.v tests/unit/prs_top_regs_tb.sv > $(UNIT)/regs/files.f
@@ -193,6 +193,29 @@ unit-tests:
 	    || { grep -E '^unit|^UNIT|ERROR|rror' $(UNIT)/regs/sim.log || tail -10 $(UNIT)/regs/sim.log; exit 1; }
 	@grep -E '^unit|^UNIT' $(UNIT)/regs/sim.log
 	@grep -qx 'UNIT PASS' $(UNIT)/regs/sim.log
+
+# rp_rst_n pulses of the whole top against register-port reads and writes in flight, each followed by an
+# access in the first rp_clk cycle after the pulse and by an error event once the reset has reached the
+# core side
+REGPORT_RESET ?= $(UNIT)/regport_reset$(SIZE_TAG)
+.PHONY: regport-reset-tests regport-reset-test
+regport-reset-tests:
+	@rm -rf $(REGPORT_RESET) && mkdir -p $(REGPORT_RESET)
+	@echo "== register-port reset test of prs_top in $(UNIT_RTL_DIR) at $(SIZE) registers a slice"
+	@{ echo "+incdir+$(UNIT_RTL_DIR)/size$(SIZE)"; \
+	   for model in $(filter %SEQ_RVT_TT_220101.v,$(KIT_MODELS)); do echo "-v $$model"; done; \
+	   echo macros/fakeregfile_64x64.v $(patsubst rtl/%,$(UNIT_RTL_DIR)/%,$(RTL_SOURCES)) \
+	       tests/unit/prs_regport_reset_tb.sv | tr ' ' '\n'; } > $(REGPORT_RESET)/files.f
+	@{ tools/sim_check.sh rtl $(REGPORT_RESET)/files.f prs_regport_reset_tb 2>&1; echo $$? > $(REGPORT_RESET)/status; } \
+	    | tee $(REGPORT_RESET)/sim.log | grep --line-buffered -E '^regport_reset|^REGPORT|ERROR|rror'; \
+	status=$$(cat $(REGPORT_RESET)/status); \
+	grep -q '^REGPORT RESET PASS' $(REGPORT_RESET)/sim.log && [ "$$status" -eq 0 ] \
+	    || { echo "regport_reset: FAIL, see $(REGPORT_RESET)/sim.log"; exit 1; }
+
+# The RTL as it is must pass, and each copy of it with one line of the top's reset synchronizers or their
+# outputs changed must fail on a miss
+regport-reset-test:
+	@SIZE=$(SIZE) bash tests/unit/run_regport_reset_self_test.sh
 
 # Setup paths by class at the slice, at the top and flat over both, from sign-off's netlists and parasitics
 # at SS. CLASS_OF names the build whose outputs are timed against this build's constraints, so that
