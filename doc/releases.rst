@@ -58,8 +58,20 @@ written they had signed off the 96-register build at 850 MHz (slice, ECO
 slice and top PASS, the ECO top failing only on the frozen check) and the
 900 MHz grade's slices, whose tops fail the DRC deck on one M5 spacing at a
 slice strap that reaches outside the slice; the 128-register build was
-still to run. The tag
-``release-1.4`` follows once all twelve levels have run.
+still to run.
+
+Two faults of the RTL were then mended on the main branch, so release 1.4
+will carry them: the picker keeps an offer that no group has taken, so that
+a held allocation finds a free register at its next try, and the two halves
+of the register port take ``rp_rst_n`` in a fixed order, so that an access
+abandoned by a short reset never acts again or answers the next one
+(Bagpipe-PRS specification, Picker and Reset). The slices' pin orders
+changed along their edges, the tops' pins did not. Every level was laid out
+and signed off again in r29, from the work tree, and the top's slice
+abstract now keeps the top's wires clear of the slice shapes past the
+slices' edges, which cured the 900 MHz tops' DRC fault. The tag
+``release-1.4`` follows a release run of all twelve levels from a fresh
+clone of this design.
 
 Release 1.3
 -----------

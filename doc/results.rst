@@ -7,92 +7,117 @@ measured it. You can find the record of each run in Runs. Flat-timing rows
 come from the project's own checks of each revision (``make checks``), and
 bench rows from the top-level testbench.
 
-Release 1.4 with gated macro clocks
------------------------------------
+Main branch with gated macro clocks (r29)
+-----------------------------------------
 
-Release 1.4 gates the log macros' clocks. Its release runs (r28) from a
-fresh clone of ``b49c6f5`` have signed off the 96-register build at 850 MHz
-with the release bars, and its figures below come from them. The other
-builds' slices give the figures of r28's recording runs, which run
-sign-off's timing, power and placement checks alone. The sections after
-this one give the released builds of releases 1.2 and 1.3, with ungated
-macro clocks.
+The main branch holds release 1.4's gated macro clocks and two later fixes
+of the RTL: the picker keeps an offer that no group has taken, and the two
+halves of the register port take ``rp_rst_n`` in a fixed order. Every level
+of every build was laid out again from ``1d5d49d`` and signed off one whole
+run at a time with the release bars (r29), and the figures below come from
+those runs and from the own checks on their outputs. Release 1.4 is not
+tagged. The sections after this one give the released builds of releases
+1.2 and 1.3, with ungated macro clocks.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Specification
+     - 128, slice / ECO slice
+     - 128, top / ECO top
      - 96, slice / ECO slice
      - 96, top / ECO top
-     - 128, slice / ECO slice (recording runs)
      - 900 MHz, slice / ECO slice
+     - 900 MHz, top / ECO top
    * - Power on the workload (estimate)
      - 30% below release 1.3
+     - 6.70 / 6.71 mW (-71.5%)
+     - 55.21 / 55.27 mW (-71.0%)
      - 4.98 / 4.99 mW (-71.7%)
-     - 41.63 / 41.68 mW (-70.8%)
-     - 6.72 / 6.73 mW (-71.5%)
-     - 5.14 / 5.14 mW (-72.3%); tops 43.05 / 43.10 mW (-71.3%)
+     - 41.60 / 41.65 mW (-70.8%)
+     - 5.14 / 5.15 mW (-72.3%)
+     - 43.04 / 43.09 mW (-71.3%)
    * - Setup at SS
      - no negative slack
-     - +26.6 / +24.9 ps
-     - +42.4 / +42.4 ps
-     - +23.4 / +18.8 ps
-     - +28.2 / +29.0 ps
+     - +8.6 / +7.3 ps
+     - +64.1 / +63.9 ps
+     - +26.0 / +26.8 ps
+     - +54.1 / +54.1 ps
+     - +20.7 / +20.4 ps
+     - +30.7 / +31.7 ps
    * - Hold at FF
      - no negative slack
-     - +9.3 / +6.5 ps
-     - +13.6 / +13.6 ps
-     - +7.4 / +7.4 ps
-     - +6.6 / +6.7 ps
+     - +8.7 / +7.1 ps
+     - +12.3 / +12.3 ps
+     - +4.3 / +6.0 ps
+     - +14.2 / +14.2 ps
+     - +7.5 / +6.5 ps
+     - +12.5 / +12.5 ps
    * - Flat timing, setup SS / hold FF
      - no negative slack
      -
-     - +52.7 / +9.6 ps, both revisions passed
+     - +61.8 / +8.7 ps; ECO +61.8 / +8.8 ps
      -
+     - +62.1 / +8.3 ps; ECO +62.1 / +8.5 ps
      -
+     - +31.2 / +7.5 ps; ECO +32.2 / +7.7 ps
    * - Static IR drop (estimate)
      - 1% slice, 2% top
-     - 0.22% / 0.22%
-     - 0.55% / 0.55%
-     -
-     -
+     - 0.21% / 0.21%
+     - 0.40% / 0.40%
+     - 0.21% / 0.21%
+     - 0.38% / 0.38%
+     - 0.18% / 0.18%
+     - 0.55%
    * - Slice utilization, routed
      - 46% within one point
-     - 46.30%
+     - 46.85%
      -
-     - 46.95%
-     - 45.85%
+     - 46.40%
+     -
+     - 46.05%
+     -
    * - SLVT share of cells
      - at most 28%
-     - 19.3%
+     - 17.6%
+     - 2.5%
+     - 21.3%
      - 2.6%
-     -
-     - 18.8% (r27)
+     - 21.8%
+     - 2.5%
    * - Macro clock pins ahead of the mean register arrival, SS / FF
      - ahead
-     - 72.7 to 87.2 / 42.2 to 57.0 ps
+     - 79.4 to 106.3 / 48.2 to 73.6 ps
      -
+     - 67.0 to 82.6 / 38.8 to 54.7 ps
      -
+     - 69.2 to 82.8 / 41.5 to 55.1 ps
      -
    * - Macro-input hold at FF
      - no negative slack
-     - +31.7 ps (234 inputs)
+     - +29.9 ps (312 inputs)
      -
+     - +29.3 ps (234 inputs)
      -
+     - +25.7 ps (234 inputs)
      -
    * - ECO spare gates and flops taken
      - at most 150, a few
-     - 139, 0
+     - 134, 0
      -
-     - 127, 0
-     - 138, 0
+     - 141, 0
+     -
+     - 116, 0
+     -
    * - Sign-off
      - SIGNOFF PASS at every level
      - PASS / PASS
      - PASS / FAIL on the frozen check's fault
-     - not run
-     - PASS / PASS; tops FAIL on DRC (see Open items)
+     - PASS / PASS
+     - PASS / FAIL on the frozen check's fault
+     - PASS / PASS
+     - PASS / FAIL on the frozen check's fault
 
 128 registers a slice
 ---------------------
@@ -653,15 +678,17 @@ The ECO top's layout is the base top's (see ECO top of the grade, below).
 Open items
 ----------
 
-The first items are open in release 1.4's work; the rest were open at
+The first items are open on the main branch; the rest were open at
 release 1.3 and concern the 850 MHz builds unless they name the grade.
 
-Release 1.4's remaining release runs
-   The release runs of the 900 MHz grade and the 128-register build (r28)
-   had not finished, and the rows of their tops in ``runs/signoff.csv``
-   still hold the figures of releases 1.2 and 1.3. A slice's whole run now
-   takes 16 to 44 min, nearly all of it one compile of the gate-level netlist
-   on one core.
+Release 1.4's release run
+   Every level of the main branch was signed off from the work tree (r29),
+   but the release run of all twelve levels from a fresh clone has not been
+   made, so release 1.4 is not tagged. The tops' rows in
+   ``runs/signoff.csv`` come from r29's recording runs, and the slices' rows
+   from r28's, which r29's slices met within the record's 2%. A slice's
+   whole run takes 9 to 26 min, most of it one compile of the gate-level
+   netlist on one core.
 
 Every ECO top of release 1.4 keeps its base layout
    No ECO top stage met a changed slice shape, since the top's slice abstract
@@ -670,24 +697,31 @@ Every ECO top of release 1.4 keeps its base layout
    all three builds (``tool:`` rows in ``signoff/pending``), and
    ``eco-top-unchanged`` stands in for each.
 
-DRC of the 900 MHz tops in release 1.4
-   Both grade tops fail the DRC deck on M5.S.2 (end-to-end spacing of 40 nm)
-   at (176.84, 132.80): a top M5 wire ends 37 nm from the end of a strap of
-   ``u_slice_7``, whose M4 to M5 via on the slice's edge rail reaches 23 nm
-   outside the slice. The top's abstract shows nothing outside the slice.
-   The deck runs on windows that the seed draws, so the other tops may hold
-   the same fault unseen. The fix belongs in the slice's grid or in a
-   keep-out at the top (r28).
+Slice shapes past the die
+   The slices' rails lie on their north and south edges, and each slice's
+   GDS holds about 7,000 shapes up to 23 nm past the die there: the rails,
+   the supply vias on them and the edge rows' cells. In r28 a top wire ended
+   37 nm from such a via (M5.S.2 in both 900 MHz tops). The top's slice
+   abstract now blocks every layer 30 nm past both edges, and the grade's
+   top passed the deck on the windows of two seeds (r29). A slice whose core
+   is inset by one row leaves no shape outside, but lost 29 ps of the
+   128-register slice's setup in the flow, and was not kept.
 
-Setup of the tops in release 1.4
-   At 900 MHz the top's setup fell from +56.8 to +46.8 ps in its recording
-   run. The slices' insertion rose by about 21 ps with the gates on the
-   slice's ``core_clk`` port net (review R47), the top's tree followed, and
-   the rename port's capture registers now sit 56 ps before the port
-   reference, against 47 ps in r25. At 128 registers the ECO top's setup in
-   the layout flow is +21.1 ps against +39.5 ps for its base, through the
-   ECO slice's ``rsp_walk_busy``, which leaves 40 ps later than in release
-   1.2 (from the reset register through one gate). Neither was repaired.
+Setup of the 128-register slice
+   The slice keeps +8.6 ps of setup at SS against +23.4 ps in r28's
+   recording run. Its worst path runs from ``req_group_valid`` to a level
+   register, on the offer hold loop, whose input now also reaches the offer
+   register that keeps an untaken offer (r29).
+
+Reach of the register-port reset test
+   ``make regport-reset-tests`` sees a core side released from the pin alone
+   in 6 of its 7,359 trials, all with pulses under 0.3 ns that fall just
+   after an ``rp_clk`` edge, since only there does the core side's fifth edge
+   after the rise come before the next ``rp_clk`` edge. Sign-off's survivor
+   ``u_handshake_reset_sync.reset_q`` stuck at 1 is caught only because the
+   core side then starts unknown. A copy whose core side takes only
+   ``core_reset_n`` passes every trial: after power-up the handshake returns
+   to idle on the request alone (r29).
 
 ECO top of the 900 MHz grade
    The grade's ECO top stage met no top wire at the changed slice's shapes
@@ -706,7 +740,8 @@ Commit and flush hold in flat timing at 96 registers, 850 MHz
    table gives the commit and flush inputs -1.3 ps of
    hold at SS and -4.8 ps at FF. The table counts the budgets from the mean
    clock arrival over every register of both levels (335 ps at SS), while
-   the top's registers that take these ports see a mean of 383 ps. Sign-off
+   the top's registers that take these ports see a mean of 383 ps. The main
+   branch keeps +21.7 ps at SS and +7.5 ps at FF there (r29). Sign-off
    counts from the top's own registers and passes these ports at both
    corners. At 128 registers the same table gives +42.5 and +35.5 ps. If
    your integration places the input budget at the top's own clock arrival
@@ -740,7 +775,9 @@ ECO top survivors of r14
    1 of a share rank at 0 in slice 1's grant, and r14's record did not list
    it. ``+test=walks`` now undoes a take in every log word of every slice
    (Bagpipe-PRS testbench), and the release run r16 kills both (29 of 30).
-   Which of the walks run's new steps kills survivor 3 was not traced.
+   With the kept offer the bench allocates other registers, and r29's
+   128-register top leaves survivor 3 again. The scenario cases
+   ``saturation`` and ``share_rank_three`` fail on a copy with its effect.
 
 Metal-only ECO of a new register
    The metal-only ECO stage's steps for a new register have run only on a

@@ -362,12 +362,23 @@ area without the macros. A record of each run is linked from its name.
      - 0
      - 17,743 a slice, 5,722 at the top (spares included)
      - 2,053.2 a slice
+   * - `r29 <r29_kept_offer_rp_reset.rst>`_
+     - every level of the three builds with the kept offer and the ordered register-port reset
+     - sign-off with release bars, own checks, view check
+     - +8.6, +7.3, +64.1, +63.9; +26.0, +26.8, +54.1, +54.1; +20.7, +20.4, +30.7, +31.7
+     - 0
+     - +8.7, +7.1, +12.3, +12.3; +4.3, +6.0, +14.2, +14.2; +7.5, +6.5, +12.5, +12.5
+     - 0
+     - 0
+     - 24,154, 17,732, 17,089 a slice; 5,866, 5,659, 6,092 at the top (spares included)
+     - 2,752.5, 2,059.1, 2,038.2 a slice
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement, release
-1.0), ``slice_route.png`` and ``top_route.png`` (routed, r13), each written
+1.0), ``slice_route.png`` and ``top_route.png`` (routed), each written
 from the stage's DEF by ``flow/common/picture.tcl``, and
 ``slice_spares.png`` and ``top_spares.png`` (the spares by group, those that
-the ECO takes over marked), written by ``flow/common/spare_picture.py``.
+the ECO takes over marked), written by ``flow/common/spare_picture.py``. The
+routed and spare pictures of every build are those of r29's layouts.
 ``make pictures`` writes the last four, ``make SIZE=96 pictures`` the
 derivative's four, named with ``_96`` (r17), and ``make SIZE=96 GRADE=900
 pictures`` the 900 MHz grade's, named with ``_96_900`` (r23). ``signoff.csv`` holds the figures

@@ -52,42 +52,43 @@ port budgets, cell counts, coverage and mutants.
 
 The main branch holds release 1.4's design, in which each log macro's read
 clock is gated from the walk's read enable and its write clock from the
-logged-group strobe (commit `a8281b8` and after), in every build and both
-revisions. It is laid out again at every level (r27), and its release runs
-from a fresh clone of `b49c6f5` (r28) have so far signed off the
-96-register build at 850 MHz with the release bars: slice, ECO slice and top
-give SIGNOFF PASS, and the ECO top fails only on sign-off's frozen check,
-since its layout is the base top's byte for byte (a `tool:` row in
-`signoff/pending`, with `make SIZE=96 eco-top-unchanged` standing in). In
-the 900 MHz grade the slice and the ECO slice give SIGNOFF PASS, and both
-tops fail the DRC deck at one M5 end-to-end spacing, where a top wire ends
-37 nm from a slice strap's via that reaches 23 nm outside the slice (r28,
-open). The 128-register build's release runs have not run, so release 1.4
-is not tagged yet.
+logged-group strobe (commit `a8281b8` and after), and two later fixes of
+the RTL. The picker keeps an offer that no group has taken, so a held
+allocation finds a free register at its next try (`0e6053d`, `a3de8d8`),
+and the two halves of the register port take `rp_rst_n` in a fixed order,
+so an access abandoned by a short reset never acts again or answers the
+next one (`acd504a`). Every level of every build was laid out again from
+`1d5d49d` and signed off one whole run at a time with the release bars
+(r29, from the work tree). All six slices and the base tops of all three builds give
+SIGNOFF PASS. Each ECO top keeps its base top's layout byte for byte, which
+sign-off's frozen check does not compare with itself, so it fails on that
+check and the goals that it measures alone (`tool:` rows in
+`signoff/pending`, with `make [SIZE=96 [GRADE=900]] eco-top-unchanged`
+standing in and passing). The own checks of both revisions and the view
+check pass in every build. The top's slice abstract now keeps the top's
+wires clear of the slice shapes that reach up to 23 nm past the slices'
+edges, which cured the 900 MHz tops' DRC fault of r28. Release 1.4 is not
+tagged, since no release run from a fresh clone has been made of this
+design.
 
-| Target | Limit | 96, base (r28) | 96, ECO (r28) | Before (r20) |
-|---|---|---|---|---|
-| Power on the workload, slice / top | at least 30% below release 1.3 | 4.98 / 41.63 mW | 4.99 / 41.68 mW | 17.63 / 142.69 mW |
-| Setup at SS, slice / top | no negative slack | +26.6 / +42.4 ps | +24.9 / +42.4 ps | +26.7 / +38.3 ps |
-| Hold at FF, slice / top | no negative slack | +9.3 / +13.6 ps | +6.5 / +13.6 ps | +8.3 / +13.1 ps |
-| Flat timing, setup SS / hold FF | no negative slack | +52.7 / +9.6 ps | passed | +37.4 / +8.3 ps |
-| Commit and flush hold from the mean arrival, SS / FF | no negative slack | +10.5 / +6.4 ps | passed | -1.3 / -4.8 ps |
-| Macro clock pins ahead of the registers, SS / FF | ahead | 72.7 to 87.2 / 42.2 to 57.0 ps | same | 70 to 80 / 40 to 50 ps (its layout, r27) |
-| Macro-input hold at FF | no negative slack | +31.7 ps | +31.7 ps | +30.2 ps (its layout, r27) |
-| Static IR drop, slice / top | 1% / 2% | 0.22% / 0.55% | 0.22% / 0.55% | 0.83% / 1.28% |
-| Slice utilization, routed | 46% within one point | 46.30% | 46.30% | 45.89% |
-| SLVT share, slice / top | at most 28% | 19.3% / 2.6% | same | 16.0% / 2.6% |
-| ECO spare gates and flops | at most 150, a few | | 139, 0 | 130, 0 |
-| Sign-off | SIGNOFF PASS | PASS / PASS | PASS / FAIL on a fault of the command | PASS |
+| Target | Limit | 128 (r29) | 96 (r29) | 96 at 900 MHz (r29) | Before (r21, r20, r25) |
+|---|---|---|---|---|---|
+| Power on the workload, slice / top | at least 30% below release 1.3 | 6.70 / 55.21 mW | 4.98 / 41.60 mW | 5.14 / 43.04 mW | 23.55 / 190.07, 17.63 / 142.69, 18.54 / 150.16 mW |
+| Setup at SS, slice / top | no negative slack | +8.6 / +64.1 ps | +26.0 / +54.1 ps | +20.7 / +30.7 ps | +18.9 / +47.7, +26.7 / +38.3, +27.1 / +56.8 ps |
+| Setup at SS, ECO slice | no negative slack | +7.3 ps | +26.8 ps | +20.4 ps | +15.5, +13.2, +26.2 ps |
+| Hold at FF, slice / top | no negative slack | +8.7 / +12.3 ps | +4.3 / +14.2 ps | +7.5 / +12.5 ps | +7.5 / +16.0, +8.3 / +13.1, +7.2 / +15.4 ps |
+| Hold at FF, ECO slice | no negative slack | +7.1 ps | +6.0 ps | +6.5 ps | +7.6, +5.1, +7.2 ps |
+| Flat timing, setup SS / hold FF | no negative slack | +61.8 / +8.7 ps | +62.1 / +8.3 ps | +31.2 / +7.5 ps | +46.9 / +7.5, +37.4 / +8.3, +83.3 / +7.2 ps |
+| Macro-input hold at FF | no negative slack | +29.9 ps | +29.3 ps | +25.7 ps | |
+| Static IR drop, slice / top | 1% / 2% | 0.21% / 0.40% | 0.21% / 0.38% | 0.18% / 0.55% | 0.83% / 1.35%, 0.83% / 1.28%, 0.87% / 1.34% |
+| Slice utilization, routed | 46% within one point | 46.85% | 46.40% | 46.05% | 46.95%, 45.89%, 45.66% |
+| SLVT share, slice / top | at most 28% | 17.6% / 2.5% | 21.3% / 2.6% | 21.8% / 2.5% | 19.0% / 2.6%, 16.0% / 2.6%, 18.5% / 2.6% |
+| ECO spare gates and flops | at most 150, a few | 134, 0 | 141, 0 | 116, 0 | 123, 0; 130, 0; 138, 0 |
+| Sign-off, slice / ECO slice / top / ECO top | SIGNOFF PASS | PASS / PASS / PASS / FAIL (tool) | PASS / PASS / PASS / FAIL (tool) | PASS / PASS / PASS / FAIL (tool) | |
 
-At 900 MHz (r28) the slices give 5.14 mW, +28.2 / +6.6 ps (ECO +29.0 /
-+6.7 ps), and the tops 43.05 and 43.10 mW (-71.3%), +46.8 / +14.2 ps and
-0.42% IR, with flat timing +60.9 / +8.9 ps. The recording runs of r28
-(partial checks, not sign-off) give the 128-register slice 6.72 mW, +23.4
-and +7.4 ps (ECO slice 6.73 mW, +18.8 and +7.4 ps). The routed 128-register slice is at
-46.95% utilization (r27). The figures under Targets and results above are
-those of the released builds, whose layouts the main branch no longer builds; their tags
-still do.
+The ECO tops give the base tops' figures within 0.1 mW and 0.2 ps. The
+figures under Targets and results above are those of the released builds,
+whose layouts the main branch no longer builds; their tags still do.
 
 Release 1.3 (commit `d3beb1b`, tag `release-1.3`) adds the 900 MHz grade
 of the 96-register build (core clock 1.111 ns). In its release run from a
@@ -105,7 +106,7 @@ for byte at `d3beb1b`.
 and how to build it.
 
 Closed at both sizes, in both revisions and in the 900 MHz grade (but for
-its ECO top's frozen check): the specification, the
+the ECO tops' frozen check): the specification, the
 interface with the invalid-ID rules, the design review (R1 to R29), the
 reference model, the RTL with one sizing header a size, the testbench with
 the workload and invalid-ID runs, scan chains with lockup latches, spare
@@ -115,17 +116,15 @@ views and the project's own checks.
 
 Open (see Open items in [Bagpipe-PRS results](doc/results.rst)):
 
-* Release 1.4's release runs of the 128-register build (r28), and its tops' recorded figures in `runs/signoff.csv`, which still hold release 1.2's.
-* Both 900 MHz tops fail the DRC deck (M5.S.2 at 176.84, 132.80): the slice straps that run to the north edge end in a via whose M5 cover reaches 23 nm outside the slice, which the top's abstract does not show, and a top wire ends 37 nm from one (r28). The deck samples windows, so other tops may hold the same unseen.
-* Every ECO top of release 1.4 keeps its base layout, so sign-off's frozen check cannot judge it (`tool:` rows in `signoff/pending` for all three builds).
-* At 900 MHz the top's setup fell from +56.8 to +46.8 ps in the recording run: the slices' clock insertion rose by about 21 ps with the gates on the core_clk port net (review R47), and the rename port's capture registers now sit 56 ps before the port reference against 47 ps.
-* The 128-register ECO top's setup in the layout flow fell from +39.5 to +21.1 ps against its base, through the ECO slice's `rsp_walk_busy`, which leaves 40 ps later than in release 1.2.
-* A slice's whole sign-off run now takes 16 to 44 min, nearly all of it one compile of the gate-level netlist on one core.
-* The 900 MHz grade's ECO top is not signed off: sign-off's frozen check cannot compare a layout equal to its start (a `tool:` row in `signoff/pending`, with an own check standing in).
-* At 96 registers and 850 MHz, release 1.2's flat timing gives commit and flush hold of -1.3 ps (SS) and -4.8 ps (FF) from the mean arrival of all registers, while sign-off passes them; release 1.4 keeps +10.5 and +6.4 ps (r28).
-* The top's survivor 29 at 96 registers is caught only by `+test=share_errors`, outside sign-off's bench.
-* In release 1.2 the ECO slice keeps less setup than the base, +13.2 against +26.7 ps at 96 registers and +15.5 against +18.9 ps at 128; release 1.4 gives +24.9 against +26.6 ps at 96 (r28).
-* Which step of the walks run kills the ECO top's survivor 3, missed in r14, was not traced.
+* Release 1.4 is not tagged: its release run of all twelve levels from a fresh clone of the current design has not been made.
+* Every ECO top keeps its base layout, so sign-off's frozen check cannot judge it (`tool:` rows in `signoff/pending` for all three builds, tried again in r29 with the same stop).
+* The slices' GDS holds shapes up to 23 nm past their north and south edges (edge rails, the supply vias on them, and the edge rows' cells). The top's abstract keeps its wires clear, and a slice core inset by one row, which leaves none, lost 29 ps of the 128-register slice's setup in the flow and was not kept (r29).
+* The 128-register slice keeps +8.6 ps of setup against +23.4 ps before the picker change, on the offer hold loop from `req_group_valid`, which now also reaches the offer register (r29).
+* The register-port reset test sees the core side released from the pin alone in 6 of its 7,359 trials only, all with pulses under 0.3 ns just after an `rp_clk` edge, and sign-off's survivor `u_handshake_reset_sync.reset_q` stuck at 1 only through the unknown state at power-up (r29).
+* A slice's whole sign-off run takes 9 to 26 min, most of it one compile of the gate-level netlist on one core.
+* At 96 registers and 850 MHz, release 1.2's flat timing gives commit and flush hold of -1.3 ps (SS) and -4.8 ps (FF) from the mean arrival of all registers, while sign-off passes them; the main branch keeps +21.7 and +7.5 ps (r29).
+* The top's survivor 29 at 96 registers is caught only by `+test=share_errors`, and the tops' share-rank and write-data survivors of r29 only by the scenario cases and the register-port reset test, outside sign-off's bench.
+* In release 1.2 the ECO slice keeps less setup than the base, +13.2 against +26.7 ps at 96 registers and +15.5 against +18.9 ps at 128.
 * The metal-only ECO's steps for a new register have run only on a test patch, which takes 178 spare gates of 150.
 * The router moved the wires of two clock nets beside the ECO's nets, but not their drivers or sinks.
 * The scenario cases for review rows R16, R18 and R19 fail on the base RTL only by one edge, so none tells its rule apart.
@@ -148,7 +147,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 At 128 registers a slice and at 96, it runs the model's scenarios, the
-register block's unit test, sign-off's function checks on the top with
+register block's unit test, the register-port reset test and its self-test
+(at 128), sign-off's function checks on the top with
 coverage and mutants, the ECO revision's scenario cases and testbench, the
 slice through detailed placement with equivalence, and the top through
 global placement, each level with its floorplan check and early sign-off.
@@ -161,8 +161,9 @@ by side, each on a third of the cores that `nproc` gives: the function
 checks at 128 registers, those at 96, and the layouts at 128, at 96 and at
 900 MHz in that order. No lane writes a build folder that another reads.
 Each step keeps its log in `build/ci/`, and each lane in
-`build/ci/lane-NAME.log`. On 6 cores CI takes about 21 minutes, most of it
-in the two mutant runs.
+`build/ci/lane-NAME.log`. On 15 cores, beside whole sign-off runs, CI took
+23 minutes at `b2a184c`, most of it in the two mutant runs and the
+register-port reset test's self-test.
 
 The routed top, the ECO layouts, whole sign-off runs, the own checks and the
 hand-off views are built only by `make signoff`, which runs outside CI. In
@@ -187,7 +188,8 @@ from the environment.
 | `make scenarios`, `make eco-scenarios` | the scenario cases on each revision's RTL |
 | `make checks`, `make checks CHECKS_REV=eco` | flat timing, scan shift, four-state reset, targets, supply landings |
 | `make SIZE=96 GRADE=900 eco-top-unchanged` | the grade's ECO top against its base top, where sign-off's frozen check cannot judge it |
-| `make unit-tests` | the register block's unit test |
+| `make unit-tests` | the register block's unit test and the register-port reset test |
+| `make regport-reset-test` | the register-port reset test on the RTL and on three faulty copies |
 | `make pictures` | the pictures in `runs/` |
 | `tb/run_bench.sh`, `tests/run_model_tests.sh` | the testbench, and the model's scenarios |
 
