@@ -59,8 +59,8 @@ and the two halves of the register port take `rp_rst_n` in a fixed order,
 so an access abandoned by a short reset never acts again or answers the
 next one (`acd504a`). Every level of every build was laid out again from
 `1d5d49d` and signed off one whole run at a time with the release bars
-(r29, from the work tree). All six slices and the base tops of all three builds give
-SIGNOFF PASS. Each ECO top keeps its base top's layout byte for byte, which
+(r29, from the work tree). All six slices and the base tops of all three
+builds give SIGNOFF PASS. Each ECO top keeps its base top's layout byte for byte, which
 sign-off's frozen check does not compare with itself, so it fails on that
 check and the goals that it measures alone (`tool:` rows in
 `signoff/pending`, with `make [SIZE=96 [GRADE=900]] eco-top-unchanged`
@@ -86,7 +86,8 @@ design.
 | ECO spare gates and flops | at most 150, a few | 134, 0 | 141, 0 | 116, 0 | 123, 0; 130, 0; 138, 0 |
 | Sign-off, slice / ECO slice / top / ECO top | SIGNOFF PASS | PASS / PASS / PASS / FAIL (tool) | PASS / PASS / PASS / FAIL (tool) | PASS / PASS / PASS / FAIL (tool) | |
 
-The ECO tops give the base tops' figures within 0.1 mW and 0.2 ps. The
+The ECO tops, timed with the ECO slices' views, give the base tops' figures
+within 0.1 mW and 1.0 ps. The
 figures under Targets and results above are those of the released builds,
 whose layouts the main branch no longer builds; their tags still do.
 
