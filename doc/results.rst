@@ -684,9 +684,8 @@ release 1.3 and concern the 850 MHz builds unless they name the grade.
 Release 1.4's release run
    Every level of the main branch was signed off from the work tree (r29),
    but the release run of all twelve levels from a fresh clone has not been
-   made, so release 1.4 is not tagged. The tops' rows in
-   ``runs/signoff.csv`` come from r29's recording runs, and the slices' rows
-   from r28's, which r29's slices met within the record's 2%. A slice's
+   made, so release 1.4 is not tagged. Every row of ``runs/signoff.csv``
+   comes from r29's recording runs, on the layouts that r29 signed off. A slice's
    whole run takes 9 to 26 min, most of it one compile of the gate-level
    netlist on one core.
 

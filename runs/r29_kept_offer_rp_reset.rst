@@ -201,7 +201,9 @@ bench,placement,routing,size,exceptions,constrained,slack,power
 --record``), after both of its slices had passed. The 128-register top's
 whole run had started before its recording run, which wrote its rows a
 minute before the whole run compared them, so that run stands. The slices
-met r28's rows within 2% and were recorded after the whole runs.
+met r28's rows within 2%, and their rows were written by recording runs
+after all the whole runs had ended, so ``runs/signoff.csv`` now holds r29's
+figures at every level.
 
 A slice's whole run took 9 to 13 min, an ECO slice's 14 to 26 min, and a
 top's 13 to 20 min.
@@ -324,7 +326,7 @@ at SS and FF. The macro clocks::
 
 The SLVT share is 17.6%, 21.3% and 21.8% in the slices and 2.5%, 2.6% and
 2.5% at the tops. CI passed on a clean clone of ``b2a184c`` (38 steps, 23
-minutes beside the sign-off runs).
+minutes beside the sign-off runs) and again on ``06263e7`` (38 steps).
 
 Not run
 -------
