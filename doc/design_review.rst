@@ -417,8 +417,9 @@ to the documents alone.
      - The top holds on offers (``offer_hold`` in ``prs_top``), not on free registers. The interface
        row now reads "no slice shows a valid offer in that cycle", and the row for more lanes than
        offers needs at least one valid offer. An offered register that a passing group does not take
-       is left out of the next one or two loads, and the offer register keeps it in every cycle that
-       passes no group (see the specification, Picker), so a held request finds it at its next try.
+       is left out of the next one or two loads, and the offer register keeps it in every cycle with
+       ``req_group_valid`` low (see the specification, Picker), so a held request finds it at its next
+       try.
      - ``one_free_register.txt`` (ID 5 offered at edge 0 and not taken by a share-only group,
        requests with allocation lanes held at edges 1 and 2 with no tag, ID 5 kept on offer from
        edge 3 and allocated at edge 5), and the ``retry_every_*`` cases

@@ -291,8 +291,9 @@ Outcomes where requests meet
    * - Allocation lanes valid and no slice shows a valid offer in that cycle
      - The request is held (``gr_hold`` high) and uses no tag. This also
        happens while a register is free, in the one or two cycles after a
-       group that did not take it. Presented again two or more cycles later,
-       the request receives a register.
+       request with a share or allocation lane that did not take it, whether
+       or not a flush or a walk held that request. Presented again two or more
+       cycles later, the request receives a register.
    * - Flush sampled while a walk runs (base revision)
      - Dropped if its target is already being undone, otherwise held in one
        entry (the older of two kept) and started when the walk applies its

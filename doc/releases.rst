@@ -61,8 +61,9 @@ slice strap that reaches outside the slice; the 128-register build was
 still to run.
 
 Two faults of the RTL were then mended on the main branch, so release 1.4
-will carry them: the picker keeps an offer that no group has taken, so that
-a held allocation finds a free register at its next try, and the two halves
+will carry them: the picker keeps its offer through cycles in which no
+rename request reaches the slices, so that a held allocation finds a free
+register at its next try, and the two halves
 of the register port take ``rp_rst_n`` in a fixed order, so that an access
 abandoned by a short reset never acts again or answers the next one
 (Bagpipe-PRS specification, Picker and Reset). The slices' pin orders

@@ -11,9 +11,9 @@ Main branch with gated macro clocks (r29)
 -----------------------------------------
 
 The main branch holds release 1.4's gated macro clocks and two later fixes
-of the RTL: the picker keeps an offer that no group has taken, and the two
-halves of the register port take ``rp_rst_n`` in a fixed order. Every level
-of every build was laid out again from ``1d5d49d`` and signed off one whole
+of the RTL: the picker keeps its offer through cycles in which no rename
+request reaches the slices, and the two halves of the register port take
+``rp_rst_n`` in a fixed order. Every level of every build was laid out again from ``1d5d49d`` and signed off one whole
 run at a time with the release bars (r29), and the figures below come from
 those runs and from the own checks on their outputs. Release 1.4 is not
 tagged. The sections after this one give the released builds of releases

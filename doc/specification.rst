@@ -181,17 +181,19 @@ valid bit.
 
 An offer that is not taken is replaced by the next eligible register. When
 no other register is eligible, the offer register keeps the current offer
-instead, provided that no group passed in its cycle (``req_group_valid``
-low). An offer can only be taken in a cycle in which the top passes a group,
-and an offered register stays at level 0 until it is taken, because a share
-of a free register is refused. A kept offer is therefore still free, and it
-is never allocated twice. A lone free register drops out of its slice's offer
-only for the one or two loads after a cycle that passes a group, which keeps
-eight allocations a cycle, since a slice whose offer was taken shows a new
-register in the next cycle. A request held by the offer hold passes no group,
-so from the second cycle after it on, every slice that has a free register
-shows a valid offer in every cycle until a group passes, and the request
-finds one when it is presented again two or more cycles later.
+instead, provided that ``req_group_valid`` was low in its cycle (no rename
+lane, or a request that the offer hold held). A rename held by a flush or a
+walk raises it, as a group does. An offer can only be taken in a cycle in
+which the top passes a group, and an offered register stays at level 0 until
+it is taken, because a share of a free register is refused. A kept offer is
+therefore still free, and it is never allocated twice. A lone free register
+drops out of its slice's offer only for the one or two loads after a cycle
+with ``req_group_valid`` high, which keeps eight allocations a cycle, since a
+slice whose offer was taken shows a new register in the next cycle. A request
+held by the offer hold passes no group, so from the second cycle after it
+on, every slice that has a free register shows a valid offer in every cycle
+until ``req_group_valid`` is high again, and the request finds one when it is
+presented again two or more cycles later.
 
 The search takes one cycle, from the slice's level registers to its offer
 register. A register's level is its count plus its pending increments, kept in

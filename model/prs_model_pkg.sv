@@ -225,8 +225,8 @@ package prs_model_pkg;
       in_reset = top_reset;
 
       // pick the lowest eligible register
-      // The current offer stays when nothing else is eligible and no group passed, since it
-      // can only have been taken in a group.
+      // The current offer stays when nothing else is eligible and req_group_valid was low, since
+      // it can only have been taken in a group.
       next_offer_valid = 1'b0;
       next_offer_index = '0;
       for (int r = 0; r < REGS_PER_SLICE; r++) begin

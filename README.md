@@ -53,8 +53,8 @@ port budgets, cell counts, coverage and mutants.
 The main branch holds release 1.4's design, in which each log macro's read
 clock is gated from the walk's read enable and its write clock from the
 logged-group strobe (commit `a8281b8` and after), and two later fixes of
-the RTL. The picker keeps an offer that no group has taken, so a held
-allocation finds a free register at its next try (`0e6053d`, `a3de8d8`),
+the RTL. The picker keeps its offer through cycles in which no rename
+request reaches the slices, so a held allocation finds a free register at its next try (`0e6053d`, `a3de8d8`),
 and the two halves of the register port take `rp_rst_n` in a fixed order,
 so an access abandoned by a short reset never acts again or answers the
 next one (`acd504a`). Every level of every build was laid out again from
