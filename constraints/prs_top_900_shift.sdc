@@ -69,7 +69,7 @@ set_max_delay $bound -ignore_clock_latency -from $rp_reset_bit -to [get_cells u_
 set_false_path -hold -from $rp_reset_bit -to [get_cells u_handshake_reset_sync.stage_q*]
 
 # Register-port request fields and read data
-# Both are held stable while the handshake crosses and are read two
+# Both are held stable while the handshake crosses, in reset too, and are read two
 # synchronizer stages later, so they keep the functional bound and no hold check.
 set request_fields [get_cells {u_regport.access_write* u_regport.access_address* u_regport.access_write_data*}]
 set read_data [get_cells u_regport.read_data_q*]

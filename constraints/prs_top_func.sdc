@@ -91,11 +91,13 @@ set_max_delay $core_period -ignore_clock_latency -from $rp_reset_bit -to [get_ce
 set_false_path -hold -from $rp_reset_bit -to [get_cells u_handshake_reset_sync.stage_q*]
 
 # Register-port request fields and read data
-# The rp_clk side holds write, address and write data from the edge that raises
-# request_q until the acknowledge returns, and the core_clk side holds the read
-# data from the edge that raises access_acknowledge until the request falls. Each
-# is read at least two synchronizer stages after it settles, so a bound of one
-# core_clk period is safe and no hold check applies.
+# Write, address and write data load only at the edge that raises request_q and
+# have no reset, so they hold until the next accepted request, also while an
+# access abandoned by rp_rst_n can still start on the core_clk side. The read
+# data loads only at the edge that raises access_acknowledge, and the core_clk
+# side clears it only after the rp_clk side has stopped taking it. Each is read
+# at least two synchronizer stages after it settles, so a bound of one core_clk
+# period is safe and no hold check applies.
 set request_fields [get_cells {u_regport.access_write* u_regport.access_address* u_regport.access_write_data*}]
 set read_data [get_cells u_regport.read_data_q*]
 set_max_delay $core_period -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]

@@ -326,8 +326,10 @@ In reset:
 
 * ``rp_ack`` falls with ``rp_rst_n`` and stays 0, with ``rp_req`` ignored,
   until the fourth ``rp_clk`` edge after ``rp_rst_n`` rises. An access in
-  progress is abandoned, and a request raised in the first ``rp_clk`` cycle
-  after the reset ends is served once the unit has left reset;
+  progress is abandoned. An abandoned write has taken effect once, on the
+  register that it named, or not at all. A request raised in the first
+  ``rp_clk`` cycle after the reset ends is served once the unit has left
+  reset;
 * ``rp_req`` may stay high through ``rp_rst_n``. It is then served as a new
   request once the unit has left reset, and ``rp_ack`` stays 0 from the fall
   of ``rp_rst_n`` until then;

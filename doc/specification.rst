@@ -427,16 +427,17 @@ Reset
 
 Each domain has its own active-low reset, asserted asynchronously and
 released through a two-flop reset synchronizer (``prs_reset_sync``). Scan
-flip-flops have no asynchronous reset, so every other register resets
-synchronously. The synchronizer's output falls at once when its reset is
-asserted, which is asynchronous to the clock, so it passes through two more
-plain flip-flops of the same clock (inside ``prs_reset_sync``) before any
-register uses it. Otherwise a reset asserted just before an edge would reach
-registers that it does not clear (the core side's acknowledge and read data)
-by different delays, and an acknowledge could be raised with wrong data.
-Assertion and release are thus both synchronous where the reset is used,
-except on the ``rp_clk`` side of the register port, whose registers are all
-cleared by the reset and which must stop at once (below).
+flip-flops have no asynchronous reset, so every other register that has a
+reset takes it synchronously. The synchronizer's output falls at once when
+its reset is asserted, which is asynchronous to the clock, so it passes
+through two more plain flip-flops of the same clock (inside
+``prs_reset_sync``) before any register uses it. Otherwise a reset asserted
+just before an edge would reach registers that it does not clear (the core
+side's acknowledge and read data) by different delays, and an acknowledge
+could be raised with wrong data. Assertion and release are thus both
+synchronous where the reset is used, except on the ``rp_clk`` side of the
+register port, whose request, acknowledge and read data are cleared by the
+reset and which must stop at once (below).
 Each slice registers the top's reset once more, so slices leave reset one
 cycle after the top.
 
@@ -479,14 +480,16 @@ request is.
 Register-port reset alone (``rp_rst_n``) abandons the access in progress:
 ``rp_ack`` falls, and both sides of the level handshake return to idle. A
 write that had already reached the core side may have taken effect, once,
-before the reset reaches the core side. The two sides take the reset in a
-fixed order:
+on the register that it named, before the reset reaches the core side. The
+two sides take the reset in a fixed order:
 
 * the ``rp_clk`` side's synchronizer (``u_rp_reset_sync``) clears all four of
   its stages when ``rp_rst_n`` falls, so that side ignores ``rp_req`` and
   drops ``rp_ack`` at once, and clears its request, acknowledge and read data
   at the next ``rp_clk`` edge. It is released at the fourth ``rp_clk`` edge
-  after ``rp_rst_n`` rises;
+  after ``rp_rst_n`` rises. The request's write, address and write data have
+  no reset and load only when a request is accepted, so they keep the
+  abandoned access's values while the core side can still start it;
 * the core side's synchronizer (``u_handshake_reset_sync``) is cleared by
   ``rp_rst_n`` too, and its plain stages pass the reset on two ``core_clk``
   edges after the fall. Its first stage samples the ``rp_clk`` side's reset

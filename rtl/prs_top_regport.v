@@ -28,22 +28,26 @@ module prs_top_regport (
   // Accept a request only when both sides are idle
   wire accept = rp_req & ~request_q & ~acknowledge_q & ~acknowledge_seen;
 
-  // Capture the request fields
-  // The fields stay unchanged from here until the core side has answered and
-  // dropped its acknowledge, so they cross without synchronizers.
+  // Capture the request
   always @(posedge rp_clk) begin
     if (!rp_reset_n) begin
       request_q <= 1'b0;
-      access_write <= 1'b0;
-      access_address <= 14'd0;
-      access_write_data <= 4'd0;
     end else if (accept) begin
       request_q <= 1'b1;
+    end else if (acknowledge_seen) begin
+      request_q <= 1'b0;
+    end
+  end
+
+  // Capture the request fields
+  // The fields cross without synchronizers, so they change only when a request is accepted and
+  // have no reset. The core side can still start an abandoned access in the two core_clk edges
+  // before rp_rst_n reaches it, and it must then find the fields of that access.
+  always @(posedge rp_clk) begin
+    if (rp_reset_n && accept) begin
       access_write <= rp_write;
       access_address <= rp_addr;
       access_write_data <= rp_wdata;
-    end else if (acknowledge_seen) begin
-      request_q <= 1'b0;
     end
   end
 

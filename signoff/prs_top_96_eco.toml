@@ -49,12 +49,12 @@ reason = "the acknowledge level returns to rp_clk through the two-flop synchroni
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.access_write*", "u_regport.access_address*"]
-reason = "write, address and write data are held from the edge that raises request_q until the acknowledge returns, and the core side reads them only once u_request_sync has passed the request"
+reason = "write, address and write data load only at the edge that raises request_q and have no reset, so they hold until the next accepted request, also while an access abandoned by rp_rst_n can still start on the core side, and the core side reads them only once u_request_sync has passed the request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.read_data_q*"]
-reason = "the read data is held from the edge that raises access_acknowledge until the request falls, and rp_rdata loads it only once u_acknowledge_sync has passed the acknowledge"
+reason = "the read data loads only at the edge that raises access_acknowledge and holds until the request falls, rp_rdata loads it only once u_acknowledge_sync has passed the acknowledge, and the core side clears it in reset only after the rp_clk side has stopped taking it"
 
 # Resets (Bagpipe-PRS specification, Reset)
 [[crossing]]
