@@ -14,12 +14,18 @@ module prs_regport_reset_tb;
   localparam int REPORT_LIMIT = 4;
 
   localparam logic [15:0] ERROR_ADDRESS = 16'h0004;
+  localparam logic [15:0] GROUPS_ADDRESS = 16'h0008;
   localparam logic [15:0] FLUSHES_ADDRESS = 16'h000C;
+  localparam logic [15:0] UNLISTED_ADDRESS = 16'h0014;
   localparam logic [9:0] FREE_ID = 10'd403;
 
   localparam int ABANDONED_READ = 0;
   localparam int ABANDONED_WRITE = 1;
   localparam int HELD_READ = 2;
+
+  localparam int DELAYED_READ = 0;
+  localparam int DELAYED_FLUSHES_WRITE = 1;
+  localparam int DELAYED_UNLISTED_WRITE = 2;
 
   // Pulse widths from a fraction of an rp_clk period to three periods
   localparam int WIDTHS = 9;
@@ -32,6 +38,21 @@ module prs_regport_reset_tb;
   localparam real FALL_STEP = 0.05;
   localparam int CORE_PHASES = 8;
   localparam real FIRST_CORE_PHASE = 0.033;
+
+  // Core pulses that delay a start to edge X, X at every rp_clk phase, and falls around X
+  // The first phase and lead keep every fall at least 14 ps from the rp_clk edges and from the
+  // core_clk edges X - 4 to X + 1, and the core_clk edges from the accept to X as far from the
+  // rp_clk edges, so that no two of them meet after rounding to 1 ps.
+  localparam int CORE_WIDTHS = 3;
+  localparam real CORE_WIDTH_NS [CORE_WIDTHS] = '{0.4, 1.2, 3.1};
+  localparam int X_PHASES = 20;
+  localparam real FIRST_X_PHASE = 0.042;
+  localparam real X_PHASE_STEP = 0.25;
+  localparam int LEADS = 44;
+  localparam real FIRST_LEAD = -0.386;
+  localparam real LEAD_STEP = 0.1;
+  localparam real RP_PULSE = 1.0;
+  localparam real PLAN_MARGIN = 0.1;
 
   logic        core_clk = 1'b0;
   logic        rp_clk = 1'b0;
@@ -148,9 +169,36 @@ module prs_regport_reset_tb;
       #(time_ns - $realtime);
   endtask
 
+  // Request fields that the rp_clk side accepted last
+  // A request is accepted at the rp_clk edge that raises request_q. The requester changes its
+  // outputs only REQUEST_DELAY after an edge, so their values at the edge are the fields.
+  bit          accepted = 1'b0;
+  logic        accepted_write;
+  logic [15:2] accepted_word;
+  logic [3:0]  accepted_data;
+  logic        request_before;
+  logic        write_at_edge;
+  logic [15:2] word_at_edge;
+  logic [3:0]  data_at_edge;
+
+  always @(posedge rp_clk) begin
+    request_before = dut.u_regport.request_q;
+    write_at_edge = rp_write;
+    word_at_edge = rp_addr[15:2];
+    data_at_edge = rp_wdata[3:0];
+    #0.01;
+    if (request_before === 1'b0 && dut.u_regport.request_q === 1'b1) begin
+      accepted = 1'b1;
+      accepted_write = write_at_edge;
+      accepted_word = word_at_edge;
+      accepted_data = data_at_edge;
+    end
+  end
+
   // Core edges and the accesses that the register block starts
-  // The block starts an access at the edge at which access_start is high, so its count
-  // shows how often the core side acted on a request.
+  // The block starts an access at the edge at which access_start is high outside the top's
+  // reset, so their count shows how often the core side acted on a request. Every start must
+  // carry the fields of the last accepted request, the write data only for a write.
   int          core_edges = 0;
   int          access_edge[$];
   logic        access_is_write[$];
@@ -159,11 +207,21 @@ module prs_regport_reset_tb;
 
   always @(posedge core_clk) begin
     core_edges++;
-    if (dut.u_regs.access_start === 1'b1) begin
+    if (dut.u_regs.access_start === 1'b1 && dut.u_regs.reset_n === 1'b1) begin
       access_edge.push_back(core_edges);
       access_is_write.push_back(dut.u_regs.access_write);
       access_word.push_back(dut.u_regs.access_address);
       access_data.push_back(dut.u_regs.access_write_data);
+      if (!accepted)
+        miss("changed fields", $sformatf("core edge %0d started an access before any request was accepted",
+                                         core_edges));
+      else if (dut.u_regs.access_write !== accepted_write || dut.u_regs.access_address !== accepted_word
+               || (accepted_write && dut.u_regs.access_write_data !== accepted_data))
+        miss("changed fields", $sformatf({"core edge %0d at %0.3f ns started a %s of %h, data %h, ",
+                                          "after a %s of %h, data %h was accepted"},
+                                         core_edges, $realtime, dut.u_regs.access_write ? "write" : "read",
+                                         {dut.u_regs.access_address, 2'b00}, dut.u_regs.access_write_data,
+                                         accepted_write ? "write" : "read", {accepted_word, 2'b00}, accepted_data));
     end
     if (core_rst_n && core_edges > 8 && dut.u_regs.access_start === 1'bx)
       miss("unknown", $sformatf("the register block's access start is unknown at core edge %0d", core_edges));
@@ -440,6 +498,162 @@ module prs_regport_reset_tb;
     core_wait(2);
   endtask
 
+  // Timing of one core-reset trial
+  // X comes a phase after an rp_clk edge. The core side starts the access at the third core_clk
+  // edge after the accept, and core_rst_n rises in the cycle before X - 4, so that the top leaves
+  // reset at X. The pulse takes effect in one of the access's four core cycles where it can, and
+  // otherwise falls between the accept and the next core_clk edge, which delays the start to X.
+  function automatic bit plan_core_reset(real accept_at, real phase, real width, output real x_at,
+                                         output real core_fall, output bit restarted);
+    real first_edge;
+    real start_at;
+    real fall_from;
+    real fall_until;
+    real rise_from;
+    real rise_until;
+
+    for (int early = 0; early < 2; early++) begin
+      for (int periods = 1; periods <= 3; periods++) begin
+        x_at = accept_at + RP_PERIOD * periods + phase;
+        first_edge = x_at - CORE_PERIOD * $floor((x_at - accept_at) / CORE_PERIOD);
+        start_at = first_edge + 2.0 * CORE_PERIOD;
+        fall_from = early ? accept_at : first_edge;
+        fall_until = early ? first_edge : start_at + 2.0 * CORE_PERIOD;
+        rise_from = x_at - 5.0 * CORE_PERIOD;
+        if (fall_from + width > rise_from)
+          rise_from = fall_from + width;
+        rise_until = x_at - 4.0 * CORE_PERIOD;
+        if (fall_until + width < rise_until)
+          rise_until = fall_until + width;
+        if (rise_from + PLAN_MARGIN < rise_until - PLAN_MARGIN) begin
+          core_fall = (rise_from + rise_until) / 2.0 - width;
+          restarted = !early;
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // One access delayed by a core reset, against an rp_rst_n fall around X
+  // A share of the free register at X + 2 and a commit of it with a flush to the head at X + 5
+  // give ERROR 0x5, GROUPS 1 and FLUSHES 1, which no access of these trials may change.
+  int x_edge;
+  int restarts_after_edge;
+
+  task automatic core_reset_trial(int kind, real width, real phase, real lead);
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    bit          acknowledged;
+    bit          restarted;
+    real         raise_at;
+    real         accept_at;
+    real         x_at;
+    real         core_fall;
+    real         fall;
+    real         rise;
+    int          first_action;
+    int          fall_edge;
+    int          before_reset = 0;
+    int          after_reset = 0;
+    int          next_actions = 0;
+
+    trials++;
+    case (kind)
+      DELAYED_READ: begin address = GROUPS_ADDRESS; data = 32'd0; end
+      DELAYED_FLUSHES_WRITE: begin address = FLUSHES_ADDRESS; data = 32'h1; end
+      default: begin address = UNLISTED_ADDRESS; data = 32'h1; end
+    endcase
+    trial_name = $sformatf("%s of %h, core pulse %0.1f ns, X %0.3f ns after rp_clk, fall %0.3f ns before X",
+                           kind == DELAYED_READ ? "read" : "write", address, width, phase, lead);
+
+    // Place core_clk so that an edge falls at X
+    raise_at = rp_edge_after($realtime + 2.0 * CORE_PERIOD, 1) + REQUEST_DELAY;
+    accept_at = rp_edge_after(raise_at, 1);
+    if (!plan_core_reset(accept_at, phase, width, x_at, core_fall, restarted)) begin
+      miss("setup", "no core pulse places X at this phase");
+      return;
+    end
+    core_target = x_at;
+    core_wait(1);
+
+    // Raise the access, and check that the top leaves reset at X
+    wait_until(raise_at);
+    raise(kind != DELAYED_READ, address, data);
+    first_action = access_edge.size();
+    x_edge = -1;
+    fork
+      begin
+        wait_until(x_at - CORE_PERIOD - 0.1);
+        if (dut.u_regs.reset_n !== 1'b0)
+          miss("setup", "the top is not in reset at X - 1");
+        wait_until(x_at - 0.1);
+        if (dut.u_regs.reset_n !== 1'b1)
+          miss("setup", "the top does not leave reset at X");
+        wait_until(x_at + 0.1);
+        x_edge = core_edges;
+        share_edge = x_edge + 2;
+        event_edge = x_edge + 5;
+      end
+    join_none
+
+    // Core reset
+    wait_until(core_fall);
+    core_rst_n = 1'b0;
+    wait_until(core_fall + width);
+    core_rst_n = 1'b1;
+
+    // rp_rst_n pulse, and the requester drops the access
+    fall = x_at - lead;
+    rise = fall + RP_PULSE;
+    wait_until(fall);
+    open_window(fall + 0.001, rp_edge_after(rise, 4) + 0.01);
+    fall_edge = core_edges + 1;
+    rp_rst_n = 1'b0;
+    rp_req = 1'b0;
+    wait_until(rise);
+    rp_rst_n = 1'b1;
+
+    // Read ERROR in the first rp_clk cycle after the rise
+    wait_until(rp_edge_after(rise, 1) + REQUEST_DELAY);
+    raise(1'b0, ERROR_ADDRESS, 32'd0);
+    wait_acknowledge(read_data, acknowledged);
+    if (!acknowledged)
+      miss("no acknowledge", "no acknowledge for the read after both resets");
+    else if (read_data !== 32'h5)
+      miss("register value", $sformatf("ERROR after both resets reads %h, expected 00000005", read_data));
+    finish_access("read after both resets");
+
+    // The access started once before X, or never where the core reset came before its start,
+    // and then at most once until the rp reset reached the core side.
+    for (int i = first_action; i < access_edge.size(); i++) begin
+      if (access_edge[i] < x_edge)
+        before_reset++;
+      else if (access_edge[i] <= fall_edge + 2)
+        after_reset++;
+      else if (!access_is_write[i] && {access_word[i], 2'b00} === ERROR_ADDRESS)
+        next_actions++;
+      else
+        miss("stray access", $sformatf("core edge %0d, %0d after X, started a %s of %h that no requester raised",
+                                       access_edge[i], access_edge[i] - x_edge,
+                                       access_is_write[i] ? "write" : "read", {access_word[i], 2'b00}));
+    end
+    if (before_reset != (restarted ? 1 : 0))
+      miss("setup", $sformatf("the access started %0d times before X, expected %0d", before_reset, restarted ? 1 : 0));
+    if (after_reset > 1)
+      miss("stray access", $sformatf("the abandoned access was started %0d times from X on", after_reset));
+    if (next_actions != 1)
+      miss("access after the pulse", $sformatf("the read after both resets was started %0d times", next_actions));
+    if (after_reset == 1 && rp_edge_after(fall, 1) < x_at)
+      restarts_after_edge++;
+
+    // Registers that the abandoned access did not name
+    read_expect(GROUPS_ADDRESS, 32'd1, "GROUPS after both resets");
+    read_expect(FLUSHES_ADDRESS, 32'd1, "FLUSHES after both resets");
+    core_wait(2);
+  endtask
+
   // Sweep the fall across every phase of each access
   // Offsets step by 0.37 ns, which divides neither period, so the fall meets every
   // synchronizer stage on both sides, and each offset takes every width.
@@ -468,6 +682,24 @@ module prs_regport_reset_tb;
               trial(kind, edge_index * RP_PERIOD - REQUEST_DELAY + 0.01 + FALL_STEP * step, SHORT_WIDTH_NS[width],
                     FIRST_CORE_PHASE + CORE_PERIOD / CORE_PHASES * phase);
       $display("regport_reset: %0d trials, %0d misses so far", trials, misses);
+    end
+
+    // Sweep rp_rst_n falls around an access that a core reset delayed to X
+    // The fall steps from 0.386 ns after X to 3.914 ns before it, past X - 3, at each of 20
+    // phases of X after an rp_clk edge and each pulse width.
+    for (int kind = DELAYED_READ; kind <= DELAYED_UNLISTED_WRITE; kind++) begin
+      $display("regport_reset: core-reset %s trials from %0.1f ns", kind == DELAYED_READ ? "read of GROUPS" :
+               kind == DELAYED_FLUSHES_WRITE ? "write of FLUSHES" : "write of 0x014", $realtime);
+      restarts_after_edge = 0;
+      for (int width = 0; width < CORE_WIDTHS; width++)
+        for (int phase = 0; phase < X_PHASES; phase++)
+          for (int lead = 0; lead < LEADS; lead++)
+            core_reset_trial(kind, CORE_WIDTH_NS[width], FIRST_X_PHASE + X_PHASE_STEP * phase,
+                             FIRST_LEAD + LEAD_STEP * lead);
+      $display("regport_reset: %0d trials, %0d misses so far, %0d restarts at X after the fall's next rp_clk edge",
+               trials, misses, restarts_after_edge);
+      if (restarts_after_edge == 0)
+        miss("setup", "no trial restarted the access at X after an rp_clk edge that followed the fall");
     end
 
     foreach (misses_of[kind])
