@@ -99,101 +99,101 @@ prs_top,bench_cycles,2082
 prs_top,bench_updates_per_cycle,24
 prs_top,bench_window_end_ns,440.4
 prs_top,bench_window_start_ns,138.2
-prs_top,cell_area_um2,733.578
+prs_top,cell_area_um2,752.255
 prs_top,core_area_um2,132631
 prs_top,die_area_um2,138211
 prs_top,excepted_endpoints,616
 prs_top,exceptions,26
-prs_top,hold_slack_ns,0.012346
+prs_top,hold_slack_ns,0.015496
 prs_top,max_delays_ns,1.176
 prs_top,period_ns,1.176
-prs_top,power_mw,55.2102
-prs_top,setup_slack_ns,0.064139
-prs_top,synth_cells,3284
+prs_top,power_mw,55.2862
+prs_top,setup_slack_ns,0.045653
+prs_top,synth_cells,3301
 prs_top,timed_endpoints,5407
-prs_top,wire_length_um,163132
+prs_top,wire_length_um,164530
 prs_top_96,bench_cycles,2039
 prs_top_96,bench_updates_per_cycle,24
 prs_top_96,bench_window_end_ns,412.2
 prs_top_96,bench_window_start_ns,110
-prs_top_96,cell_area_um2,761.849
+prs_top_96,cell_area_um2,761.878
 prs_top_96,core_area_um2,101424
 prs_top_96,die_area_um2,106918
 prs_top_96,excepted_endpoints,616
 prs_top_96,exceptions,26
-prs_top_96,hold_slack_ns,0.0142
+prs_top_96,hold_slack_ns,0.014062
 prs_top_96,max_delays_ns,1.176
 prs_top_96,period_ns,1.176
-prs_top_96,power_mw,41.5964
-prs_top_96,setup_slack_ns,0.054143
-prs_top_96,synth_cells,3294
+prs_top_96,power_mw,41.5756
+prs_top_96,setup_slack_ns,0.050686
+prs_top_96,synth_cells,3354
 prs_top_96,timed_endpoints,5407
-prs_top_96,wire_length_um,156877
+prs_top_96,wire_length_um,155211
 prs_top_96_900,bench_cycles,2094
 prs_top_96_900,bench_updates_per_cycle,24
 prs_top_96_900,bench_window_end_ns,389.4
 prs_top_96_900,bench_window_start_ns,103.9
-prs_top_96_900,cell_area_um2,795.368
+prs_top_96_900,cell_area_um2,753.159
 prs_top_96_900,core_area_um2,101424
 prs_top_96_900,die_area_um2,106918
 prs_top_96_900,excepted_endpoints,616
 prs_top_96_900,exceptions,26
-prs_top_96_900,hold_slack_ns,0.012489
+prs_top_96_900,hold_slack_ns,0.01474
 prs_top_96_900,max_delays_ns,1.111
 prs_top_96_900,period_ns,1.111
-prs_top_96_900,power_mw,43.0353
-prs_top_96_900,setup_slack_ns,0.030654
-prs_top_96_900,synth_cells,3273
+prs_top_96_900,power_mw,42.968
+prs_top_96_900,setup_slack_ns,0.044653
+prs_top_96_900,synth_cells,3282
 prs_top_96_900,timed_endpoints,5407
-prs_top_96_900,wire_length_um,159807
+prs_top_96_900,wire_length_um,158496
 prs_top_96_900_eco,bench_cycles,2094
 prs_top_96_900_eco,bench_updates_per_cycle,24
 prs_top_96_900_eco,bench_window_end_ns,389.4
 prs_top_96_900_eco,bench_window_start_ns,103.9
-prs_top_96_900_eco,cell_area_um2,795.368
+prs_top_96_900_eco,cell_area_um2,753.159
 prs_top_96_900_eco,core_area_um2,101424
 prs_top_96_900_eco,die_area_um2,106918
 prs_top_96_900_eco,excepted_endpoints,616
 prs_top_96_900_eco,exceptions,26
-prs_top_96_900_eco,hold_slack_ns,0.012489
+prs_top_96_900_eco,hold_slack_ns,0.01474
 prs_top_96_900_eco,max_delays_ns,1.111
 prs_top_96_900_eco,period_ns,1.111
-prs_top_96_900_eco,power_mw,43.0875
-prs_top_96_900_eco,setup_slack_ns,0.031663
-prs_top_96_900_eco,synth_cells,3273
+prs_top_96_900_eco,power_mw,43.0201
+prs_top_96_900_eco,setup_slack_ns,0.044653
+prs_top_96_900_eco,synth_cells,3282
 prs_top_96_900_eco,timed_endpoints,5407
-prs_top_96_900_eco,wire_length_um,159807
+prs_top_96_900_eco,wire_length_um,158496
 prs_top_96_eco,bench_cycles,2039
 prs_top_96_eco,bench_updates_per_cycle,24
 prs_top_96_eco,bench_window_end_ns,412.2
 prs_top_96_eco,bench_window_start_ns,110
-prs_top_96_eco,cell_area_um2,761.849
+prs_top_96_eco,cell_area_um2,761.878
 prs_top_96_eco,core_area_um2,101424
 prs_top_96_eco,die_area_um2,106918
 prs_top_96_eco,excepted_endpoints,616
 prs_top_96_eco,exceptions,26
-prs_top_96_eco,hold_slack_ns,0.0142
+prs_top_96_eco,hold_slack_ns,0.014062
 prs_top_96_eco,max_delays_ns,1.176
 prs_top_96_eco,period_ns,1.176
-prs_top_96_eco,power_mw,41.646
-prs_top_96_eco,setup_slack_ns,0.054143
-prs_top_96_eco,synth_cells,3294
+prs_top_96_eco,power_mw,41.6252
+prs_top_96_eco,setup_slack_ns,0.050686
+prs_top_96_eco,synth_cells,3354
 prs_top_96_eco,timed_endpoints,5407
-prs_top_96_eco,wire_length_um,156877
+prs_top_96_eco,wire_length_um,155211
 prs_top_eco,bench_cycles,2082
 prs_top_eco,bench_updates_per_cycle,24
 prs_top_eco,bench_window_end_ns,440.4
 prs_top_eco,bench_window_start_ns,138.2
-prs_top_eco,cell_area_um2,733.578
+prs_top_eco,cell_area_um2,752.255
 prs_top_eco,core_area_um2,132631
 prs_top_eco,die_area_um2,138211
 prs_top_eco,excepted_endpoints,616
 prs_top_eco,exceptions,26
-prs_top_eco,hold_slack_ns,0.012346
+prs_top_eco,hold_slack_ns,0.015496
 prs_top_eco,max_delays_ns,1.176
 prs_top_eco,period_ns,1.176
-prs_top_eco,power_mw,55.2665
-prs_top_eco,setup_slack_ns,0.063889
-prs_top_eco,synth_cells,3284
+prs_top_eco,power_mw,55.3425
+prs_top_eco,setup_slack_ns,0.045318
+prs_top_eco,synth_cells,3301
 prs_top_eco,timed_endpoints,5407
-prs_top_eco,wire_length_um,163132
+prs_top_eco,wire_length_um,164530
