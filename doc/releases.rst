@@ -63,14 +63,18 @@ still to run.
 Two faults of the RTL were then mended on the main branch, so release 1.4
 will carry them: the picker keeps its offer through cycles in which no
 rename request reaches the slices, so that a held allocation finds a free
-register at its next try, and the two halves
-of the register port take ``rp_rst_n`` in a fixed order, so that an access
-abandoned by a short reset never acts again or answers the next one
-(Bagpipe-PRS specification, Picker and Reset). The slices' pin orders
-changed along their edges, the tops' pins did not. Every level was laid out
-and signed off again in r29, from the work tree, and the top's slice
-abstract now keeps the top's wires clear of the slice shapes past the
-slices' edges, which cured the 900 MHz tops' DRC fault. The tag
+register at its next try, and the two halves of the register port take
+``rp_rst_n`` in a fixed order, so that an access abandoned by a short reset
+never acts again or answers the next one (Bagpipe-PRS specification, Picker
+and Reset). The slices' pin orders changed along their edges, the tops'
+pins did not. Every level was laid out and signed off again in r29, from
+the work tree, and the top's slice abstract now keeps the top's wires clear
+of the slice shapes past the slices' edges, which cured the 900 MHz tops'
+DRC fault. A third fix followed: the register port's request fields have no
+reset, so that an abandoned access that the core side still starts acts on
+the register it named or not at all. The tops were laid out again for it,
+the 900 MHz top with its core-side input hold timed from the slices'
+registers, and every level was signed off again in r30. The tag
 ``release-1.4`` follows a release run of all twelve levels from a fresh
 clone of this design.
 

@@ -7,15 +7,18 @@ measured it. You can find the record of each run in Runs. Flat-timing rows
 come from the project's own checks of each revision (``make checks``), and
 bench rows from the top-level testbench.
 
-Main branch with gated macro clocks (r29)
+Main branch with gated macro clocks (r30)
 -----------------------------------------
 
-The main branch holds release 1.4's gated macro clocks and two later fixes
-of the RTL: the picker keeps its offer through cycles in which no rename
-request reaches the slices, and the two halves of the register port take
-``rp_rst_n`` in a fixed order. Every level of every build was laid out again from ``1d5d49d`` and signed off one whole
-run at a time with the release bars (r29), and the figures below come from
-those runs and from the own checks on their outputs. Release 1.4 is not
+The main branch holds release 1.4's gated macro clocks and three later
+fixes of the RTL: the picker keeps its offer through cycles in which no
+rename request reaches the slices, the two halves of the register port take
+``rp_rst_n`` in a fixed order, and the register port's request fields have
+no reset. The slices were laid out from ``1d5d49d`` (r29), and the tops
+again from ``918ade5``, the 900 MHz top from ``8974fa5`` (r30). Every level
+was signed off one whole run at a time with the release bars (r30), and the
+figures below come from those runs and from the own checks on their
+outputs. Release 1.4 is not
 tagged. The sections after this one give the released builds of releases
 1.2 and 1.3, with ungated macro clocks.
 
@@ -33,43 +36,43 @@ tagged. The sections after this one give the released builds of releases
    * - Power on the workload (estimate)
      - 30% below release 1.3
      - 6.70 / 6.71 mW (-71.5%)
-     - 55.21 / 55.27 mW (-71.0%)
+     - 55.29 / 55.34 mW (-70.9%)
      - 4.98 / 4.99 mW (-71.7%)
-     - 41.60 / 41.65 mW (-70.8%)
+     - 41.58 / 41.63 mW (-70.9%)
      - 5.14 / 5.15 mW (-72.3%)
-     - 43.04 / 43.09 mW (-71.3%)
+     - 43.02 / 43.08 mW (-71.3%)
    * - Setup at SS
      - no negative slack
      - +8.6 / +7.3 ps
-     - +64.1 / +63.9 ps
+     - +45.7 / +45.3 ps
      - +26.0 / +26.8 ps
-     - +54.1 / +54.1 ps
+     - +50.7 / +50.7 ps
      - +20.7 / +20.4 ps
-     - +30.7 / +31.7 ps
+     - +35.0 / +35.0 ps
    * - Hold at FF
      - no negative slack
      - +8.7 / +7.1 ps
-     - +12.3 / +12.3 ps
+     - +15.5 / +15.5 ps
      - +4.3 / +6.0 ps
-     - +14.2 / +14.2 ps
+     - +14.1 / +14.1 ps
      - +7.5 / +6.5 ps
-     - +12.5 / +12.5 ps
+     - +14.9 / +14.9 ps
    * - Flat timing, setup SS / hold FF
      - no negative slack
      -
-     - +61.8 / +8.7 ps; ECO +61.8 / +8.8 ps
+     - +54.7 / +8.7 ps; ECO +53.7 / +8.8 ps
      -
-     - +62.1 / +8.3 ps; ECO +62.1 / +8.5 ps
+     - +51.1 / +8.3 ps; ECO +51.1 / +8.5 ps
      -
-     - +31.2 / +7.5 ps; ECO +32.2 / +7.7 ps
+     - +47.4 / +7.5 ps; ECO +47.4 / +7.7 ps
    * - Static IR drop (estimate)
      - 1% slice, 2% top
      - 0.21% / 0.21%
-     - 0.40% / 0.40%
+     - 0.45% / 0.45%
      - 0.21% / 0.21%
-     - 0.38% / 0.38%
+     - 1.05% / 1.05%
      - 0.18% / 0.18%
-     - 0.55%
+     - 0.43% / 0.43%
    * - Slice utilization, routed
      - 46% within one point
      - 46.85%
@@ -81,11 +84,11 @@ tagged. The sections after this one give the released builds of releases
    * - SLVT share of cells
      - at most 28%
      - 17.6%
-     - 2.5%
+     - 2.4%
      - 21.3%
      - 2.6%
      - 21.8%
-     - 2.5%
+     - 2.2%
    * - Macro clock pins ahead of the mean register arrival, SS / FF
      - ahead
      - 79.4 to 106.3 / 48.2 to 73.6 ps
@@ -682,10 +685,11 @@ The first items are open on the main branch; the rest were open at
 release 1.3 and concern the 850 MHz builds unless they name the grade.
 
 Release 1.4's release run
-   Every level of the main branch was signed off from the work tree (r29),
+   Every level of the main branch was signed off from the work tree (r30),
    but the release run of all twelve levels from a fresh clone has not been
-   made, so release 1.4 is not tagged. Every row of ``runs/signoff.csv``
-   comes from r29's recording runs, on the layouts that r29 signed off. A slice's
+   made, so release 1.4 is not tagged. The slices' rows of
+   ``runs/signoff.csv`` come from r29's recording runs and the tops' from
+   r30's, on the layouts that r30 signed off. A slice's
    whole run takes 9 to 26 min, most of it one compile of the gate-level
    netlist on one core.
 
@@ -714,13 +718,28 @@ Setup of the 128-register slice
 
 Reach of the register-port reset test
    ``make regport-reset-tests`` sees a core side released from the pin alone
-   in 6 of its 7,359 trials, all with pulses under 0.3 ns that fall just
+   in 8 of its 15,279 trials, all with pulses under 0.3 ns that fall just
    after an ``rp_clk`` edge, since only there does the core side's fifth edge
    after the rise come before the next ``rp_clk`` edge. Sign-off's survivor
    ``u_handshake_reset_sync.reset_q`` stuck at 1 is caught only because the
    core side then starts unknown. A copy whose core side takes only
-   ``core_reset_n`` passes every trial: after power-up the handshake returns
-   to idle on the request alone (r29).
+   ``core_reset_n`` passes the first two sweeps and fails only the core-reset
+   sweep of r30. The simulator has no delays, so that sweep sees request
+   fields cleared under a late start but never a mix of old and new bits.
+
+Hold margin of the 900 MHz top's core-side inputs
+   The grade's layout takes the minimum delays of ``rn_*``, ``cm_*`` and
+   ``fl_*`` from ``u_slice_0``'s clock pin plus 130 ps, so that hold repair
+   covers flat timing's reference over every register, where the first
+   layout of r30 kept -0.8 ps. The offset applies at FF too, and hold repair
+   inserted 934 buffers on 60 endpoints: flat port hold is now +73.3 ps at
+   SS, and the top has 1,107 more cells than that first layout (r30).
+
+Setup and IR drop of the new tops
+   The 128-register top's setup fell from +64.1 to +45.7 ps with its new
+   layout, on ``u_regs.req_probe_index`` into ``u_slice_4``, and the
+   96-register top's IR drop rose from 0.38% to 1.05% at a clock buffer in
+   the spine's rows. Neither cause was traced further (r30).
 
 ECO top of the 900 MHz grade
    The grade's ECO top stage met no top wire at the changed slice's shapes
@@ -740,7 +759,7 @@ Commit and flush hold in flat timing at 96 registers, 850 MHz
    hold at SS and -4.8 ps at FF. The table counts the budgets from the mean
    clock arrival over every register of both levels (335 ps at SS), while
    the top's registers that take these ports see a mean of 383 ps. The main
-   branch keeps +21.7 ps at SS and +7.5 ps at FF there (r29). Sign-off
+   branch keeps +23.0 ps at SS and +14.7 ps at FF there (r30). Sign-off
    counts from the top's own registers and passes these ports at both
    corners. At 128 registers the same table gives +42.5 and +35.5 ps. If
    your integration places the input budget at the top's own clock arrival

@@ -1456,7 +1456,10 @@ buffer brings the pin closer to the latest of the eight. In r23 this brings
 the pins from 53 ps apart to within 20 ps. Flat timing's port tables count
 the budgets from both references, every register's mean arrival and the
 top's own registers, and the grade's checks fail on negative port hold in
-either (``FLAT_PORT_HOLD=judge``).
+either (``FLAT_PORT_HOLD=judge``). The grade's layout therefore times the
+minimum delays of the rename, commit and flush inputs from ``u_slice_0``'s
+clock pin plus 130 ps, which lies just before the mean arrival over every
+register at SS, so that hold repair covers both references.
 
 Top ports at 1.111 ns
 ~~~~~~~~~~~~~~~~~~~~~

@@ -372,13 +372,24 @@ area without the macros. A record of each run is linked from its name.
      - 0
      - 24,154, 17,732, 17,089 a slice; 5,866, 5,659, 6,092 at the top (spares included)
      - 2,752.5, 2,059.1, 2,038.2 a slice
+   * - `r30 <r30_request_fields.rst>`_
+     - the tops of the three builds with the register port's request fields kept through ``rp_rst_n``,
+       the 900 MHz top's core-side input hold timed from the slices' registers, every level signed off
+     - sign-off with release bars, own checks, view check
+     - +8.6, +7.3, +45.7, +45.3; +26.0, +26.8, +50.7, +50.7; +20.7, +20.4, +35.0, +35.0
+     - 0
+     - +8.7, +7.1, +15.5, +15.5; +4.3, +6.0, +14.1, +14.1; +7.5, +6.5, +14.9, +14.9
+     - 0
+     - 0
+     - 6,147, 5,730, 6,783 at the top (spares included)
+     - 752.3, 761.9, 850.7 at the top
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (placement, release
 1.0), ``slice_route.png`` and ``top_route.png`` (routed), each written
 from the stage's DEF by ``flow/common/picture.tcl``, and
 ``slice_spares.png`` and ``top_spares.png`` (the spares by group, those that
 the ECO takes over marked), written by ``flow/common/spare_picture.py``. The
-routed and spare pictures of every build are those of r29's layouts.
+routed and spare pictures of every build are those of r30's layouts.
 ``make pictures`` writes the last four, ``make SIZE=96 pictures`` the
 derivative's four, named with ``_96`` (r17), and ``make SIZE=96 GRADE=900
 pictures`` the 900 MHz grade's, named with ``_96_900`` (r23). ``signoff.csv`` holds the figures

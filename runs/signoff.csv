@@ -133,36 +133,36 @@ prs_top_96_900,bench_cycles,2094
 prs_top_96_900,bench_updates_per_cycle,24
 prs_top_96_900,bench_window_end_ns,389.4
 prs_top_96_900,bench_window_start_ns,103.9
-prs_top_96_900,cell_area_um2,753.159
+prs_top_96_900,cell_area_um2,850.685
 prs_top_96_900,core_area_um2,101424
 prs_top_96_900,die_area_um2,106918
 prs_top_96_900,excepted_endpoints,616
 prs_top_96_900,exceptions,26
-prs_top_96_900,hold_slack_ns,0.01474
+prs_top_96_900,hold_slack_ns,0.014912
 prs_top_96_900,max_delays_ns,1.111
 prs_top_96_900,period_ns,1.111
-prs_top_96_900,power_mw,42.968
-prs_top_96_900,setup_slack_ns,0.044653
+prs_top_96_900,power_mw,43.0234
+prs_top_96_900,setup_slack_ns,0.034984
 prs_top_96_900,synth_cells,3282
 prs_top_96_900,timed_endpoints,5407
-prs_top_96_900,wire_length_um,158496
+prs_top_96_900,wire_length_um,161028
 prs_top_96_900_eco,bench_cycles,2094
 prs_top_96_900_eco,bench_updates_per_cycle,24
 prs_top_96_900_eco,bench_window_end_ns,389.4
 prs_top_96_900_eco,bench_window_start_ns,103.9
-prs_top_96_900_eco,cell_area_um2,753.159
+prs_top_96_900_eco,cell_area_um2,850.685
 prs_top_96_900_eco,core_area_um2,101424
 prs_top_96_900_eco,die_area_um2,106918
 prs_top_96_900_eco,excepted_endpoints,616
 prs_top_96_900_eco,exceptions,26
-prs_top_96_900_eco,hold_slack_ns,0.01474
+prs_top_96_900_eco,hold_slack_ns,0.014912
 prs_top_96_900_eco,max_delays_ns,1.111
 prs_top_96_900_eco,period_ns,1.111
-prs_top_96_900_eco,power_mw,43.0201
-prs_top_96_900_eco,setup_slack_ns,0.044653
+prs_top_96_900_eco,power_mw,43.0756
+prs_top_96_900_eco,setup_slack_ns,0.034984
 prs_top_96_900_eco,synth_cells,3282
 prs_top_96_900_eco,timed_endpoints,5407
-prs_top_96_900_eco,wire_length_um,158496
+prs_top_96_900_eco,wire_length_um,161028
 prs_top_96_eco,bench_cycles,2039
 prs_top_96_eco,bench_updates_per_cycle,24
 prs_top_96_eco,bench_window_end_ns,412.2

@@ -52,42 +52,45 @@ port budgets, cell counts, coverage and mutants.
 
 The main branch holds release 1.4's design, in which each log macro's read
 clock is gated from the walk's read enable and its write clock from the
-logged-group strobe (commit `a8281b8` and after), and two later fixes of
+logged-group strobe (commit `a8281b8` and after), and three later fixes of
 the RTL. The picker keeps its offer through cycles in which no rename
-request reaches the slices, so a held allocation finds a free register at its next try (`0e6053d`, `a3de8d8`),
-and the two halves of the register port take `rp_rst_n` in a fixed order,
-so an access abandoned by a short reset never acts again or answers the
-next one (`acd504a`). Every level of every build was laid out again from
-`1d5d49d` and signed off one whole run at a time with the release bars
-(r29, from the work tree). All six slices and the base tops of all three
-builds give SIGNOFF PASS. Each ECO top keeps its base top's layout byte for byte, which
-sign-off's frozen check does not compare with itself, so it fails on that
-check and the goals that it measures alone (`tool:` rows in
-`signoff/pending`, with `make [SIZE=96 [GRADE=900]] eco-top-unchanged`
-standing in and passing). The own checks of both revisions and the view
-check pass in every build. The top's slice abstract now keeps the top's
-wires clear of the slice shapes that reach up to 23 nm past the slices'
-edges, which cured the 900 MHz tops' DRC fault of r28. Release 1.4 is not
+request reaches the slices, so a held allocation finds a free register at
+its next try (`0e6053d`, `a3de8d8`). The two halves of the register port
+take `rp_rst_n` in a fixed order, so an access abandoned by a short reset
+never acts again or answers the next one (`acd504a`). The register port's
+request fields have no reset, so an abandoned access that the core side
+still starts acts on the register it named or not at all (`918ade5`).
+The tops of every build were laid out again for the last fix, the 900 MHz
+top with its core-side input hold timed from the slices' registers
+(`8974fa5`), and every level was signed off one whole run at a time with
+the release bars (r30, from the work tree at `918ade5`, and at `8974fa5`
+for the 900 MHz tops). All six slices and the base
+tops of all three builds give SIGNOFF PASS. Each ECO top keeps its base
+top's layout byte for byte, which sign-off's frozen check does not compare
+with itself, so it fails on that check and the goals that it measures
+alone (`tool:` rows in `signoff/pending`, with `make [SIZE=96 [GRADE=900]]
+eco-top-unchanged` standing in and passing). The own checks of both
+revisions and the view check pass in every build. Release 1.4 is not
 tagged, since no release run from a fresh clone has been made of this
 design.
 
-| Target | Limit | 128 (r29) | 96 (r29) | 96 at 900 MHz (r29) | Before (r21, r20, r25) |
+| Target | Limit | 128 (r30) | 96 (r30) | 96 at 900 MHz (r30) | Before (r21, r20, r25) |
 |---|---|---|---|---|---|
-| Power on the workload, slice / top | at least 30% below release 1.3 | 6.70 / 55.21 mW | 4.98 / 41.60 mW | 5.14 / 43.04 mW | 23.55 / 190.07, 17.63 / 142.69, 18.54 / 150.16 mW |
-| Setup at SS, slice / top | no negative slack | +8.6 / +64.1 ps | +26.0 / +54.1 ps | +20.7 / +30.7 ps | +18.9 / +47.7, +26.7 / +38.3, +27.1 / +56.8 ps |
+| Power on the workload, slice / top | at least 30% below release 1.3 | 6.70 / 55.29 mW | 4.98 / 41.58 mW | 5.14 / 43.02 mW | 23.55 / 190.07, 17.63 / 142.69, 18.54 / 150.16 mW |
+| Setup at SS, slice / top | no negative slack | +8.6 / +45.7 ps | +26.0 / +50.7 ps | +20.7 / +35.0 ps | +18.9 / +47.7, +26.7 / +38.3, +27.1 / +56.8 ps |
 | Setup at SS, ECO slice | no negative slack | +7.3 ps | +26.8 ps | +20.4 ps | +15.5, +13.2, +26.2 ps |
-| Hold at FF, slice / top | no negative slack | +8.7 / +12.3 ps | +4.3 / +14.2 ps | +7.5 / +12.5 ps | +7.5 / +16.0, +8.3 / +13.1, +7.2 / +15.4 ps |
+| Hold at FF, slice / top | no negative slack | +8.7 / +15.5 ps | +4.3 / +14.1 ps | +7.5 / +14.9 ps | +7.5 / +16.0, +8.3 / +13.1, +7.2 / +15.4 ps |
 | Hold at FF, ECO slice | no negative slack | +7.1 ps | +6.0 ps | +6.5 ps | +7.6, +5.1, +7.2 ps |
-| Flat timing, setup SS / hold FF | no negative slack | +61.8 / +8.7 ps | +62.1 / +8.3 ps | +31.2 / +7.5 ps | +46.9 / +7.5, +37.4 / +8.3, +83.3 / +7.2 ps |
+| Flat timing, setup SS / hold FF | no negative slack | +54.7 / +8.7 ps | +51.1 / +8.3 ps | +47.4 / +7.5 ps | +46.9 / +7.5, +37.4 / +8.3, +83.3 / +7.2 ps |
 | Macro-input hold at FF | no negative slack | +29.9 ps | +29.3 ps | +25.7 ps | |
-| Static IR drop, slice / top | 1% / 2% | 0.21% / 0.40% | 0.21% / 0.38% | 0.18% / 0.55% | 0.83% / 1.35%, 0.83% / 1.28%, 0.87% / 1.34% |
+| Static IR drop, slice / top | 1% / 2% | 0.21% / 0.45% | 0.21% / 1.05% | 0.18% / 0.43% | 0.83% / 1.35%, 0.83% / 1.28%, 0.87% / 1.34% |
 | Slice utilization, routed | 46% within one point | 46.85% | 46.40% | 46.05% | 46.95%, 45.89%, 45.66% |
-| SLVT share, slice / top | at most 28% | 17.6% / 2.5% | 21.3% / 2.6% | 21.8% / 2.5% | 19.0% / 2.6%, 16.0% / 2.6%, 18.5% / 2.6% |
+| SLVT share, slice / top | at most 28% | 17.6% / 2.4% | 21.3% / 2.6% | 21.8% / 2.2% | 19.0% / 2.6%, 16.0% / 2.6%, 18.5% / 2.6% |
 | ECO spare gates and flops | at most 150, a few | 134, 0 | 141, 0 | 116, 0 | 123, 0; 130, 0; 138, 0 |
 | Sign-off, slice / ECO slice / top / ECO top | SIGNOFF PASS | PASS / PASS / PASS / FAIL (tool) | PASS / PASS / PASS / FAIL (tool) | PASS / PASS / PASS / FAIL (tool) | |
 
 The ECO tops, timed with the ECO slices' views, give the base tops' figures
-within 0.1 mW and 1.0 ps. The
+within 0.1 mW and 0.4 ps. The
 figures under Targets and results above are those of the released builds,
 whose layouts the main branch no longer builds; their tags still do.
 
@@ -121,10 +124,12 @@ Open (see Open items in [Bagpipe-PRS results](doc/results.rst)):
 * Every ECO top keeps its base layout, so sign-off's frozen check cannot judge it (`tool:` rows in `signoff/pending` for all three builds, tried again in r29 with the same stop).
 * The slices' GDS holds shapes up to 23 nm past their north and south edges (edge rails, the supply vias on them, and the edge rows' cells). The top's abstract keeps its wires clear, and a slice core inset by one row, which leaves none, lost 29 ps of the 128-register slice's setup in the flow and was not kept (r29).
 * The 128-register slice keeps +8.6 ps of setup against +23.4 ps before the picker change, on the offer hold loop from `req_group_valid`, which now also reaches the offer register (r29).
-* The register-port reset test sees the core side released from the pin alone in 6 of its 7,359 trials only, all with pulses under 0.3 ns just after an `rp_clk` edge, and sign-off's survivor `u_handshake_reset_sync.reset_q` stuck at 1 only through the unknown state at power-up (r29).
+* The register-port reset test sees the core side released from the pin alone in 8 of its 15,279 trials only, all with pulses under 0.3 ns just after an `rp_clk` edge, and sign-off's survivor `u_handshake_reset_sync.reset_q` stuck at 1 only through the unknown state at power-up. The simulator has no delays, so the test sees request fields cleared under a late start but never a mix of old and new bits (r30).
+* The 900 MHz top's core-side inputs keep +73 ps of flat port hold at SS where a few ps would do: the layout's offset from `u_slice_0`'s clock pin applies at FF too, and hold repair inserted 934 buffers on 60 endpoints, 1,107 more top cells than the first layout of r30.
+* The 128-register top's setup fell from +64.1 to +45.7 ps with its new layout, on the probe index into `u_slice_4`, and the 96-register top's IR drop rose to 1.05% at a clock buffer in the spine's rows; neither cause was traced further (r30).
 * A slice's whole sign-off run takes 9 to 26 min, most of it one compile of the gate-level netlist on one core.
-* At 96 registers and 850 MHz, release 1.2's flat timing gives commit and flush hold of -1.3 ps (SS) and -4.8 ps (FF) from the mean arrival of all registers, while sign-off passes them; the main branch keeps +21.7 and +7.5 ps (r29).
-* The top's survivor 29 at 96 registers is caught only by `+test=share_errors`, and the tops' share-rank and write-data survivors of r29 only by the scenario cases and the register-port reset test, outside sign-off's bench.
+* At 96 registers and 850 MHz, release 1.2's flat timing gives commit and flush hold of -1.3 ps (SS) and -4.8 ps (FF) from the mean arrival of all registers, while sign-off passes them; the main branch keeps +23.0 and +14.7 ps (r30).
+* The top's survivor 29 at 96 registers is caught only by `+test=share_errors`, and the tops' share-rank and write-data survivors of r29 and r30 only by the scenario cases and the register-port reset test, outside sign-off's bench.
 * In release 1.2 the ECO slice keeps less setup than the base, +13.2 against +26.7 ps at 96 registers and +15.5 against +18.9 ps at 128.
 * The metal-only ECO's steps for a new register have run only on a test patch, which takes 178 spare gates of 150.
 * The router moved the wires of two clock nets beside the ECO's nets, but not their drivers or sinks.
@@ -190,7 +195,7 @@ from the environment.
 | `make checks`, `make checks CHECKS_REV=eco` | flat timing, scan shift, four-state reset, targets, supply landings |
 | `make SIZE=96 GRADE=900 eco-top-unchanged` | the grade's ECO top against its base top, where sign-off's frozen check cannot judge it |
 | `make unit-tests` | the register block's unit test and the register-port reset test |
-| `make regport-reset-test` | the register-port reset test on the RTL and on three faulty copies |
+| `make regport-reset-test` | the register-port reset test on the RTL and on four faulty copies |
 | `make pictures` | the pictures in `runs/` |
 | `tb/run_bench.sh`, `tests/run_model_tests.sh` | the testbench, and the model's scenarios |
 
